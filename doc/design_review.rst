@@ -1,0 +1,156 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before any design work, by
+working concrete cases through it. A second review of the plan added the cases
+S1 to S5. Each row gives the failing case, its severity, the fix that the
+specification now carries, and the testbench run or flow run that covers it.
+Runs are the plusargs names of the top-level testbench (`+test=NAME`).
+
+Plan review
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 30 18
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - The APB control register is gated by its write strobe. During an
+       8-cycle presetn no transfer is accepted, so the gate never opens and
+       the register keeps its old value. The walk tag, clocked only at walk
+       start, survives rst_core_n in the same way.
+     - high
+     - The reset is ORed into the enable of every clock gate in front of
+       registers that take a reset. Gated data-only registers take no reset.
+     - RUN_R1
+   * - R2
+     - A vol tick's refresh of option 5 reads the record, a load of option 5
+       follows, and the refresh writes the old record back over the load.
+       A load that sets loaded with zero derived terms can be walked before
+       its terms exist.
+     - high
+     - A load goes through the refresh path and is never dropped. Only the
+       refresh write-back writes the record and sets loaded. The prior clear
+       waits for in-flight write-backs of that option.
+     - RUN_R2
+   * - R3
+     - A spot tick four cycles before a walk's last read starts the next walk
+       at once, but its terms reach the tiles eight cycles later, so 16
+       options mix two spots. A walk requested by a vol tick reuses a tag
+       whose bank holds the spot of two walks back.
+     - high
+     - A walk starts at a frame boundary at which its terms reach the tiles
+       in time, and the current terms are sent into the new tag's bank at
+       every walk start.
+     - RUN_R3
+   * - R4
+     - A walk started at cycle 0 ends at 1,022, the next starts at 1,023, its
+       reads fall in the APB slots and a tile gets records three cycles
+       apart.
+     - medium
+     - One free-running frame counter. Every walk starts on slot 0, 1,024
+       cycles after the previous one when back to back.
+     - RUN_R4
+   * - R5
+     - One vol tick per cycle for options 0 to 19, all in bank 0, fills a
+       16-entry queue that drains one entry in four cycles, and later ticks
+       are dropped.
+     - high
+     - Spot takes one issue slot per frame and refreshes three. The feed
+       contract is stated in doc/interface.rst. Beyond it a tick is dropped,
+       counted and flagged.
+     - RUN_R5
+   * - R6
+     - Holding the prior word from the record read to the result needs six
+       words per tile, 5,760 flops in all.
+     - high
+     - The prior bank's walk read runs about five frames behind the record
+       read, so each tile needs one holding register.
+     - RUN_R6
+   * - R7
+     - An 80 x 84 um tile at 58% leaves 3,900 um2 of cells, while 28,000
+       ASAP7 cells with scan flops need about 7,300 to 7,900 um2.
+     - medium
+     - The tile keeps the SRAMs' 84 um height and is widened from its first
+       synthesis. The die grows to about 360 um.
+     - RUN_R7
+   * - R8
+     - Single-point bumps give 2.1% to 3.2% of drop at the top, over its
+       share of the 3% budget.
+     - medium
+     - Each bump feeds through its 16 um pad as several source points, and
+       the budget is split 0.5% tile and 2.5% top.
+     - RUN_R8
+   * - R9
+     - After rst_core_n, a load's refresh requests a walk before any spot
+       tick, so every loaded option is evaluated at S = 0. After power-up the
+       random loaded flags make a walk send words for options never loaded.
+     - medium
+     - A spot-valid bit, cleared by rst_core_n, gates every walk start. Walk
+       enable resets to 0, and a clear command empties the table.
+     - RUN_R9
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 30 18
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - With d1 in a format wide enough for x times the reciprocal term at the
+       range corner (about 7,800), d1 keeps 10 fraction bits. For K = 100,
+       vol 0.2, one year and spot moving from 100.00 to 100.01, d1 moves by
+       half a step, so the delta change is 0 or twice the true 0.0002. A
+       model in the same format passes bit-exact tests.
+     - high
+     - x times the reciprocal term, d1 and d2 saturate silently at +-128 in
+       Q8.16. The normal functions are clamped beyond 8, so no Greek changes.
+     - RUN_S1
+   * - S2
+     - With one refresh-read slot per bank and three issue slots that each
+       meet only some banks, three banks at the contract rate fill the queue
+       in about eight frames. Even traffic of one tick per cycle over all
+       banks drains slower than it arrives.
+     - high
+     - Each bank holds its refresh read and write-back in its own registers,
+       so any issue slot serves any bank. Refreshes also use slot 0 when no
+       spot waits. The contract bounds the total rate as well as each bank's.
+     - RUN_S2
+   * - S3
+     - A refresh of option 5 reads the record with loaded set, a clear then
+       writes it unloaded, and the refresh writes the whole record back with
+       loaded set, so later walks still report option 5.
+     - high
+     - A clear discards queued tick refreshes, cancels in-flight write-backs
+       and ignores vol and rate ticks until it ends. A tick refresh keeps the
+       loaded flag as read.
+     - RUN_S3
+   * - S4
+     - presetn at its minimum length early in a clear drops the request. If
+       the core finishes the clear, a new load requested meanwhile is
+       acknowledged by the clear's completion and lost. If the core drops the
+       clear, the table is left partly cleared.
+     - medium
+     - The core always finishes an accepted command. Its busy level crosses
+       to pclk, and after presetn the APB side holds off staged-word writes
+       and table commands until it is low.
+     - RUN_S4
+   * - S5
+     - With options 0 to 1,999 loaded, option 2,047's word is suppressed, so
+       the last-option flag never appears. The first flag is lost the same
+       way when option 0 is unloaded.
+     - medium
+     - Options 0 and 2,047 always produce a word. An unloaded one carries zero
+       changes and the not-loaded flag.
+     - RUN_S5

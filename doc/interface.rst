@@ -1,0 +1,163 @@
+Erbachel-GRK interface
+======================
+
+This document gives the ports of both levels, the APB register map and the
+outcome wherever two requests meet on one address or resource. Formats and
+word layouts are in doc/spec.rst.
+
+
+Top ports
+---------
+
+===================  ======  =====  ===========================================
+Port                 Dir     Width  Description
+===================  ======  =====  ===========================================
+clk_core             in      1      core clock, 1.0 GHz
+rst_core_n           in      1      core reset, active low, asynchronous assert
+tick_valid           in      1      tick strobe, one tick per cycle at most
+tick_data            in      64     tick word
+greek0_valid ...     out     1      stream strobe, one per stream (0 to 3)
+greek3_valid
+greek0_data ...      out     144    output word, one per stream (0 to 3)
+greek3_data
+pclk                 in      1      APB clock, 100 MHz, asynchronous
+presetn              in      1      APB reset, active low, asynchronous assert
+apb_psel             in      1
+apb_penable          in      1
+apb_pwrite           in      1
+apb_paddr            in      12     byte address, word aligned
+apb_pwdata           in      32
+apb_prdata           out     32
+apb_pready           out     1
+apb_pslverr          out     1
+scan_en              in      1      scan shift enable
+test_mode            in      1      scan test mode, bypasses reset synchronisers
+scan_in              in      17     scan chain inputs
+scan_out             out     17     scan chain outputs
+===================  ======  =====  ===========================================
+
+Ticks are sampled on the rising edge of `clk_core` with `tick_valid` high. The
+feed decoder abuts the west edge and the ports have 400 ps of input delay. The
+output streams are registered, valid-only and have 550 ps of output delay. APB
+follows the AMBA 3 APB protocol on `pclk` with 5 ns of delay each way.
+
+
+Tile ports
+----------
+
+===========  ====  =====  ====================================================
+Port         Dir   Width  Description
+===========  ====  =====  ====================================================
+clk_core     in    1      core clock
+rst_n        in    1      synchronous reset from the top, active low
+rec_valid    in    1      a record is on rec_data this cycle
+rec_tag      in    1      walk tag of the record
+rec_put      in    1      put flag of the record
+rec_data     in    192    ln K, sqt, hit, rate, vst, recip, drift, kdisc
+spot_valid   in    1      write spot_data into the spot bank of spot_tag
+spot_tag     in    1      spot bank select
+spot_data    in    72     S in 23:0, ln S in 47:24, 1/S in 71:48
+res_valid    out   1      a result is on res_data this cycle
+res_data     out   120    delta, gamma, vega, theta, vanna (24 bits each)
+res_sat      out   5      saturation flags in the same order
+scan_en      in    1      scan shift enable
+scan_in      in    2      scan chain inputs
+scan_out     out   2      scan chain outputs
+===========  ====  =====  ====================================================
+
+`rec_data` carries the record fields in this order from bit 0: ln K, sqt, hit,
+rate, vst, recip, drift and kdisc, 24 bits each. rec_valid is high in at most
+one cycle of every four, and successive records are a multiple of four cycles
+apart. The tile samples a result for the record that it sampled at edge c at
+edge c + `TILE_LATENCY` (22), where res_valid is high for one cycle.
+
+The spot terms of tag g must be sampled (spot_valid high) no later than two
+edges after the first record of tag g. The tile never reads a spot bank for a
+record earlier than three edges after it sampled that record. Each port budget
+is given in the plan's table: rec_ inputs arrive 0.45 ns after the clock, spot_
+inputs 0.30 ns after it, and res_ outputs are needed 0.40 ns before the next
+edge.
+
+
+APB register map
+----------------
+
+=======  ===========  ====  ===================================================
+Offset   Register     Type  Fields
+=======  ===========  ====  ===================================================
+0x000    CTRL         RW    0: walk enable (reset 0)
+0x004    STATUS       RO    0: walk busy, 1: core in reset, 2: queue overflow
+                            (sticky), 3: command busy
+0x008    WALK_COUNT   RO    15:0: walks started since the core reset
+0x00C    DROP_COUNT   RO    15:0: ticks dropped since the core reset or the
+                            last clear-status command
+0x010    INDEX        RW    10:0: option index of table commands
+0x014    COMMAND      WO    2:0: 1 load, 2 read-back, 3 clear table,
+                            4 clear status
+0x020    RECORD0 to   RW    staged record, word w holds record bits
+to 0x03C RECORD7            32w + 31 down to 32w
+0x040    READBACK0    RO    record returned by the last read-back, same layout
+to 0x05C to READBACK7
+=======  ===========  ====  ===================================================
+
+Other offsets read as zero and ignore writes. Every access completes with OKAY
+unless stated below. Reads of COMMAND return zero.
+
+A write to COMMAND holds PREADY low until the command has completed in the core,
+so the transfer's completion is the command's completion. A write with an
+unknown code completes at once with PSLVERR and does nothing. The counters are
+carried to `pclk` in Gray code and can lag the core by a few `pclk` cycles.
+
+
+Feed contract
+-------------
+
+Vol and rate ticks for the options of one bank (one tile, options 256t to
+256t + 255) must number at most 16 + floor(W / 4) in any window of W cycles.
+This is one tick in four cycles on average, in bursts of at most 16. The tick
+port itself carries at most one tick per cycle. Within this contract no tick is
+dropped. A tick beyond it that finds the refresh queue full, with no entry for
+its option, is dropped, DROP_COUNT counts it and STATUS bit 2 is set until a
+clear-status command or a core reset.
+
+Spot ticks are not limited. Spot ticks that arrive before the function pipeline
+takes the pending spot are merged, and the latest wins.
+
+
+Colliding requests
+------------------
+
+==========================================  ====================================
+Requests                                    Outcome
+==========================================  ====================================
+two vol (or rate) ticks for one queued      the entry keeps the later value
+option
+vol tick and rate tick for one queued       the entry keeps both
+option
+tick for an option whose refresh is in      a new entry, issued after the
+flight                                      write-back
+load for an option with a queued tick       the load replaces the entry
+tick for an option with a queued load       the tick's value replaces the load's
+                                            vol or rate, and the entry stays a
+                                            load
+load for an option whose refresh is in      the load waits until the write-back
+flight                                      has landed, then overwrites it
+full queue and a tick for a new option      the tick is dropped and counted
+full queue and a load                       the command waits for a free entry
+walk read and refresh write of one record   the walk sees the whole old or the
+                                            whole new record, by slot order
+spot terms ready at a walk-start boundary   that walk uses them
+spot terms ready after the boundary         they request the next walk
+clear command and queued tick entries       the entries are discarded
+clear command and refreshes in flight       their write-backs are cancelled
+ticks during a clear                        vol and rate ticks are ignored,
+                                            spot ticks are taken
+read-back during a refresh of the option    the old or the new record, by slot
+                                            order (the order is free)
+walk prior write-back and a load's prior    the clear comes after the write-back
+clear of one option
+table command while the core is in reset    completes at once with PSLVERR
+core reset during an open command           the transfer ends with PSLVERR
+presetn during an open command              the core finishes the command, and
+                                            the APB side holds off until it has
+==========================================  ====================================

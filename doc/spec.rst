@@ -1,0 +1,465 @@
+Erbachel-GRK specification
+==========================
+
+Erbachel-GRK evaluates delta, gamma, vega, theta and vanna for every option of a
+2,048-option chain on one underlying, and reports how much each Greek has changed
+since the option was last evaluated. Market-data ticks enter on the west edge. A
+shared function pipeline turns a spot tick into the spot terms and a vol or rate
+tick into refreshed per-option terms, which are written back to the option table.
+A sequencer then walks the chain, eight tiles compute the Greeks, and the top
+subtracts the prior Greeks and sends the changes out on four streams on the east
+edge. The block runs on `clk_core` at 1.0 GHz. Its control interface is APB on
+`pclk` at 100 MHz, asynchronous to `clk_core`.
+
+The block is built as two levels. The tile (`grk_tile`) is hardened once and
+placed eight times. The top (`grk_top`) holds the 16 SRAMs, the shared logic and
+the eight tile instances.
+
+This document is the reference for the RTL, the reference model in `model/` and
+the testbench. The ports, the register map and the outcome of colliding requests
+are given in doc/interface.rst.
+
+
+Number formats
+--------------
+
+Every value is a signed 24-bit two's-complement fixed-point number. We write
+Qi.f for a format with i integer bits (sign included) and f fraction bits, with
+i + f = 24. The raw integer r of a Qi.f value v is v times 2^f.
+
+Three primitive operations define all arithmetic. Every result is first rounded
+to nearest, ties to even, and then saturated to the 24-bit range
+[-2^23, 2^23 - 1].
+
+``rne(x, s)``
+    For s > 0, x divided by 2^s and rounded to nearest with ties to even. For
+    s <= 0, x times 2^-s.
+
+``mul(a, fa, b, fb, fr)``
+    sat(rne(a * b, fa + fb - fr)), where a * b is the exact product of the raw
+    values.
+
+``add(a, fa, b, fb, fr)``
+    The raw values are aligned exactly to F = max(fa, fb) fraction bits and
+    added, then sat(rne(sum, F - fr)). A subtraction adds the negated raw value,
+    taken exactly (the negation of -2^23 is 2^23 before saturation).
+
+A result that saturates sets the saturation flag of that operation. Only the
+flags named below are reported. Every other saturation is silent.
+
+Supported input ranges
+~~~~~~~~~~~~~~~~~~~~~~
+
+====================  =============  ==========================  ============
+Quantity              Format         Supported range             Clamp
+====================  =============  ==========================  ============
+spot S                Q12.12         1 to 2,047.99976            yes, at tick
+strike K              (log only)     1 to 2,047                  no
+log strike ln K       Q4.20          0 to 7.62                   no
+expiry T              Q6.18          1/256 to 16 years           no
+root expiry           Q4.20          1/16 to 4                   no
+1/(2T)                Q9.15          1/32 to 128                 no
+volatility            Q4.20          1/64 to 4                   yes, refresh
+rate                  Q2.22          -1/4 to +1/4                yes, refresh
+====================  =============  ==========================  ============
+
+The host computes ln K, T, root expiry and 1/(2T) for a load and writes them as
+record fields. A spot tick value is clamped to the raw range [4096, 2^23 - 1].
+Volatility is clamped to the raw range [2^14, 2^22] and rate to [-2^20, 2^20]
+each time a refresh uses them, and the clamped values are the ones written back.
+Clamping is silent.
+
+Derived and internal values
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+=====================  ======  ===========================================
+Value                  Format  Notes
+=====================  ======  ===========================================
+ln S                   Q4.20
+1/S                    Q2.22
+vol x root expiry      Q6.18   clamped to at least raw 256 (1/1024)
+reciprocal term        Q12.12  1 / (vol x root expiry)
+rate x expiry          Q4.20
+drift                  Q8.16
+log discount argument  Q5.19   ln K - rate x expiry
+discounted strike      Q18.6   K exp(-rate x expiry)
+x                      Q4.20   ln S - ln K
+d1, d2                 Q8.16   saturate silently at +-128
+N(d), n(d)             Q2.22
+=====================  ======  ===========================================
+
+The Greeks and their changes use these formats.
+
+=======  ======  ===========  ===========================
+Greek    Format  Range        Step
+=======  ======  ===========  ===========================
+delta    Q2.22   +-2          2.4e-7
+gamma    Q10.14  +-512        6.1e-5
+vega     Q13.11  +-4,096      4.9e-4
+theta    Q16.8   +-32,768     3.9e-3 (per year)
+vanna    Q6.18   +-32         3.8e-6
+=======  ======  ===========  ===========================
+
+We chose Q8.16 for d1 and d2 because x times the reciprocal term reaches about
+7,800 at the corner of the supported ranges (S = 2,047, K = 1, vol 1/64, expiry
+1/256), and a format wide enough for that leaves only 10 fraction bits. A step of
+0.001 in d1 is too coarse for an ordinary option: with K = 100, vol 0.2, one year
+and spot moving from 100.00 to 100.01, d1 moves by 0.0005. Beyond |d| = 8 the
+normal functions are already clamped (N = 0 or 1, n = 0), so saturating d1 and
+d2 at +-128 alters no Greek.
+
+
+Piecewise-quadratic evaluation
+------------------------------
+
+Five functions are evaluated by table: ln(1 + f), 1/(1 + f) and 2^f on f in
+[0, 1), and N(a) and n(a) on a in [0, 8). Each interval is split into
+`SEGMENTS` equal segments (32, 64 or 128, set in `grk_pkg`; the build uses 64).
+Let `SB` = log2(SEGMENTS).
+
+Coefficients
+~~~~~~~~~~~~
+
+For segment i with local coordinate u in [0, 1), the quadratic passes through
+the exact function values y0, ym and y1 at u = 0, 1/2 and 1:
+
+- c0 = y0
+- c1 = 4 ym - 3 y0 - y1
+- c2 = 2 y0 - 4 ym + 2 y1
+
+Each coefficient is stored in Q2.22, rounded to nearest with ties to even. The
+tables are written by `model/gen_coeffs.py` into `rtl/grk_coeff_pkg.sv` and read
+by the model from the same generator, so both use the same integers.
+
+Evaluation
+~~~~~~~~~~
+
+With index i and a 16-bit local fraction u16 (unsigned, u = u16 / 2^16):
+
+1. t = sat(rne(c2 * u16, 16))
+2. p = sat(c1 + t)
+3. v = sat(rne(p * u16, 16))
+4. y = sat(c0 + v)
+
+All values are raw Q2.22 integers.
+
+Index and fraction
+~~~~~~~~~~~~~~~~~~
+
+For the mantissa functions, the input is a 22-bit fraction `m22` (the bits below
+the leading one, left-aligned). The index is the top `SB` bits of `m22`, and u16
+is the next 16 bits (bits below those are dropped; for SEGMENTS = 128 the
+missing low bit is zero).
+
+For N and n, the input is a = |d| as an unsigned raw Q8.16 value. If
+a >= 8 x 2^16, then N(a) = 2^22 (1.0) and n(a) = 0. Otherwise a has 19
+significant bits, the index is its top `SB` bits, and u16 is the next 16 bits
+(padded with zeros on the right when fewer remain).
+
+
+Function units
+--------------
+
+Log
+~~~
+
+Input x with fx fraction bits, output ln x in Q4.20. A raw input below 1 is
+taken as 1. Let p be the position of the leading one of x (bit 0 is the least
+significant), and m22 = (x - 2^p) shifted left by 22 - p. With g = ln(1 + f)
+from the table,
+
+    ln x = rne((p - fx) * LN2 + g, 2)
+
+saturated, where LN2 = 2,907,270 (ln 2 in Q2.22, rounded). The spot pipeline
+uses fx = 12.
+
+Reciprocal
+~~~~~~~~~~
+
+Input x with fx fraction bits, output with fy fraction bits. A raw input below 1
+is taken as 1. With p and m22 as for the log and g = 1/(1 + f) from the table
+(Q2.22), the result is sat(rne(g, 22 + p - fx - fy)). The spot pipeline uses
+fx = 12 and fy = 22 for 1/S. The refresh uses fx = 18 and fy = 12 for the
+reciprocal term.
+
+Exponential
+~~~~~~~~~~~
+
+Input y in Q5.19, output in Q18.6. Let z = y * LOG2E, where LOG2E = 6,051,102
+(log2 e in Q2.22), so z has 41 fraction bits. Let k = floor(z / 2^41) and
+m22 = bits 40 down to 19 of z (the fraction of z truncated to 22 bits). With
+g = 2^f from the table, the result is sat(rne(g, 16 - k)).
+
+
+Refresh terms
+-------------
+
+A refresh computes the four derived terms of one record. The inputs are the
+record's ln K, T and root expiry and a volatility and a rate (from the record,
+a tick or a load), clamped as above.
+
+1. vst = max(mul(vol, 20, root expiry, 20, 18), 256)
+2. recip = reciprocal(vst, fx = 18, fy = 12)
+3. rt = mul(rate, 22, T, 18, 20)
+4. rtr = mul(rt, 20, recip, 12, 16)
+5. drift = add(rtr, 16, vst, 19, 16), that is vst taken as a Q5.19 value (half
+   of vol x root expiry)
+6. ly = add(ln K, 20, -rt, 20, 19)
+7. kdisc = exponential(ly)
+
+The refresh writes back vol, rate, vst, recip, drift and kdisc, and keeps every
+other field.
+
+
+Tile arithmetic
+---------------
+
+The tile takes the spot terms S, ln S and 1/S and the record fields ln K, root
+expiry (sqt), 1/(2T) (hit), rate, vst, recip, drift and kdisc, and the put flag.
+
+1. x = add(ln S, 20, -ln K, 20, 20)
+2. xr = mul(x, 20, recip, 12, 16)
+3. d1 = add(xr, 16, drift, 16, 16)
+4. d2 = add(d1, 16, -vst, 18, 16)
+5. Nd1 = N(d1), Nd2 = N(d2), nd1 = n(d1). For d < 0, N(d) = 2^22 - N(|d|) and
+   n(d) = n(|d|).
+6. delta = Nd1 for a call, add(Nd1, 22, -2^22, 22, 22) for a put
+7. sn = mul(S, 12, nd1, 22, 13)
+8. vega = mul(sn, 13, sqt, 20, 11)
+9. ns = mul(nd1, 22, 1/S, 22, 23)
+10. gamma = mul(ns, 23, recip, 12, 14)
+11. snv = mul(sn, 13, vst, 18, 9)
+12. t1 = mul(snv, 9, hit, 15, 8)
+13. rk = mul(rate, 22, kdisc, 6, 8)
+14. nq = Nd2 for a call, 2^22 - Nd2 for a put
+15. t2 = mul(rk, 8, nq, 22, 8)
+16. theta = add(-t1, 8, -t2, 8, 8) for a call, add(-t1, 8, t2, 8, 8) for a put
+17. nd = mul(nd1, 22, d2, 16, 20)
+18. nds = mul(nd, 20, sqt, 20, 18)
+19. vn = mul(nds, 18, recip, 12, 18)
+20. vanna = add(-vn, 18, 0, 18, 18)
+
+The saturation flag of a Greek is the flag of the step that forms it (6, 8, 10,
+16 and 20). Inside the supported ranges only these can saturate.
+
+
+Option record and prior word
+----------------------------
+
+Each tile has one record bank (`fakeram7_256x256`) and one prior bank
+(`fakeram_256x128`). Option o = 256 t + k lives at address k of the banks of
+tile t. The SRAMs have no write mask, so every write writes the whole word.
+
+=======  =========  =======  ===============================================
+Bits     Field      Format   Written by
+=======  =========  =======  ===============================================
+23:0     ln K       Q4.20    load
+47:24    T          Q6.18    load
+71:48    sqt        Q4.20    load
+95:72    hit        Q9.15    load
+119:96   vol        Q4.20    load, vol tick (clamped by refresh)
+143:120  rate       Q2.22    load, rate tick (clamped by refresh)
+167:144  vst        Q6.18    refresh
+191:168  recip      Q12.12   refresh
+215:192  drift      Q8.16    refresh
+239:216  kdisc      Q18.6    refresh
+240      loaded     flag     load sets it, clear clears it
+241      put        flag     load
+255:242  zero
+=======  =========  =======  ===============================================
+
+A tick refresh writes the loaded and put flags back as it read them. A load
+writes the put flag from its staged record and sets loaded.
+
+The prior word holds the Greeks of the option's last evaluation: delta in 23:0,
+gamma 47:24, vega 71:48, theta 95:72 and vanna 119:96. Bits 127:120 are zero.
+
+
+Tick word
+---------
+
+A tick is one 64-bit word with `tick_valid` high for one cycle.
+
+=======  ========  =====================================================
+Bits     Field     Meaning
+=======  ========  =====================================================
+63:62    kind      0 spot, 1 vol, 2 rate, 3 ignored
+42:32    index     option index, for vol and rate ticks
+23:0     value     S in Q12.12, vol in Q4.20 or rate in Q2.22
+=======  ========  =====================================================
+
+Other bits are ignored.
+
+
+Output word
+-----------
+
+Each output stream carries 144-bit words with a valid strobe and no
+backpressure.
+
+=======  =========================================================
+Bits     Field
+=======  =========================================================
+23:0     delta change
+47:24    gamma change
+71:48    vega change
+95:72    theta change
+119:96   vanna change
+130:120  option index
+135:131  saturation flags: delta, gamma, vega, theta, vanna
+136      put
+137      first option of the walk (option 0)
+138      last option of the walk (option 2,047)
+139      walk tag
+140      not loaded
+143:141  zero
+=======  =========================================================
+
+Each change is add(new, f, -prior, f, f) in the Greek's own format. Its flag is
+set when the Greek or the change saturated.
+
+
+Operation
+---------
+
+Frame
+~~~~~
+
+A free-running 2-bit counter, cleared by the core reset, divides time into
+4-cycle frames. Every bank slot, every issue slot of the function pipeline and
+every walk start is tied to it.
+
+Spot ticks
+~~~~~~~~~~
+
+A spot tick is registered and decoded into a pending-spot register, which a
+later spot tick overwrites. The function pipeline takes the pending spot in
+slot 0 of a frame and returns ln S and 1/S `FUNC_SPOT_LATENCY` cycles later. S,
+ln S and 1/S are then the current spot terms. The first spot terms after a core
+reset set the spot-valid bit.
+
+Walks
+~~~~~
+
+A walk request is raised by new spot terms and by every finished refresh
+write-back. A walk starts at a frame boundary when a request is pending, walk
+enable is set, spot-valid is set, and either no walk runs or the running walk
+started 1,024 cycles earlier. The request is then cleared. Requests that arrive
+during a walk are merged into one, so the next walk uses the latest terms.
+
+At every walk start the walk tag toggles and the current spot terms are sent to
+the tiles' spot bank of the new tag over two register stages, so every option of
+a walk sees exactly one spot.
+
+The walk has 256 steps of one frame each. In step k the sequencer reads record
+k of every record bank and hands it to its tile, so tile t evaluates option
+256 t + k. Even tiles read in slot 0 and odd tiles in slot 2.
+
+Stream s carries the words of tiles 2s and 2s + 1. If the first word of a walk
+leaves at cycle T0, the word of option 256 t + k leaves at T0 + 4k + 2 (t mod 2)
+on stream floor(t / 2). A record whose loaded flag is clear produces no word and
+writes no prior, but keeps its slot. Options 0 and 2,047 always produce a word so
+that the first and last flags are seen. For an option that is not loaded, the
+word has zero changes, zero saturation flags, the not-loaded flag set, and its
+put flag taken from the record.
+
+For a loaded option, the new Greeks are written to the prior bank as the word
+leaves.
+
+Vol and rate ticks
+~~~~~~~~~~~~~~~~~~
+
+A vol or rate tick updates one option through the refresh queue, which has
+`REFRESH_DEPTH` entries. An entry holds the option index, a vol, a rate and two
+flags that say which of them the ticks replaced. A tick for an option already
+queued (and not yet issued) updates that entry, so the latest tick wins. A tick
+that finds the queue full, with no entry for its option, is dropped, counted and
+sets the sticky overflow bit.
+
+A queued entry is issued when no earlier refresh of its option is in flight. The
+refresh reads the record, replaces vol or rate as the entry says, computes the
+derived terms in the function pipeline and writes the whole record back. The
+record read and write each use the bank's own slot. Each bank holds the record
+read for a refresh and the record to be written back in its own registers, so
+the pipeline can serve any bank in any of its refresh issue slots. The function
+pipeline takes refreshes in slots 1 to 3, and in slot 0 when no spot waits.
+
+Loads
+~~~~~
+
+A load command goes through the refresh path. It waits for a free queue entry,
+is never dropped, and replaces a queued tick entry of the same option. Its
+write-back writes the staged record with the derived terms computed and the
+loaded flag set. After that write-back, the option's prior word is cleared to
+zero in the prior bank's APB slot.
+
+Clear
+~~~~~
+
+A clear command writes every record with all fields zero and loaded clear, one
+record of each bank per frame in the APB slot, so it takes 256 frames. When it
+starts, the queued tick entries are discarded and the write-backs of refreshes
+in flight are cancelled. Vol and rate ticks are ignored until it ends. After a
+clear, no record is loaded until it is loaded again.
+
+Bank slots
+~~~~~~~~~~
+
+Each SRAM has one read-write port, and each bank uses the 4-cycle frame with a
+fixed slot for each use. Odd banks are offset by two cycles.
+
+=========  ==========  ===============  ===============  ==========
+Frame slot Record bank  Record bank      Prior bank       Prior bank
+           even tile    odd tile         even tile        odd tile
+=========  ==========  ===============  ===============  ==========
+0          walk read    refresh write    see below        see below
+1          refresh read APB access
+2          refresh      walk read
+           write
+3          APB access   refresh read
+=========  ==========  ===============  ===============  ==========
+
+The prior bank of a tile uses walk read, result write-back and APB access slots
+placed so that the prior word arrives one cycle before the tile's result, and
+the top keeps one holding register per tile.
+
+
+Latency
+-------
+
+=======================================================  ======
+Step                                                     Cycles
+=======================================================  ======
+tick register and decode                                 2
+wait for the spot issue slot                             0 to 3
+log and reciprocal (`FUNC_SPOT_LATENCY`)                 9
+wait for the walk-start frame boundary                   0 to 3
+record read                                              1
+tile, record in to result out (`TILE_LATENCY`)           22
+delta register, subtract and saturate                    2
+output register                                          1
+first option's change after the tick                     at most 43
+=======================================================  ======
+
+The requirement is 48 cycles at most.
+
+
+Resets
+------
+
+`rst_core_n` and `presetn` are active low and asserted asynchronously. Each goes
+through a reset synchroniser into its domain, and the synchronised reset is
+applied synchronously. Each reset must be held low for at least 8 cycles of
+`pclk` (80 cycles of `clk_core`).
+
+`rst_core_n` clears the core logic, the refresh queue, pending walks, the walk
+tag, spot-valid and the frame counter. The SRAM contents are kept. The tick port
+ignores ticks until 8 cycles after `rst_core_n` rises.
+
+`presetn` clears the APB registers and any open command request. The core always
+finishes a command that it has accepted. After `presetn` rises, the APB side
+holds off staged-word writes and table commands until the core's command busy
+level, seen through a synchroniser, is low.
+
+Each domain sees the other's reset through a synchroniser. A table command while
+the core is in reset completes at once with PSLVERR.
