@@ -1,43 +1,28 @@
-"""Bit-exact reference model of Erbachel-GRK (doc/spec.rst).
-
-Every value is a raw integer: a Qi.f value v is held as v * 2^f, a signed
-24-bit two's-complement number unless stated. The arithmetic is plain Python
-integers; floating point appears only in host_fields(), which stands in for
-host software, and in the coefficient generator (model/gen_coeffs.py).
-
-Use:
-
-    import sys; sys.path.insert(0, 'model')
-    import grk_model as m
-    chain = m.Chain()
-    chain.load(0, m.host_fields(100.0, 1.0, 0.2, 0.05, put=False))
-    words = chain.walk(100 << 12, tag=1)
-"""
+"""Bit-exact reference model of Erbachel-GRK on raw fixed-point integers."""
 
 import os
 import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
-import gen_coeffs  # noqa: E402  (same directory)
+import gen_coeffs  # noqa: E402
 
-# ---------------------------------------------------------------------------
-# Constants (rtl/grk_pkg.sv and doc/spec.rst)
-# ---------------------------------------------------------------------------
-
+# Sizes
 OPTIONS = 2048
 TILES = 8
 BANK_WORDS = 256
 STREAMS = 4
 
+# Word limits
 WORD_MIN = -(1 << 23)
 WORD_MAX = (1 << 23) - 1
 MASK24 = (1 << 24) - 1
 
+# Q2.22 constants
 ONE_Q222 = 1 << 22
-LN2 = 2907270           # ln 2 in Q2.22
-LOG2E = 6051102         # log2 e in Q2.22
+LN2 = 2907270
+LOG2E = 6051102
 
-# Clamps, raw
+# Clamp limits
 SPOT_MIN = 4096
 SPOT_MAX = WORD_MAX
 VOL_MIN = 1 << 14
@@ -46,7 +31,7 @@ RATE_MIN = -(1 << 20)
 RATE_MAX = 1 << 20
 VST_MIN = 256
 
-# Fraction bits of the record fields and the Greeks
+# Fraction bits
 F_LOG_STRIKE = 20
 F_EXPIRY = 18
 F_ROOT_EXPIRY = 20
@@ -65,7 +50,7 @@ F_D = 16
 GREEK_NAMES = ("delta", "gamma", "vega", "theta", "vanna")
 GREEK_FRAC = (22, 14, 11, 8, 18)
 
-# Record layout: name -> bit offset of the 24-bit field
+# Record field offsets
 RECORD_FIELDS = (
     ("log_strike", 0),
     ("expiry", 24),
@@ -81,12 +66,12 @@ RECORD_FIELDS = (
 REC_LOADED = 240
 REC_PUT = 241
 
-# Tick word
+# Tick kinds
 TICK_SPOT = 0
 TICK_VOL = 1
 TICK_RATE = 2
 
-# Output word
+# Output word bits
 OUT_INDEX = 120
 OUT_SAT = 131
 OUT_PUT = 136
@@ -95,15 +80,11 @@ OUT_LAST = 138
 OUT_TAG = 139
 OUT_NOT_LOADED = 140
 
-# ---------------------------------------------------------------------------
 # Interpolation segments
-# ---------------------------------------------------------------------------
-
 SEGMENTS = 64
 
 
 def set_segments(n):
-    """Select 32, 64 or 128 segments per function table."""
     global SEGMENTS
     if n not in gen_coeffs.SEGMENT_CHOICES:
         raise ValueError("SEGMENTS must be 32, 64 or 128")
@@ -115,26 +96,22 @@ def segment_bits():
 
 
 def table(name):
-    """Current coefficient table: list of (c2, c1, c0) raw Q2.22."""
+    """Rows of (c2, c1, c0) for the current SEGMENTS"""
     return gen_coeffs.tables(SEGMENTS)[name]
 
 
-# ---------------------------------------------------------------------------
 # Primitive operations
-# ---------------------------------------------------------------------------
-
 def to_signed24(bits):
-    """Interpret the low 24 bits of an integer as two's complement."""
     bits &= MASK24
     return bits - (1 << 24) if bits & (1 << 23) else bits
 
 
 def rne(x, s):
-    """x / 2^s rounded to nearest, ties to even (s > 0); x * 2^-s (s <= 0)."""
+    """x / 2^s, ties to even"""
     if s <= 0:
         return x << (-s)
-    q = x >> s                   # floor
-    r = x - (q << s)             # 0 <= r < 2^s
+    q = x >> s
+    r = x - (q << s)
     half = 1 << (s - 1)
     if r > half or (r == half and (q & 1)):
         q += 1
@@ -142,7 +119,7 @@ def rne(x, s):
 
 
 def sat24(x):
-    """Saturate to [-2^23, 2^23 - 1]. Returns (value, saturated)."""
+    """Saturated value and flag"""
     if x > WORD_MAX:
         return WORD_MAX, True
     if x < WORD_MIN:
@@ -151,14 +128,12 @@ def sat24(x):
 
 
 def mul(a, fa, b, fb, fr):
-    """sat(rne(a * b, fa + fb - fr)). Returns (value, saturated)."""
     return sat24(rne(a * b, fa + fb - fr))
 
 
 def add(a, fa, b, fb, fr):
-    """Align a and b exactly to max(fa, fb) fraction bits, add, round to fr
-    fraction bits and saturate. Returns (value, saturated). A subtraction is
-    add() of the negated raw value."""
+    """Both operands are aligned exactly to the finer format before the single
+    rounding. We subtract by passing the negated raw value."""
     f = max(fa, fb)
     total = (a << (f - fa)) + (b << (f - fb))
     return sat24(rne(total, f - fr))
@@ -168,13 +143,8 @@ def _sat(x):
     return sat24(x)[0]
 
 
-# ---------------------------------------------------------------------------
-# Piecewise-quadratic evaluation and the function units
-# ---------------------------------------------------------------------------
-
+# Piecewise-quadratic evaluation
 def poly_eval(coeffs, index, u16):
-    """Evaluate segment `index` of a table at u = u16 / 2^16 (spec steps 1-4).
-    coeffs is a table (list of (c2, c1, c0)) or a table name."""
     if isinstance(coeffs, str):
         coeffs = table(coeffs)
     c2, c1, c0 = coeffs[index]
@@ -185,10 +155,11 @@ def poly_eval(coeffs, index, u16):
 
 
 def mantissa_index(m22):
-    """Segment index and u16 of a 22-bit mantissa fraction."""
-    sb = segment_bits()
-    index = m22 >> (22 - sb)
-    shift = 22 - sb - 16            # 1, 0 or -1 for 32, 64, 128 segments
+    index_bits = segment_bits()
+    index = m22 >> (22 - index_bits)
+
+    # 1, 0 or -1 for 32, 64 or 128 segments
+    shift = 22 - index_bits - 16
     if shift >= 0:
         u16 = (m22 >> shift) & 0xFFFF
     else:
@@ -197,9 +168,9 @@ def mantissa_index(m22):
 
 
 def normal_index(a):
-    """Segment index and u16 of a = |d| (raw Q8.16, a < 8 * 2^16)."""
-    sb = segment_bits()
-    rest = 19 - sb                  # bits left below the index
+    """Segment and u16 of |d| in Q8.16, below 8"""
+    index_bits = segment_bits()
+    rest = 19 - index_bits
     index = a >> rest
     low = a & ((1 << rest) - 1)
     u16 = low << (16 - rest) if rest <= 16 else low >> (rest - 16)
@@ -207,15 +178,16 @@ def normal_index(a):
 
 
 def _leading_one(x):
-    """Position p of the leading one and m22 = (x - 2^p) << (22 - p)."""
+    """Leading one position and 22-bit mantissa"""
     p = x.bit_length() - 1
     frac = x - (1 << p)
     m22 = frac << (22 - p) if p <= 22 else frac >> (p - 22)
     return p, m22
 
 
+# Function units
 def log_unit(x, fx):
-    """ln x in Q4.20 for a raw input x with fx fraction bits."""
+    """ln x in Q4.20"""
     if x < 1:
         x = 1
     p, m22 = _leading_one(x)
@@ -224,7 +196,6 @@ def log_unit(x, fx):
 
 
 def recip_unit(x, fx, fy):
-    """1/x with fy fraction bits for a raw input x with fx fraction bits."""
     if x < 1:
         x = 1
     p, m22 = _leading_one(x)
@@ -233,9 +204,9 @@ def recip_unit(x, fx, fy):
 
 
 def exp_unit(y):
-    """exp(y) in Q18.6 for y in Q5.19."""
-    z = y * LOG2E                   # 41 fraction bits
-    k = z >> 41                     # floor
+    """exp of Q5.19 in Q18.6"""
+    z = y * LOG2E
+    k = z >> 41
     m22 = (z >> 19) & ((1 << 22) - 1)
     g = poly_eval(table("exp2"), *mantissa_index(m22))
     return _sat(rne(g, 16 - k))
@@ -246,7 +217,7 @@ def _abs_d(d):
 
 
 def ncdf(d):
-    """N(d) in Q2.22 for d in Q8.16."""
+    """N(d) in Q2.22 of Q8.16"""
     a = _abs_d(d)
     if a >= 8 << 16:
         n = ONE_Q222
@@ -256,51 +227,41 @@ def ncdf(d):
 
 
 def npdf(d):
-    """n(d) in Q2.22 for d in Q8.16."""
+    """n(d) in Q2.22 of Q8.16"""
     a = _abs_d(d)
     if a >= 8 << 16:
         return 0
     return poly_eval(table("npdf"), *normal_index(a))
 
 
-# ---------------------------------------------------------------------------
 # Clamps and spot terms
-# ---------------------------------------------------------------------------
-
-def _clamp(v, lo, hi):
-    # The hardware sees a 24-bit two's-complement field, so the value is
-    # taken modulo 2^24 as signed first (a signed int in range is unchanged).
+def _clamp(v, low, high):
+    # We wrap the value to a signed 24-bit field first, as the hardware sees
+    # it. A value already in range is unchanged, a value like 0xFFFFFF is -1.
     v = to_signed24(v)
-    return lo if v < lo else hi if v > hi else v
+    return low if v < low else high if v > high else v
 
 
 def clamp_spot(v):
-    """Spot tick value (24-bit signed raw Q12.12) to [4096, 2^23 - 1]."""
     return _clamp(v, SPOT_MIN, SPOT_MAX)
 
 
 def clamp_vol(v):
-    """Volatility (24-bit signed raw Q4.20) to [2^14, 2^22]."""
     return _clamp(v, VOL_MIN, VOL_MAX)
 
 
 def clamp_rate(v):
-    """Rate (24-bit signed raw Q2.22) to [-2^20, 2^20]."""
     return _clamp(v, RATE_MIN, RATE_MAX)
 
 
 def spot_terms(s_raw):
-    """(S, ln S, 1/S) of a spot tick value, after the clamp."""
+    """S, ln S and 1/S after the clamp"""
     s = clamp_spot(s_raw)
     return s, log_unit(s, F_SPOT), recip_unit(s, F_SPOT, F_INV_SPOT)
 
 
-# ---------------------------------------------------------------------------
 # Option record
-# ---------------------------------------------------------------------------
-
 def pack_record(fields, loaded, put):
-    """256-bit record from a dict of raw field values (missing fields are 0)."""
     word = 0
     for name, offset in RECORD_FIELDS:
         word |= (fields.get(name, 0) & MASK24) << offset
@@ -310,7 +271,6 @@ def pack_record(fields, loaded, put):
 
 
 def unpack_record(word):
-    """Dict of signed raw fields plus the loaded and put flags (bools)."""
     fields = {}
     for name, offset in RECORD_FIELDS:
         fields[name] = to_signed24(word >> offset)
@@ -320,8 +280,7 @@ def unpack_record(word):
 
 
 def refresh_terms(log_strike, expiry, root_expiry, vol, rate):
-    """Refresh steps 1-7 on clamped vol and rate.
-    Returns (vst, recip, drift, kdisc)."""
+    """vst, recip, drift and kdisc of clamped vol and rate"""
     vst, _ = mul(vol, 20, root_expiry, 20, 18)
     vst = max(vst, VST_MIN)
     recip = recip_unit(vst, 18, 12)
@@ -334,36 +293,29 @@ def refresh_terms(log_strike, expiry, root_expiry, vol, rate):
 
 
 def refresh(record, vol=None, rate=None):
-    """Record after a refresh. vol or rate None keeps the record's own value.
-    Both are clamped and the clamped values written back; loaded and put are
-    kept."""
-    f = unpack_record(record)
-    f["vol"] = clamp_vol(f["vol"] if vol is None else vol)
-    f["rate"] = clamp_rate(f["rate"] if rate is None else rate)
+    """A vol or rate of None keeps the record's own value. Either way the
+    clamped value is written back."""
+    fields = unpack_record(record)
+    fields["vol"] = clamp_vol(fields["vol"] if vol is None else vol)
+    fields["rate"] = clamp_rate(fields["rate"] if rate is None else rate)
     vst, recip, drift, kdisc = refresh_terms(
-        f["log_strike"], f["expiry"], f["root_expiry"], f["vol"], f["rate"])
-    f["vol_root"] = vst
-    f["recip"] = recip
-    f["drift"] = drift
-    f["disc_strike"] = kdisc
-    return pack_record(f, f["loaded"], f["put"])
+        fields["log_strike"], fields["expiry"], fields["root_expiry"],
+        fields["vol"], fields["rate"])
+    fields["vol_root"] = vst
+    fields["recip"] = recip
+    fields["drift"] = drift
+    fields["disc_strike"] = kdisc
+    return pack_record(fields, fields["loaded"], fields["put"])
 
 
 def load_record(staged):
-    """Record written by a load: the refresh of the staged record, loaded set,
-    put from the staged record."""
-    f = unpack_record(refresh(staged))
-    return pack_record(f, True, f["put"])
+    fields = unpack_record(refresh(staged))
+    return pack_record(fields, True, fields["put"])
 
 
-# ---------------------------------------------------------------------------
 # Tile
-# ---------------------------------------------------------------------------
-
 def tile_greeks(spot, record):
-    """Greeks of one option (tile steps 1-20).
-    spot is (S, ln S, 1/S). Returns ([delta, gamma, vega, theta, vanna],
-    [5 saturation flags])."""
+    """Greeks and their saturation flags for spot terms (S, ln S, 1/S)"""
     s, ln_s, inv_s = spot
     r = unpack_record(record)
     ln_k = r["log_strike"]
@@ -376,49 +328,54 @@ def tile_greeks(spot, record):
     kdisc = r["disc_strike"]
     put = r["put"]
 
-    x, _ = add(ln_s, 20, -ln_k, 20, 20)                     # 1
-    xr, _ = mul(x, 20, recip, 12, 16)                       # 2
-    d1, _ = add(xr, 16, drift, 16, 16)                      # 3
-    d2, _ = add(d1, 16, -vst, 18, 16)                       # 4
-    nd1_cdf = ncdf(d1)                                      # 5
+    # d1 and d2
+    x, _ = add(ln_s, 20, -ln_k, 20, 20)
+    xr, _ = mul(x, 20, recip, 12, 16)
+    d1, _ = add(xr, 16, drift, 16, 16)
+    d2, _ = add(d1, 16, -vst, 18, 16)
+    nd1_cdf = ncdf(d1)
     nd2_cdf = ncdf(d2)
     nd1 = npdf(d1)
-    if put:                                                 # 6
+
+    # Delta
+    if put:
         delta, delta_sat = add(nd1_cdf, 22, -ONE_Q222, 22, 22)
     else:
         delta, delta_sat = nd1_cdf, False
-    sn, _ = mul(s, 12, nd1, 22, 13)                         # 7
-    vega, vega_sat = mul(sn, 13, sqt, 20, 11)               # 8
-    ns, _ = mul(nd1, 22, inv_s, 22, 23)                     # 9
-    gamma, gamma_sat = mul(ns, 23, recip, 12, 14)           # 10
-    snv, _ = mul(sn, 13, vst, 18, 9)                        # 11
-    t1, _ = mul(snv, 9, hit, 15, 8)                         # 12
-    rk, _ = mul(rate, 22, kdisc, 6, 8)                      # 13
-    nq = ONE_Q222 - nd2_cdf if put else nd2_cdf             # 14
-    t2, _ = mul(rk, 8, nq, 22, 8)                           # 15
-    if put:                                                 # 16
+
+    # Vega and gamma
+    sn, _ = mul(s, 12, nd1, 22, 13)
+    vega, vega_sat = mul(sn, 13, sqt, 20, 11)
+    ns, _ = mul(nd1, 22, inv_s, 22, 23)
+    gamma, gamma_sat = mul(ns, 23, recip, 12, 14)
+
+    # Theta
+    snv, _ = mul(sn, 13, vst, 18, 9)
+    t1, _ = mul(snv, 9, hit, 15, 8)
+    rk, _ = mul(rate, 22, kdisc, 6, 8)
+    nq = ONE_Q222 - nd2_cdf if put else nd2_cdf
+    t2, _ = mul(rk, 8, nq, 22, 8)
+    if put:
         theta, theta_sat = add(-t1, 8, t2, 8, 8)
     else:
         theta, theta_sat = add(-t1, 8, -t2, 8, 8)
-    nd, _ = mul(nd1, 22, d2, 16, 20)                        # 17
-    nds, _ = mul(nd, 20, sqt, 20, 18)                       # 18
-    vn, _ = mul(nds, 18, recip, 12, 18)                     # 19
-    vanna, vanna_sat = add(-vn, 18, 0, 18, 18)              # 20
+
+    # Vanna
+    nd, _ = mul(nd1, 22, d2, 16, 20)
+    nds, _ = mul(nd, 20, sqt, 20, 18)
+    vn, _ = mul(nds, 18, recip, 12, 18)
+    vanna, vanna_sat = add(-vn, 18, 0, 18, 18)
 
     return ([delta, gamma, vega, theta, vanna],
             [delta_sat, gamma_sat, vega_sat, theta_sat, vanna_sat])
 
 
 def greek_change(new, prior, index_of_greek):
-    """add(new, f, -prior, f, f) in the Greek's own format."""
     f = GREEK_FRAC[index_of_greek]
     return add(new, f, -prior, f, f)
 
 
-# ---------------------------------------------------------------------------
 # Prior, output and tick words
-# ---------------------------------------------------------------------------
-
 def pack_prior(greeks):
     word = 0
     for i, g in enumerate(greeks):
@@ -431,8 +388,6 @@ def unpack_prior(word):
 
 
 def pack_output(index, changes, sat_flags, put, first, last, tag, not_loaded):
-    """144-bit output word. Saturation flag of delta in bit 131, ... vanna in
-    bit 135 (the same order as the changes)."""
     word = 0
     for i, c in enumerate(changes):
         word |= (c & MASK24) << (24 * i)
@@ -461,30 +416,23 @@ def unpack_output(word):
 
 
 def pack_tick(kind, index, value):
-    """64-bit tick word: kind in 63:62, index in 42:32, value in 23:0."""
     return ((kind & 3) << 62) | ((index & 0x7FF) << 32) | (value & MASK24)
 
 
 def unpack_tick(word):
-    """(kind, index, signed value) of a tick word."""
     return (word >> 62) & 3, (word >> 32) & 0x7FF, to_signed24(word)
 
 
-# ---------------------------------------------------------------------------
-# Host helper (floating point, stands in for host software)
-# ---------------------------------------------------------------------------
-
+# Host software
 def _host_round(value, frac):
-    # Python round() of a float is half-even. Values beyond the format are
-    # saturated so the field stays 24 bits.
+    # Python rounds a float half to even, like the host. We saturate values
+    # beyond the format so the field stays 24 bits.
     return _sat(round(value * (1 << frac)))
 
 
 def host_fields(strike, expiry_years, vol, rate, put):
-    """Staged record for a load, as host software would compute it: ln K,
-    T, sqrt(T) and 1/(2T) in double precision, each rounded half-even to its
-    format. vol and rate are rounded too; the load's refresh clamps them.
-    The derived fields and the loaded flag are zero."""
+    """Staged record of a load in double precision. We round vol and rate
+    but leave their clamp to the load's refresh."""
     import math
     t = float(expiry_years)
     fields = {
@@ -498,24 +446,21 @@ def host_fields(strike, expiry_years, vol, rate, put):
     return pack_record(fields, False, put)
 
 
-# ---------------------------------------------------------------------------
 # Architectural state
-# ---------------------------------------------------------------------------
-
 def option_place(o):
-    """(tile, address) of option o."""
+    """Tile and address"""
     return o // BANK_WORDS, o % BANK_WORDS
 
 
 def option_slot(o):
-    """(stream, cycle offset from the walk's first word) of option o."""
+    """Stream and cycle offset in a walk"""
     t, k = option_place(o)
     return t // 2, 4 * k + 2 * (t % 2)
 
 
 class Chain:
-    """Records, priors and loaded flags of the 2,048 options. Ticks and loads
-    are applied as completed refreshes (the state after the write-back)."""
+    """Ticks and loads take effect at once, as if their refresh had already
+    written back."""
 
     def __init__(self):
         self.records = [0] * OPTIONS
@@ -525,7 +470,6 @@ class Chain:
         return bool((self.records[index] >> REC_LOADED) & 1)
 
     def load(self, index, staged_record):
-        """Load command: refreshed staged record, loaded set, prior cleared."""
         self.records[index] = load_record(staged_record)
         self.priors[index] = 0
 
@@ -536,7 +480,6 @@ class Chain:
         self.records[index] = refresh(self.records[index], rate=r)
 
     def tick(self, word):
-        """Apply a vol or rate tick word; spot and ignored kinds do nothing."""
         kind, index, value = unpack_tick(word)
         if kind == TICK_VOL:
             self.tick_vol(index, value)
@@ -544,17 +487,14 @@ class Chain:
             self.tick_rate(index, value)
 
     def clear(self):
-        """Clear command: every record zero, loaded clear. Priors are kept
-        (a load clears an option's prior)."""
+        # Priors stay. Only a load clears an option's prior.
         self.records = [0] * OPTIONS
 
     def read_back(self, index):
         return self.records[index]
 
     def walk(self, spot_raw, tag):
-        """One walk with spot tick value spot_raw. Returns the output words as
-        (stream, cycle_offset, word) in output order, and updates the priors
-        of the loaded options."""
+        """Words of one walk as (stream, cycle offset, word), in output order"""
         spot = spot_terms(spot_raw)
         out = []
         for k in range(BANK_WORDS):
@@ -572,11 +512,14 @@ class Chain:
         put = bool((record >> REC_PUT) & 1)
         first = o == 0
         last = o == OPTIONS - 1
+
+        # Unloaded options give no word, except the first and last
         if not self.loaded(o):
             if first or last:
                 return pack_output(o, [0] * 5, [False] * 5, put, first, last,
                                    tag, True)
             return None
+
         greeks, greek_sat = tile_greeks(spot, record)
         prior = unpack_prior(self.priors[o])
         changes = []

@@ -1,47 +1,5 @@
 #!/usr/bin/env python3
-"""Cycle-level simulation of the refresh queue drain (doc/spec.rst, "Vol and
-rate ticks").
-
-Machine modelled, one step per clk_core cycle:
-
-- Frames of 4 cycles. A tick on the port at cycle c is decoded at c + 2: a
-  spot tick then sets the pending spot, a vol or rate tick enters the queue.
-- The queue has REFRESH_DEPTH entries (rtl/grk_pkg.sv). A tick for an option
-  with a queued (not issued) entry merges into it. Otherwise it takes a free
-  entry, or is dropped when the queue is full.
-- The function pipeline issues one refresh in each of slots 1, 2 and 3 of a
-  frame, and in slot 0 when no spot waits (a waiting spot takes slot 0). It
-  takes the oldest eligible entry: its bank has not served a refresh read in
-  the bank's current frame (odd banks' frames are offset by two cycles), and
-  no refresh of the same option is in flight. An issued refresh is in flight
-  for FUNC_REFRESH_LATENCY + 8 cycles (read, pipeline, write-back).
-- By default occupancy is sampled after the cycle's enqueue and before its
-  issue, and a tick is dropped if it finds the queue full at that point (a
-  full flag from the registered count, blind to an issue in the same cycle).
-  With --issue-first, an issue frees its entry before the same cycle's
-  enqueue and sample, which is one entry more lenient.
-
-Feed contract obeyed by every pattern (checked again after each run):
-
-- at most one tick per cycle,
-- a spot tick in every frame, in a fixed port slot chosen by the pattern
-  (whatever the slot, a spot then waits at every slot 0, which takes slot 0
-  away from the refreshes; the slot only moves the free port cycles),
-- per bank, at most 16 + floor(W / 4) vol or rate ticks in any window of W
-  cycles.
-
-Why the worst case is two full banks plus one: the ticks come at most three
-a frame (the spot takes the fourth port cycle) and three refreshes issue a
-frame, so the total backlog only grows in a frame that wastes an issue slot,
-which needs all queued entries to sit in at most two banks (or to wait for
-an in-flight refresh of their option). A bank fed at its contract limit keeps
-at most 16 entries, as it issues one a frame. Two banks held there and a
-fresh entry of a third bank in the same cycle give 16 + 16 + 1.
-
-Run: python3 model/queue_bound.py [--frames N] [--seeds N] [--depth N]
-        [--issue-first]
-The exit status is 1 when some pattern dropped a tick.
-"""
+"""Cycle-level check of the refresh queue depth under the feed contract."""
 
 import argparse
 import os
@@ -49,12 +7,14 @@ import random
 import re
 import sys
 
+# Single-threaded numpy
 os.environ.setdefault("OPENBLAS_NUM_THREADS", "1")
 os.environ.setdefault("OMP_NUM_THREADS", "1")
 import numpy  # noqa: E402
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 
+# Sizes and timing
 BANKS = 8
 BANK_WORDS = 256
 BURST = 16
@@ -62,7 +22,7 @@ DECODE = 2
 
 
 def read_pkg(name, default):
-    """Constant from rtl/grk_pkg.sv."""
+    """Integer localparam of grk_pkg, or the default"""
     path = os.path.join(ROOT, "rtl", "grk_pkg.sv")
     try:
         with open(path) as fh:
@@ -75,6 +35,8 @@ def read_pkg(name, default):
 
 REFRESH_DEPTH = read_pkg("REFRESH_DEPTH", 32)
 FUNC_REFRESH_LATENCY = read_pkg("FUNC_REFRESH_LATENCY", 16)
+
+# Read, pipeline and write-back
 IN_FLIGHT = FUNC_REFRESH_LATENCY + 8
 
 
@@ -83,27 +45,21 @@ def bank_of(option):
 
 
 def bank_frame(bank, cycle):
-    """Frame number of a bank; odd banks are offset by two cycles."""
+    """Frame of a bank, odd banks two cycles late"""
     return (cycle - 2 * (bank % 2)) // 4
 
 
-# ---------------------------------------------------------------------------
 # Feed contract
-# ---------------------------------------------------------------------------
-
 class Contract:
-    """Per-bank window limit: at most BURST + floor(W / 4) ticks in any
-    window of W cycles.
+    """At most BURST + floor(W / 4) ticks of a bank in any W cycles"""
 
-    A new tick at cycle c, the n-th of its bank (from 0), only creates
-    windows ending at c; the tightest start at an earlier tick i of the bank
-    (cycle t_i) and hold n - i + 1 ticks in W = c - t_i + 1 cycles. With
-    c + 1 = 4q + r and t_i = 4a_i + b_i, floor(W / 4) = q - a_i - [b_i > r],
-    so the tick is allowed when, for r = (c + 1) mod 4,
-
-        max over i of (a_i - i + [b_i > r])  <=  BURST - 1 + q - n
-
-    and the four running maxima (one per r) make the test O(1)."""
+    # A new tick at cycle c, the n-th of its bank counted from 0, only adds
+    # windows that end at c. The tightest of them start at an earlier tick i
+    # of the bank at cycle t_i and hold n - i + 1 ticks in W = c - t_i + 1
+    # cycles. With c + 1 = 4q + r and t_i = 4a_i + b_i, floor(W / 4) is
+    # q - a_i - [b_i > r]. So the tick is allowed when the largest
+    # a_i - i + [b_i > r] over all i is at most BURST - 1 + q - n. We keep
+    # that maximum for each r, which makes the test constant time.
 
     def __init__(self):
         self.count = [0] * BANKS
@@ -126,8 +82,7 @@ class Contract:
 
 
 def check_contract(trace):
-    """Independent brute-force check of a whole trace [(cycle, kind,
-    option)]: every window between two ticks of a bank."""
+    """Brute-force check of a trace, independent of Contract"""
     per_bank = [[] for _ in range(BANKS)]
     last = None
     spot_frames = set()
@@ -148,17 +103,14 @@ def check_contract(trace):
             assert numpy.all(count <= BURST + window // 4), "bank window exceeded"
 
 
-# ---------------------------------------------------------------------------
 # Queue and pipeline
-# ---------------------------------------------------------------------------
-
 class RefreshQueue:
 
     def __init__(self, depth):
         self.depth = depth
-        self.entries = []           # options, oldest first
-        self.in_flight = {}         # option -> cycle its refresh completes
-        self.bank_used = {}         # bank -> bank frame of its last read
+        self.entries = []           # oldest first
+        self.in_flight = {}         # completion cycle by option
+        self.bank_used = {}         # frame of last read by bank
         self.spot_waiting = False
         self.dropped = 0
         self.merged = 0
@@ -196,13 +148,12 @@ class RefreshQueue:
 
 
 def simulate(pattern, frames, depth, issue_first=False):
-    """Run a pattern for a number of frames. Returns the queue and trace."""
     queue = RefreshQueue(depth)
     contract = Contract()
     trace = []
-    decoding = {}                   # cycle -> tick decoded in that cycle
+    decoding = {}                   # ticks by decode cycle
     for cycle in range(4 * frames):
-        # port: one tick per cycle, a spot in the pattern's slot of each frame
+        # Port
         if cycle % 4 == pattern.spot_slot:
             tick = ("spot", None)
         else:
@@ -216,28 +167,34 @@ def simulate(pattern, frames, depth, issue_first=False):
         if tick is not None:
             trace.append((cycle, tick[0], tick[1]))
             decoding[cycle + DECODE] = tick
+
+        # By default we sample occupancy after the enqueue and before the
+        # issue, since the full flag comes from the registered count and is
+        # blind to a same-cycle issue. With --issue-first the issue frees its
+        # entry first, which is one entry more lenient.
         if issue_first:
             queue.issue(cycle)
-        # decode
+
+        # Decode
         tick = decoding.pop(cycle, None)
         if tick is not None:
             if tick[0] == "spot":
                 queue.spot_waiting = True
             else:
                 queue.enqueue(tick[1])
+
+        # Occupancy
         if len(queue.entries) > queue.peak:
             queue.peak = len(queue.entries)
             queue.peak_cycle = cycle
+
+        # Issue
         if not issue_first:
             queue.issue(cycle)
     return queue, trace
 
 
-# ---------------------------------------------------------------------------
-# Tick patterns. next() returns the option of the vol or rate tick to send in
-# this cycle, or None. Each pattern only sends what the contract allows.
-# ---------------------------------------------------------------------------
-
+# Tick patterns
 class Pattern:
     name = "pattern"
     spot_slot = 2
@@ -246,17 +203,20 @@ class Pattern:
         self.serial = [0] * BANKS
 
     def with_spot_slot(self, slot):
+        # A spot waits at every slot 0 whatever its port slot, so the port
+        # slot only moves the free port cycles.
         self.spot_slot = slot
         self.name += ", spot in port slot %d" % slot
         return self
 
     def fresh(self, bank):
-        """A new option of a bank, cycling through its 256 options."""
+        """Next option of a bank, in turn"""
         option = bank * BANK_WORDS + self.serial[bank] % BANK_WORDS
         self.serial[bank] += 1
         return option
 
     def next(self, cycle, contract, queue):
+        """Option of this cycle's vol or rate tick, or None"""
         raise NotImplementedError
 
 
@@ -277,7 +237,7 @@ class RoundRobin(Pattern):
 
 
 class BurstRotate(Pattern):
-    """Bursts of `size` ticks to one bank after another."""
+    """Bursts to one bank after another"""
 
     def __init__(self, size=16):
         super().__init__()
@@ -297,8 +257,7 @@ class BurstRotate(Pattern):
 
 
 class AllBanksInterleaved(Pattern):
-    """All eight banks burst at once, interleaved, then go quiet until
-    their allowance is back, and burst again."""
+    """Interleaved bursts of all banks, then quiet until refilled"""
     name = "all eight banks bursting interleaved, repeated"
 
     def __init__(self):
@@ -322,9 +281,7 @@ class AllBanksInterleaved(Pattern):
 
 
 class GreedyHot(Pattern):
-    """Every free cycle goes to the hot bank that the contract allows, in a
-    fixed priority order, so the first banks are held at their limit and
-    the others take what is left."""
+    """Hot banks in fixed priority, the first held at their limit"""
 
     def __init__(self, banks):
         super().__init__()
@@ -339,12 +296,9 @@ class GreedyHot(Pattern):
 
 
 class MostBacklogged(Pattern):
-    """Feed the bank with the largest backlog that the contract allows:
-    entries of a backlogged bank cannot leave faster than one a frame, so
-    they are the ones that stay. With retick, the tick goes preferably to an
-    option of that bank whose refresh is in flight, so its entry has to wait
-    (up to six frames) as well. With a seed, ties and idle cycles are
-    random."""
+    """We feed the most backlogged bank, because a bank drains only one
+    entry a frame. With retick we prefer an option of that bank whose refresh
+    is in flight, so the new entry also waits up to six frames."""
 
     def __init__(self, banks=range(BANKS), retick=False, seed=None, idle=()):
         super().__init__()
@@ -384,9 +338,7 @@ class MostBacklogged(Pattern):
 
 
 class InFlightRetick(Pattern):
-    """Re-tick options whose refresh is in flight (not queued), so their new
-    entries must wait, and fill the rest with new options of the same
-    banks."""
+    """Re-ticks of in-flight options, then fresh options"""
 
     def __init__(self, banks):
         super().__init__()
@@ -407,8 +359,7 @@ class InFlightRetick(Pattern):
 
 
 class FewOptions(Pattern):
-    """Ticks cycle over a small set of options per bank: merges and
-    in-flight waits instead of fresh entries."""
+    """Few options per bank, for merges and in-flight waits"""
 
     def __init__(self, per_bank, banks):
         super().__init__()
@@ -428,7 +379,7 @@ class FewOptions(Pattern):
 
 
 class RandomFeed(Pattern):
-    """Random bank, random option, random idle cycles, within the contract."""
+    """Random banks, options and idle cycles"""
 
     def __init__(self, seed, hot=None):
         super().__init__()
@@ -449,7 +400,7 @@ class RandomFeed(Pattern):
 
 
 def patterns(seeds):
-    """Pattern factories (each call gives the pattern from its start)."""
+    """Factories, each giving a pattern from its start"""
     result = [
         lambda: RoundRobin(),
         lambda: BurstRotate(16),
@@ -517,7 +468,7 @@ def main(argv=None):
         queue, trace = simulate(pattern, args.frames, args.depth,
                                 args.issue_first)
         check_contract(trace)
-        # the same feed against an unbounded queue gives the depth it needs
+        # Depth needed, same feed on an unbounded queue
         unbounded, _ = simulate(make(), args.frames, 1 << 30, args.issue_first)
         ticks = sum(1 for _, kind, _ in trace if kind == "tick")
         print("%-72s %4d %4d %7d %6d %6d" % (pattern.name, queue.peak,

@@ -1,23 +1,4 @@
-"""Checks of the bit-exact reference model (model/grk_model.py) and the
-coefficient generator (model/gen_coeffs.py).
-
-Run: python3 -m pytest -q tests/test_model.py
-
-The Black-Scholes checks compare the fixed-point Greeks with double-precision
-Black-Scholes at the host's (unrounded) inputs. The tolerance of each Greek is
-an error budget built from the formats of doc/spec.rst, see error_budget():
-every rounding inside the block contributes half a step of its format, the
-rounding of each input to its format (spot, ln K, T, sqrt T, 1/(2T), vol,
-rate) its actual error, both propagated through the first-order
-sensitivities, and every table lookup its interpolation bound
-
-    |f'''| h^3 / (72 sqrt 3) + 5 half-steps of Q2.22
-
-(quadratic through three equally spaced points over a segment of width h,
-plus three coefficient roundings and two evaluation roundings). The budget is
-then multiplied by 1.25 to cover second-order terms and one step of the
-Greek's format is added.
-"""
+"""Checks of the reference model and the coefficient generator."""
 
 import math
 import os
@@ -33,10 +14,7 @@ import gen_coeffs  # noqa: E402
 import grk_model as m  # noqa: E402
 
 
-# ---------------------------------------------------------------------------
 # Double-precision Black-Scholes
-# ---------------------------------------------------------------------------
-
 def phi(x):
     return math.exp(-0.5 * x * x) / math.sqrt(2.0 * math.pi)
 
@@ -46,7 +24,7 @@ def cdf(x):
 
 
 def black_scholes(S, K, T, v, r, put):
-    """delta, gamma, vega, theta (per year), vanna."""
+    """Greeks with theta per year"""
     sq = math.sqrt(T)
     d1 = (math.log(S / K) + (r + 0.5 * v * v) * T) / (v * sq)
     d2 = d1 - v * sq
@@ -62,64 +40,64 @@ def black_scholes(S, K, T, v, r, put):
     return [delta, gamma, vega, theta, vanna]
 
 
-# ---------------------------------------------------------------------------
-# Error budget from the formats (SEGMENTS = 64)
-# ---------------------------------------------------------------------------
-
+# Error budget for 64 segments
 def half(f):
-    """Half a step of a format with f fraction bits."""
+    """Half a step of f fraction bits"""
     return 2.0 ** -(f + 1)
 
 
 def table_error(d3_max, width):
-    """Interpolation bound of a quadratic table plus its roundings."""
+    # Quadratic through three equally spaced points, plus three coefficient
+    # roundings and two evaluation roundings.
     return d3_max * width ** 3 / (72.0 * math.sqrt(3.0)) + 5 * half(22)
 
 
-SEG = 64
-E_LN = table_error(2.0, 1.0 / SEG)        # ln(1+f): |f'''| = 2/(1+f)^3
-E_RC = table_error(6.0, 1.0 / SEG)        # 1/(1+f): |f'''| = 6/(1+f)^4
-E_EX = table_error(2 * math.log(2) ** 3, 1.0 / SEG)   # 2^f
-E_N = table_error(phi(0.0), 8.0 / SEG)    # N''' = phi'', max phi(0)
+SEGMENTS = 64
+
+# Largest third derivatives of ln(1 + f), 1/(1 + f), 2^f, N and phi
+E_LN = table_error(2.0, 1.0 / SEGMENTS)
+E_RC = table_error(6.0, 1.0 / SEGMENTS)
+E_EX = table_error(2 * math.log(2) ** 3, 1.0 / SEGMENTS)
+E_N = table_error(phi(0.0), 8.0 / SEGMENTS)
 E_PHI = table_error(max(abs(3 * x - x ** 3) * phi(x)
                         for x in [i / 1000.0 for i in range(8001)]),
-                    8.0 / SEG)            # phi''' = (3x - x^3) phi
+                    8.0 / SEGMENTS)
 
 
 def phi_max(d, e):
-    """Largest phi over [d - e, d + e]."""
+    """Largest phi over d +- e"""
     a = max(0.0, abs(d) - e)
     return phi(a)
 
 
 def dphi_max(d, e):
-    """Largest |phi'(x)| = |x| phi(x) over [d - e, d + e]."""
-    lo = max(0.0, abs(d) - e)
-    hi = abs(d) + e
-    if lo <= 1.0 <= hi:
+    """Largest |x| phi(x) over d +- e"""
+    low = max(0.0, abs(d) - e)
+    high = abs(d) + e
+    if low <= 1.0 <= high:
         return phi(1.0)
-    return max(lo * phi(lo), hi * phi(hi))
+    return max(low * phi(low), high * phi(high))
 
 
 def input_error(value, frac):
-    """Error of the host's (or the feed's) rounding of value to frac bits."""
+    """Rounding error of a host or feed value"""
     return abs(round(value * 2 ** frac) / 2.0 ** frac - value)
 
 
 def table_n_error(d, e):
-    """Error of N(d): the table's below |d| = 8, the clamp's beyond."""
+    """Table error below |d| = 8, clamp error beyond"""
     return E_N if abs(d) - e < 8.0 else 0.5 * math.erfc(8.0 / math.sqrt(2.0))
 
 
 def table_phi_error(d, e):
-    """Error of n(d): the table's below |d| = 8, the clamp's beyond."""
+    """Table error below |d| = 8, clamp error beyond"""
     return E_PHI if abs(d) - e < 8.0 else phi(8.0)
 
 
 def error_budget(S, K, T, v, r, put):
-    """Bound on |model - Black-Scholes| of each Greek, first order. Input
-    roundings (spot, and the host's ln K, T, sqrt T, 1/(2T), vol, rate) are
-    taken as they are; every rounding inside the block as half a step."""
+    """First-order bound on the model's error for each Greek. We take the
+    input roundings at their actual size and every internal rounding at half
+    a step, and propagate both through the sensitivities."""
     sq = math.sqrt(T)
     vst = v * sq
     recip = 1.0 / vst
@@ -135,12 +113,12 @@ def error_budget(S, K, T, v, r, put):
     e_v = input_error(v, 20)
     e_r = input_error(r, 22)
 
-    # Spot terms: S rounded to Q12.12; ln S = (p - 12) LN2 + g rounded to
-    # Q4.20, LN2 within half a Q2.22 step, |p - 12| <= 11; 1/S from the
-    # reciprocal table (relative error at most twice its absolute error,
-    # as the table value is at least 1/2) rounded to Q2.22.
+    # Spot terms
     e_s_rel = input_error(S, 12) / S
+    # The LN2 error counts up to 11 times in ln S.
     e_lns = e_s_rel + 11 * half(22) + E_LN + half(20)
+    # The table value is at least 1/2, so its relative error is at most
+    # twice its absolute error.
     e_inv_s = (e_s_rel + 2 * E_RC) / S + half(22)
     e_x = e_lns + e_lnk
 
@@ -152,13 +130,15 @@ def error_budget(S, K, T, v, r, put):
                + 0.5 * e_vst + half(16))
     e_d1 = abs(x) * e_recip + e_x * recip + half(16) + e_drift + half(16)
     e_d2 = e_d1 + e_vst + half(16)
-    # exp: ly rounded to Q5.19, LOG2E within half a Q2.22 step, the 2^f
-    # table, the fraction of z truncated to 22 bits, result rounded to Q18.6
+
+    # Discounted strike
     ly = math.log(K) - rt
+    # The exponential adds the LOG2E error and the 22-bit truncation of z.
     e_kd = (kd * (e_lnk + e_rt + half(19) + math.log(2) * abs(ly) * half(22)
                   + E_EX + math.log(2) * 2.0 ** -22)
             + half(6))
 
+    # Greeks
     p1 = phi_max(d1, e_d1)
     p2 = phi_max(d2, e_d2)
     e_nd1 = table_phi_error(d1, e_d1) + dphi_max(d1, e_d1) * e_d1
@@ -198,11 +178,13 @@ def check_against_black_scholes(S, K, T, v, r, put):
     want = black_scholes(S, K, T, v, r, put)
     budget = error_budget(S, K, T, v, r, put)
     for i, name in enumerate(m.GREEK_NAMES):
-        tol = 1.25 * budget[i] + 2.0 ** -m.GREEK_FRAC[i]
-        assert abs(got[i] - want[i]) <= tol, (
+        # We scale the budget by 1.25 for the second-order terms and add
+        # one step of the Greek's format.
+        tolerance = 1.25 * budget[i] + 2.0 ** -m.GREEK_FRAC[i]
+        assert abs(got[i] - want[i]) <= tolerance, (
             "%s S=%g K=%g T=%g vol=%g r=%g put=%s: model %.9g, "
             "Black-Scholes %.9g, tolerance %.3g"
-            % (name, S, K, T, v, r, put, got[i], want[i], tol))
+            % (name, S, K, T, v, r, put, got[i], want[i], tolerance))
     assert not any(sat), "saturation inside the supported ranges"
 
 
@@ -211,8 +193,7 @@ ORDINARY = [(80.0 + 0.25 * i, 100.0, 1.0, 0.2, r, put)
             for r in (0.0, 0.05, -0.02)
             for put in (False, True)]
 
-# Corners of the supported ranges: spot 1 and 2,047.99976, strike 1 and
-# 2,047, expiry 1/256 and 16, vol 1/64 and 4, rate -1/4 and +1/4.
+# Corners of the supported ranges
 CORNERS = [
     (S, K, T, v, r, put)
     for S in (1.0, 2047.99976)
@@ -232,20 +213,19 @@ CORNERS = [
 
 
 def test_black_scholes_ordinary():
-    """K = 100, vol 0.2, T = 1, S 80 to 120, calls and puts."""
     for case in ORDINARY:
         check_against_black_scholes(*case)
 
 
 def test_black_scholes_ordinary_budget_is_tight():
-    """The derived tolerances of an ordinary option stay small, so the
-    comparison means something: a few hundred steps of delta at most."""
-    b = error_budget(100.0, 100.0, 1.0, 0.2, 0.05, False)
-    assert b[0] < 5e-5      # delta
-    assert b[1] < 5e-5      # gamma, step 6.1e-5
-    assert b[2] < 5e-3      # vega
-    assert b[3] < 1e-2      # theta, step 3.9e-3
-    assert b[4] < 5e-4      # vanna
+    # A loose budget would pass anything, so we check that an ordinary
+    # option keeps it to a few hundred steps of delta.
+    budget = error_budget(100.0, 100.0, 1.0, 0.2, 0.05, False)
+    assert budget[0] < 5e-5      # delta
+    assert budget[1] < 5e-5      # gamma, step 6.1e-5
+    assert budget[2] < 5e-3      # vega
+    assert budget[3] < 1e-2      # theta, step 3.9e-3
+    assert budget[4] < 5e-4      # vanna
 
 
 @pytest.mark.parametrize("case", CORNERS)
@@ -253,10 +233,7 @@ def test_black_scholes_corners(case):
     check_against_black_scholes(*case)
 
 
-# ---------------------------------------------------------------------------
 # Primitive operations
-# ---------------------------------------------------------------------------
-
 def test_rne_ties_to_even():
     assert m.rne(1, 1) == 0         # 0.5 -> 0
     assert m.rne(3, 1) == 2         # 1.5 -> 2
@@ -284,14 +261,18 @@ def test_add_saturates():
     assert m.add(top, 8, 0, 8, 8) == (top, False)
     assert m.add(bottom, 8, -1, 8, 8) == (bottom, True)
     assert m.add(bottom, 8, 0, 8, 8) == (bottom, False)
-    # The negation of -2^23 is 2^23 before saturation.
+
+    # Negating -2^23 gives 2^23 before saturation
     assert m.add(0, 8, -bottom, 8, 8) == (top, True)
     assert m.add(-1, 8, -bottom, 8, 8) == (top, False)
-    # Alignment: 1.0 in Q2.22 plus 1.0 in Q8.16 into Q8.16
+
+    # 1.0 in Q2.22 plus 1.0 in Q8.16
     assert m.add(1 << 22, 22, 1 << 16, 16, 16) == (2 << 16, False)
-    # Widening into more fraction bits overflows
+
+    # Overflow from widening
     assert m.add(1 << 20, 16, 0, 16, 20) == (top, True)
-    # Rounding happens before saturation: 2^23 - 0.5 rounds to even 2^23
+
+    # We round before saturating, so 2^23 - 0.5 goes to 2^23 and saturates.
     assert m.add(2 * top + 1, 1, 0, 1, 0) == (top, True)
     assert m.add(2 * top, 1, 1, 1, 0) == (top, True)
 
@@ -316,14 +297,12 @@ def test_sat24():
     assert m.sat24(-(1 << 23) - 1) == (-(1 << 23), True)
 
 
-# ---------------------------------------------------------------------------
 # Function units
-# ---------------------------------------------------------------------------
-
 def test_function_units_exact_points():
-    # Segment ends are exact: ln 1 = 0, 1/1 = 1, exp 0 = 1, N(0) = 1/2
+    # Exact segment ends
     assert m.log_unit(1 << 12, 12) == 0
-    # ln 2 = rne(LN2, 2): 726817.5 rounds to even
+
+    # ln 2 is LN2 / 4 = 726817.5, rounded to even
     assert m.log_unit(2 << 12, 12) == 726818
     assert m.recip_unit(1 << 12, 12, 22) == 1 << 22
     assert m.recip_unit(2 << 12, 12, 22) == 1 << 21
@@ -333,7 +312,8 @@ def test_function_units_exact_points():
     assert m.ncdf(-(8 << 16)) == 0
     assert m.npdf(8 << 16) == 0
     assert m.npdf(-(1 << 16)) == m.npdf(1 << 16)
-    # Inputs below raw 1 are taken as 1
+
+    # Inputs below raw 1
     assert m.log_unit(0, 0) == 0
     assert m.recip_unit(-5, 0, 0) == 1
 
@@ -369,10 +349,7 @@ def test_index_and_fraction():
         m.set_segments(64)
 
 
-# ---------------------------------------------------------------------------
 # Coefficient generator
-# ---------------------------------------------------------------------------
-
 def test_generator_deterministic(tmp_path):
     outputs = []
     for n in range(2):
@@ -388,16 +365,20 @@ def test_generator_deterministic(tmp_path):
 
 
 def test_generator_matches_formulas():
-    # Segment 0 of each table, recomputed here
+    # Segment 0 of each table
     t = gen_coeffs.tables(64)
     assert t["log"][0][2] == 0
     assert t["recip"][0][2] == 1 << 22
     assert t["exp2"][0][2] == 1 << 22
     assert t["ncdf"][0][2] == 1 << 21
     assert t["npdf"][0][2] == round(phi(0.0) * 2 ** 22)
+
+    # Quadratic of the first log segment
     y0, ym, y1 = 0.0, math.log1p(0.5 / 64), math.log1p(1 / 64)
     assert t["log"][0][1] == round((4 * ym - 3 * y0 - y1) * 2 ** 22)
     assert t["log"][0][0] == round((2 * y0 - 4 * ym + 2 * y1) * 2 ** 22)
+
+    # Table sizes and ranges
     for segments in (32, 64, 128):
         for rows in gen_coeffs.tables(segments).values():
             assert len(rows) == segments
@@ -406,10 +387,7 @@ def test_generator_matches_formulas():
                     assert -(1 << 23) <= c < (1 << 23)
 
 
-# ---------------------------------------------------------------------------
 # Records, refresh, words
-# ---------------------------------------------------------------------------
-
 def test_record_round_trip():
     fields = {name: (-1) ** i * (12345 + i) for i, (name, _) in
               enumerate(m.RECORD_FIELDS)}
@@ -424,29 +402,36 @@ def test_record_round_trip():
 
 def test_refresh_clamps_and_keeps_flags():
     staged = m.host_fields(100.0, 1.0, 0.2, 0.05, put=True)
-    rec = m.load_record(staged)
-    f = m.unpack_record(rec)
-    assert f["loaded"] and f["put"]
-    assert f["vol_root"] == round(0.2 * 2 ** 18)
-    hi = m.unpack_record(m.refresh(rec, vol=1 << 23 - 1, rate=1 << 23 - 1))
-    assert hi["vol"] == 1 << 22 and hi["rate"] == 1 << 20
-    lo = m.unpack_record(m.refresh(rec, vol=-5, rate=-(1 << 23)))
-    assert lo["vol"] == 1 << 14 and lo["rate"] == -(1 << 20)
-    assert lo["loaded"] and lo["put"]
-    assert lo["log_strike"] == f["log_strike"]
-    same = m.refresh(rec)
-    assert same == rec
-    # vst clamped to at least 1/1024
+    record = m.load_record(staged)
+    fields = m.unpack_record(record)
+    assert fields["loaded"] and fields["put"]
+    assert fields["vol_root"] == round(0.2 * 2 ** 18)
+
+    # Vol and rate clamps
+    high = m.unpack_record(m.refresh(record, vol=(1 << 23) - 1, rate=1 << 23 - 1))
+    assert high["vol"] == 1 << 22 and high["rate"] == 1 << 20
+    low = m.unpack_record(m.refresh(record, vol=-5, rate=-(1 << 23)))
+    assert low["vol"] == 1 << 14 and low["rate"] == -(1 << 20)
+    assert low["loaded"] and low["put"]
+    assert low["log_strike"] == fields["log_strike"]
+    same = m.refresh(record)
+    assert same == record
+
+    # vst of at least 1/1024
     tiny = m.pack_record({"root_expiry": 1, "vol": 1 << 14}, False, False)
     assert m.unpack_record(m.refresh(tiny))["vol_root"] == 256
+
+    # Spot clamp
     assert m.clamp_spot(0) == 4096
     assert m.clamp_spot((1 << 23) - 1) == (1 << 23) - 1
-    # tick values are 24-bit two's complement: 0x800000 and 0xFFFFFF are
-    # negative and clamp to the bottom
+
+    # Tick values are signed 24-bit, so 0x800000 and 0xFFFFFF are negative
+    # and clamp to the bottom.
     assert m.clamp_spot(1 << 23) == 4096
     assert m.clamp_spot(0xFFFFFF) == 4096
     assert m.clamp_vol(0xFFFFFF) == 1 << 14
     assert m.clamp_rate(0xFFFFFF) == -1
+
     assert m.spot_terms(100 << 12)[0] == 100 << 12
 
 
@@ -457,7 +442,7 @@ def test_tick_and_output_words():
     w = m.pack_output(1234, [1, -1, 2, -2, 3], [True, True, False, False, False],
                       True, False, True, 1, False)
     assert w >> 141 == 0
-    assert (w >> 131) & 0x1F == 0b00011      # delta in bit 131, gamma in 132
+    assert (w >> 131) & 0x1F == 0b00011      # delta and gamma
     assert w & m.MASK24 == 1 and (w >> 24) & m.MASK24 == m.MASK24
     assert (w >> 120) & 0x7FF == 1234
     o = m.unpack_output(w)
@@ -466,13 +451,10 @@ def test_tick_and_output_words():
     assert not o["not_loaded"]
 
 
-# ---------------------------------------------------------------------------
 # Chain walks
-# ---------------------------------------------------------------------------
-
 def test_delta_change_for_one_cent():
-    """K = 100, vol 0.2, T = 1, S 100.00 -> 100.01: delta moves by about
-    0.0002 (not 0, which a too coarse d1 gives, and not 0.0004)."""
+    # A one-cent move at the money shifts delta by about 0.0002. A d1 that
+    # is too coarse would give 0 or 0.0004 instead.
     chain = m.Chain()
     chain.load(5, m.host_fields(100.0, 1.0, 0.2, 0.05, put=False))
     chain.walk(round(100.00 * 4096), 0)
@@ -497,29 +479,36 @@ def test_walk_order_and_flags():
         chain.load(o, staged)
     words = chain.walk(100 << 12, 1)
     got = [(s, c, m.unpack_output(w)) for s, c, w in words]
-    # unloaded 0 and 2047 still give a word, unloaded others none;
-    # option 256 t + k on stream t / 2 at 4k + 2 (t mod 2), in time order
+
+    # Unloaded options 0 and 2047 still give a word, other unloaded options
+    # give none. Option 256 t + k leaves on stream t / 2 at 4k + 2 (t mod 2).
     assert [o["index"] for _, _, o in got] == [0, 256, 1, 513, 257, 300,
                                                2046, 2047]
     assert [(s, c) for s, c, _ in got] == [
         (0, 0), (0, 2), (0, 4), (1, 4), (0, 6), (0, 4 * 44 + 2),
         (3, 4 * 254 + 2), (3, 4 * 255 + 2)]
+
+    # First and last
     first, last = got[0][2], got[-1][2]
     assert first["first"] and first["not_loaded"] and not first["last"]
     assert last["last"] and last["not_loaded"]
     assert first["changes"] == [0] * 5 and first["sat"] == [False] * 5
-    mid = got[2][2]
-    assert mid["put"] and not mid["not_loaded"] and mid["tag"] == 1
-    # first walk: changes are the Greeks themselves (priors zero)
+
+    # First walk against zero priors
+    loaded = got[2][2]
+    assert loaded["put"] and not loaded["not_loaded"] and loaded["tag"] == 1
     greeks, _ = m.tile_greeks(m.spot_terms(100 << 12), chain.records[1])
-    assert mid["changes"] == greeks
-    # same spot again: zero changes
+    assert loaded["changes"] == greeks
+
+    # Same spot again
     again = [m.unpack_output(w) for _, _, w in chain.walk(100 << 12, 0)]
     assert all(o["changes"] == [0] * 5 for o in again)
     assert all(o["tag"] == 0 for o in again)
-    # priors of unloaded options untouched
+
+    # Unloaded priors untouched
     assert chain.priors[0] == 0 and chain.priors[2047] == 0
-    # a reload clears the prior, a clear unloads everything
+
+    # Reload and clear
     chain.load(1, staged)
     assert chain.priors[1] == 0
     chain.clear()
@@ -533,6 +522,8 @@ def test_ticks_apply_as_refreshes():
     chain.tick(m.pack_tick(m.TICK_RATE, 7, round(0.01 * 2 ** 22)))
     want = m.load_record(m.host_fields(100.0, 1.0, 0.3, 0.01, put=False))
     assert chain.records[7] == want
+
+    # Spot and unused kinds
     chain.tick(m.pack_tick(m.TICK_SPOT, 7, 12345))
     chain.tick(m.pack_tick(3, 7, 12345))
     assert chain.records[7] == want
