@@ -408,7 +408,7 @@ def test_refresh_clamps_and_keeps_flags():
     assert fields["vol_root"] == round(0.2 * 2 ** 18)
 
     # Vol and rate clamps
-    high = m.unpack_record(m.refresh(record, vol=(1 << 23) - 1, rate=1 << 23 - 1))
+    high = m.unpack_record(m.refresh(record, vol=(1 << 23) - 1, rate=(1 << 23) - 1))
     assert high["vol"] == 1 << 22 and high["rate"] == 1 << 20
     low = m.unpack_record(m.refresh(record, vol=-5, rate=-(1 << 23)))
     assert low["vol"] == 1 << 14 and low["rate"] == -(1 << 20)
