@@ -72,8 +72,11 @@ apart. The tile samples a result for the record that it sampled at edge c at
 edge c + `TILE_LATENCY` (22), where res_valid is high for one cycle.
 
 The spot terms of tag g must be sampled (spot_valid high) no later than two
-edges after the first record of tag g. The tile never reads a spot bank for a
-record earlier than three edges after it sampled that record. Each port budget
+edges after the first record of tag g. The tile reads a record's spot bank at
+edges c + 4, c + 15 and c + 16, so the bank of tag g must not be written again
+before edge c + 16 of the last record of tag g. Back-to-back walks of 1,024
+cycles meet both rules with a wide margin. The result fields are loaded at
+different edges and are all valid together only while res_valid is high. Each port budget
 is given in the plan's table: rec_ inputs arrive 0.45 ns after the clock, spot_
 inputs 0.30 ns after it, and res_ outputs are needed 0.40 ns before the next
 edge.
