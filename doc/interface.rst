@@ -107,9 +107,52 @@ Other offsets read as zero and ignore writes. Every access completes with OKAY
 unless stated below. Reads of COMMAND return zero.
 
 A write to COMMAND holds PREADY low until the command has completed in the core,
-so the transfer's completion is the command's completion. A write with an
-unknown code completes at once with PSLVERR and does nothing. The counters are
-carried to `pclk` in Gray code and can lag the core by a few `pclk` cycles.
+so the transfer's completion is the command's completion. Bits 31:3 of COMMAND
+are ignored. The counters are carried to `pclk` in Gray code and can lag the
+core by a few `pclk` cycles. INDEX, RECORD0 to RECORD7 and READBACK0 to
+READBACK7 hold data only and are never reset, so they are unknown after
+power-up. CTRL resets to zero.
+
+
+Table commands
+--------------
+
+A command crosses to `clk_core` by a four-phase handshake.
+
+1. The COMMAND write waits until any hold-off has ended and the previous
+   acknowledge is low. The code is then loaded and the request rises one
+   `pclk` cycle later. INDEX and RECORD0 to RECORD7 already hold the operands.
+2. The core sees the request through a two-flop synchroniser and, unless the
+   APB side is in reset, opens the command. Code, index and staged record stay
+   stable while it is open.
+3. The core executes the command, then raises the acknowledge.
+4. The APB side sees the acknowledge through a synchroniser, loads READBACK0 to
+   READBACK7 for a read-back, drops the request and completes the transfer with
+   OKAY one cycle later.
+5. The core drops the acknowledge when it sees the request low.
+
+STATUS bit 3 reads the core's busy level (command open or acknowledge high),
+seen through a synchroniser, ORed with the APB side's open request. A command
+holds PREADY low for its execution time plus about five `pclk` cycles.
+
+These cases complete at once with PSLVERR, and change no register and raise no
+request:
+
+- a COMMAND with a code other than 1 to 4 in bits 2:0,
+- a write to COMMAND, INDEX or RECORD0 to RECORD7 while STATUS bit 1 (core in
+  reset) is set,
+- a command, or a held-off write, that is waiting or open when the core enters
+  reset.
+
+Reads and CTRL writes always complete with OKAY. STATUS bit 1 asserts within
+about three `pclk` cycles of `rst_core_n` falling and clears four cycles after
+it rises.
+
+After `presetn` the APB side holds off writes to INDEX, RECORD0 to RECORD7 and
+COMMAND (with wait states) until the first `pclk` cycle in which the core's busy
+level is low. The core finishes any command that it has accepted and accepts
+none while it sees `presetn` low. A transfer that starts in the first two `pclk`
+cycles after `presetn` rises waits and then completes normally.
 
 
 Feed contract

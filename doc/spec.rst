@@ -438,13 +438,13 @@ Step                                                     Cycles
 =======================================================  ======
 tick register and decode                                 2
 wait for the spot issue slot                             0 to 3
-log and reciprocal (`FUNC_SPOT_LATENCY`)                 9
+log and reciprocal (`FUNC_SPOT_LATENCY`)                 10
 wait for the walk-start frame boundary                   0 to 3
 record read                                              1
 tile, record in to result out (`TILE_LATENCY`)           22
 delta register, subtract and saturate                    2
 output register                                          1
-first option's change after the tick                     at most 43
+first option's change after the tick                     at most 44
 =======================================================  ======
 
 The requirement is 48 cycles at most.

@@ -1,4 +1,6 @@
 // Shared sizes, formats and latencies
+// Every unit imports the whole package and uses only part of it
+/* verilator lint_off UNUSEDPARAM */
 package grk_pkg;
 
   // Interpolation segments per function: 32, 64 or 128
@@ -53,3 +55,4 @@ package grk_pkg;
   localparam int OUT_NOT_LOADED = 140;
 
 endpackage
+/* verilator lint_on UNUSEDPARAM */
