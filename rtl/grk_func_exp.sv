@@ -1,8 +1,6 @@
-// Exponential unit, Q18.6 result from z = y x log2 e
+// Exponential unit, Q18.6 result six cycles after z = y x log2 e
 module grk_func_exp (
   input  logic        clk,
-  input  logic        test_enable,
-  input  logic        load,
   input  logic [27:0] product,
   output logic [23:0] result
 );
@@ -25,19 +23,18 @@ module grk_func_exp (
   grk_func_interp #(
     .FUNCTION ("exp2")
   ) u_interp (
-    .clk         (clk),
-    .test_enable (test_enable),
-    .load        (load),
-    .mantissa    (product[21:0]),
-    .value       (exp_mantissa)
+    .clk          (clk),
+    .recip_select (1'b0),
+    .mantissa     (product[21:0]),
+    .value        (exp_mantissa)
   );
 
   // Shift amount alongside the interpolator
-  logic [4:0] amount_delay [7];
+  logic [4:0] amount_delay [6];
 
   always_ff @(posedge clk) begin
     amount_delay[0] <= amount;
-    for (int i = 1; i < 7; i++) begin
+    for (int i = 1; i < 6; i++) begin
       amount_delay[i] <= amount_delay[i-1];
     end
   end
@@ -48,7 +45,7 @@ module grk_func_exp (
     .AMOUNT_WIDTH (5)
   ) u_round (
     .value  ({exp_mantissa, 7'b0}),
-    .amount (amount_delay[6]),
+    .amount (amount_delay[5]),
     .result (result)
   );
 

@@ -1,43 +1,18 @@
-// Natural log unit, Q4.20 result from a normalised input with FX fraction bits
+// Natural log in Q4.20 from the leading-one position and ln(1 + f)
 module grk_func_log #(
   parameter int FX = 12
 ) (
-  input  logic        clk,
-  input  logic        test_enable,
-  input  logic        load,
   input  logic [4:0]  position,
-  input  logic [21:0] mantissa,
+  input  logic [23:0] log_mantissa,
   output logic [23:0] result
 );
 
   localparam logic signed [26:0] LN2 = 27'sd2907270;
 
-  // ln(1 + f)
-  logic [23:0] log_mantissa;
-
-  grk_func_interp #(
-    .FUNCTION ("log")
-  ) u_interp (
-    .clk         (clk),
-    .test_enable (test_enable),
-    .load        (load),
-    .mantissa    (mantissa),
-    .value       (log_mantissa)
-  );
-
-  // Exponent term alongside the interpolator
-  // We form (p - FX) ln 2 + 1 one stage before the result, to keep the
-  // product and the rounding constant out of the final adder.
-  logic [4:0] position_delay [6];
+  // Exponent term (p - FX) ln 2 + 1
   logic signed [26:0] exponent_term;
 
-  always_ff @(posedge clk) begin
-    position_delay[0] <= position;
-    for (int i = 1; i < 6; i++) begin
-      position_delay[i] <= position_delay[i-1];
-    end
-    exponent_term <= (27'(position_delay[5]) - 27'(FX)) * LN2 + 27'sd1;
-  end
+  assign exponent_term = (27'(position) - 27'(FX)) * LN2 + 27'sd1;
 
   // Sum, rounded to Q4.20
   // rne(v, 2) equals (v + 1 + v[2]) >> 2, so the rounding enters the sum as a

@@ -2,10 +2,11 @@
 //
 // A spot operation gives ln S and 1/S, and a refresh gives the clamped vol and
 // rate with vol x root expiry, its reciprocal, the drift and the discounted
-// strike. One operation of either kind can enter in every cycle. The spot has
-// its own log and reciprocal units, so a spot that follows a refresh never
-// meets it in a shared unit. Stage registers are clock gated by the valid of
-// the operation they capture, and only the two valid chains take the reset.
+// strike. A refresh can enter in any cycle and a spot at most once in four
+// cycles, so the spot's log and reciprocal take turns on one evaluator and the
+// spot registers hold their operation instead of shifting it every stage.
+// Stage registers are clock gated by the valid of the operation they capture,
+// and only the two valid chains take the reset.
 module grk_func_pipe
   import grk_pkg::*;
 (
@@ -36,14 +37,6 @@ module grk_func_pipe
   localparam int SPOT_LAST = FUNC_SPOT_LATENCY;
   localparam int REFRESH_LAST = FUNC_REFRESH_LATENCY;
 
-  localparam logic [22:0] LOG2E = 23'd6051102;
-
-  // The stage numbers below are fixed by the datapath, so the package must
-  // keep these two latencies.
-  if (FUNC_SPOT_LATENCY != 9 || FUNC_REFRESH_LATENCY != 16) begin : g_latency_check
-    $error("grk_func_pipe is built for latencies 9 and 16");
-  end
-
   // Valid chains
   logic spot_in;
   logic refresh_in;
@@ -66,8 +59,19 @@ module grk_func_pipe
   assign spot_done = spot_valid[SPOT_LAST];
   assign refresh_done = refresh_valid[REFRESH_LAST];
 
+  // Spot spacing and the latencies the stage numbers are built for
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (FUNC_SPOT_LATENCY == 10 && FUNC_REFRESH_LATENCY == 16);
+      assert (!spot_in || spot_valid[2:0] == '0);
+    end
+  end
+
   // Stage clocks
-  // Stage n captures the operation that stage n - 1 holds.
+  // Stage n captures the operation that stage n - 1 holds. Spot registers sit
+  // in stages 0, 1, 4, 5, 8 and 9 only.
+  localparam logic [SPOT_LAST:0] SPOT_STAGES = 11'b011_0011_0011;
+
   logic [SPOT_LAST:0] spot_load;
   logic [REFRESH_LAST:0] refresh_load;
   logic [SPOT_LAST:0] spot_clk;
@@ -77,12 +81,16 @@ module grk_func_pipe
   assign refresh_load = {refresh_valid[REFRESH_LAST-1:0], refresh_in};
 
   for (genvar n = 0; n <= SPOT_LAST; n++) begin : g_spot_gate
-    grk_clock_gate u_gate (
-      .clk         (clk),
-      .enable      (spot_load[n]),
-      .test_enable (test_enable),
-      .gated_clk   (spot_clk[n])
-    );
+    if (SPOT_STAGES[n]) begin : g_gate
+      grk_clock_gate u_gate (
+        .clk         (clk),
+        .enable      (spot_load[n]),
+        .test_enable (test_enable),
+        .gated_clk   (spot_clk[n])
+      );
+    end else begin : g_none
+      assign spot_clk[n] = 1'b0;
+    end
   end
 
   for (genvar n = 0; n <= REFRESH_LAST; n++) begin : g_refresh_gate
@@ -94,27 +102,28 @@ module grk_func_pipe
     );
   end
 
-  // Spot input register and delay
-  logic [SPOT_LAST-1:0][23:0] spot_stage;
+  // Spot input register and copies of S
+  // A spot register holds its operation for four cycles, so S needs a copy
+  // only every fourth stage.
+  logic [23:0] spot_stage0;
+  logic [23:0] spot_stage4;
 
   always_ff @(posedge spot_clk[0]) begin
-    spot_stage[0] <= spot_value;
+    spot_stage0 <= spot_value;
   end
 
-  for (genvar n = 1; n < SPOT_LAST; n++) begin : g_spot_delay
-    always_ff @(posedge spot_clk[n]) begin
-      spot_stage[n] <= spot_stage[n-1];
-    end
+  always_ff @(posedge spot_clk[4]) begin
+    spot_stage4 <= spot_stage0;
   end
 
-  // Normalise S
+  // Stage 1: normalise S
   logic [4:0] spot_position;
   logic [21:0] spot_mantissa;
   logic [4:0] spot_position_held;
   logic [21:0] spot_mantissa_held;
 
   grk_func_normalize u_spot_normalize (
-    .value    (spot_stage[0]),
+    .value    (spot_stage0),
     .position (spot_position),
     .mantissa (spot_mantissa)
   );
@@ -124,37 +133,56 @@ module grk_func_pipe
     spot_mantissa_held <= spot_mantissa;
   end
 
-  // ln S and 1/S, stages 2 to 8
+  // ln(1 + f) in stage 7 and 1/(1 + f) in stage 8 from one evaluator
+  // Spots are at least four cycles apart, so the reciprocal takes the slot after the log.
+  logic [23:0] spot_table_value;
+
+  grk_func_interp #(
+    .FUNCTION ("log_recip")
+  ) u_spot_interp (
+    .clk          (clk),
+    .recip_select (spot_valid[2]),
+    .mantissa     (spot_mantissa_held),
+    .value        (spot_table_value)
+  );
+
+  // Stage 5: position for both results
+  logic [4:0] spot_position_late;
+
+  always_ff @(posedge spot_clk[5]) begin
+    spot_position_late <= spot_position_held;
+  end
+
+  // ln S and 1/S
   logic [23:0] log_result;
   logic [23:0] inv_result;
 
   grk_func_log #(
     .FX (12)
   ) u_log (
-    .clk         (clk),
-    .test_enable (test_enable),
-    .load        (spot_valid[1]),
-    .position    (spot_position_held),
-    .mantissa    (spot_mantissa_held),
-    .result      (log_result)
+    .position     (spot_position_late),
+    .log_mantissa (spot_table_value),
+    .result       (log_result)
   );
 
   grk_func_recip #(
     .FX (12),
     .FY (22)
   ) u_spot_recip (
-    .clk         (clk),
-    .test_enable (test_enable),
-    .load        (spot_valid[1]),
-    .position    (spot_position_held),
-    .mantissa    (spot_mantissa_held),
-    .result      (inv_result)
+    .position       (spot_position_late),
+    .recip_mantissa (spot_table_value),
+    .result         (inv_result)
   );
 
   // Spot outputs
-  always_ff @(posedge spot_clk[SPOT_LAST]) begin
-    spot_s <= spot_stage[SPOT_LAST-1];
+  // We load them in stages 8 and 9 rather than at spot_done. They hold until
+  // the next spot reaches the same stages, which is after spot_done.
+  always_ff @(posedge spot_clk[8]) begin
+    spot_s <= spot_stage4;
     spot_log <= log_result;
+  end
+
+  always_ff @(posedge spot_clk[9]) begin
     spot_inv <= inv_result;
   end
 
@@ -240,11 +268,12 @@ module grk_func_pipe
   );
 
   grk_mul #(
-    .SHIFT (20)
+    .B_WIDTH (22),
+    .SHIFT   (20)
   ) u_rate_expiry_mul (
     .clk       (clk),
-    .a         (24'($signed(rate_stage[1]))),
-    .b         (expiry_held),
+    .a         (expiry_held),
+    .b         (rate_stage[1]),
     .product   (rate_expiry_product),
     .saturated ()
   );
@@ -292,37 +321,50 @@ module grk_func_pipe
     log_discount_held <= log_discount;
   end
 
-  // Stage 5: normalise vol x root expiry
+  // Stage 6: normalise vol x root expiry
   logic [4:0] vol_root_position;
   logic [21:0] vol_root_mantissa;
-  logic [4:0] vol_root_position_held;
+  logic [12:6][4:0] vol_root_position_stage;
   logic [21:0] vol_root_mantissa_held;
 
   grk_func_normalize u_vol_root_normalize (
-    .value    ({1'b0, vol_root_stage[4]}),
+    .value    ({1'b0, vol_root_stage[5]}),
     .position (vol_root_position),
     .mantissa (vol_root_mantissa)
   );
 
-  always_ff @(posedge refresh_clk[5]) begin
-    vol_root_position_held <= vol_root_position;
+  always_ff @(posedge refresh_clk[6]) begin
+    vol_root_position_stage[6] <= vol_root_position;
     vol_root_mantissa_held <= vol_root_mantissa;
   end
 
-  // Reciprocal term, stages 6 to 12
+  for (genvar n = 7; n <= 12; n++) begin : g_vol_root_position_delay
+    always_ff @(posedge refresh_clk[n]) begin
+      vol_root_position_stage[n] <= vol_root_position_stage[n-1];
+    end
+  end
+
+  // Reciprocal term, stages 7 to 12
+  logic [23:0] recip_table_value;
   logic [23:0] recip_result;
   logic [REFRESH_LAST-1:13][23:0] recip_stage;
+
+  grk_func_interp #(
+    .FUNCTION ("recip")
+  ) u_refresh_interp (
+    .clk          (clk),
+    .recip_select (1'b0),
+    .mantissa     (vol_root_mantissa_held),
+    .value        (recip_table_value)
+  );
 
   grk_func_recip #(
     .FX (18),
     .FY (12)
   ) u_refresh_recip (
-    .clk         (clk),
-    .test_enable (test_enable),
-    .load        (refresh_valid[5]),
-    .position    (vol_root_position_held),
-    .mantissa    (vol_root_mantissa_held),
-    .result      (recip_result)
+    .position       (vol_root_position_stage[12]),
+    .recip_mantissa (recip_table_value),
+    .result         (recip_result)
   );
 
   always_ff @(posedge refresh_clk[13]) begin
@@ -335,49 +377,58 @@ module grk_func_pipe
     end
   end
 
-  // z = log discount argument x log2 e, stages 6 and 7
-  // The product stays exact, because the exponential splits it by truncation.
-  logic [46:0] log_discount_z;
+  // Stage 6: log discount argument, one more stage
+  // The argument is narrower than the product, so it takes the spare stage.
+  logic [23:0] log_discount_late;
 
-  grk_mul #(
-    .A_WIDTH   (24),
-    .B_WIDTH   (23),
-    .B_SIGNED  (1'b0),
-    .SHIFT     (0),
-    .OUT_WIDTH (47)
-  ) u_log2e_mul (
-    .clk       (clk),
-    .a         (log_discount_held),
-    .b         (LOG2E),
-    .product   (log_discount_z),
-    .saturated ()
+  always_ff @(posedge refresh_clk[6]) begin
+    log_discount_late <= log_discount_held;
+  end
+
+  // Stage 7: z = log discount argument x log2 e
+  // The product stays exact, because the exponential splits it by truncation.
+  logic [27:0] log_discount_product;
+  logic [27:0] log_discount_z;
+
+  grk_func_log2e u_log2e (
+    .value   (log_discount_late),
+    .product (log_discount_product)
   );
 
-  // Discounted strike, stages 8 to 14
+  always_ff @(posedge refresh_clk[7]) begin
+    log_discount_z <= log_discount_product;
+  end
+
+  // Discounted strike, stages 8 to 13, then two register stages
   logic [23:0] exp_result;
-  logic [23:0] disc_strike_held;
+  logic [15:14][23:0] disc_strike_stage;
 
   grk_func_exp u_exp (
-    .clk         (clk),
-    .test_enable (test_enable),
-    .load        (refresh_valid[7]),
-    .product     (log_discount_z[46:19]),
-    .result      (exp_result)
+    .clk     (clk),
+    .product (log_discount_z),
+    .result  (exp_result)
   );
 
+  always_ff @(posedge refresh_clk[14]) begin
+    disc_strike_stage[14] <= exp_result;
+  end
+
   always_ff @(posedge refresh_clk[15]) begin
-    disc_strike_held <= exp_result;
+    disc_strike_stage[15] <= disc_strike_stage[14];
   end
 
   // rate x expiry x reciprocal term, stages 14 and 15
+  // The reciprocal term is never negative, so we leave its sign bit out.
   logic [23:0] drift_product;
 
   grk_mul #(
-    .SHIFT (16)
+    .B_WIDTH  (23),
+    .B_SIGNED (1'b0),
+    .SHIFT    (16)
   ) u_drift_mul (
     .clk       (clk),
     .a         (rate_expiry_stage[13]),
-    .b         (recip_stage[13]),
+    .b         (recip_stage[13][22:0]),
     .product   (drift_product),
     .saturated ()
   );
@@ -404,7 +455,7 @@ module grk_func_pipe
     refresh_vol_root <= {1'b0, vol_root_stage[REFRESH_LAST-1]};
     refresh_recip <= recip_stage[REFRESH_LAST-1];
     refresh_drift <= drift;
-    refresh_disc_strike <= disc_strike_held;
+    refresh_disc_strike <= disc_strike_stage[15];
   end
 
 endmodule

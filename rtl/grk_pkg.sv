@@ -13,7 +13,7 @@ package grk_pkg;
   localparam int STREAMS = 4;
 
   // Fixed pipeline latencies, input register edge to output register edge
-  localparam int FUNC_SPOT_LATENCY = 9;
+  localparam int FUNC_SPOT_LATENCY = 10;
   localparam int FUNC_REFRESH_LATENCY = 16;
   localparam int TILE_LATENCY = 22;
 

@@ -29,6 +29,9 @@ def package_value(name):
 SPOT_LATENCY = package_value("FUNC_SPOT_LATENCY")
 REFRESH_LATENCY = package_value("FUNC_REFRESH_LATENCY")
 
+# The top issues a spot only in frame slot 0
+SPOT_SPACING = 4
+
 
 def raw(value, frac):
     return max(WORD_MIN, min(WORD_MAX, round(value * (1 << frac))))
@@ -150,15 +153,24 @@ def corner_refreshes():
 # Cycle schedule
 
 class Schedule:
-    def __init__(self):
+    def __init__(self, filler):
         self.cycles = []
+        self.filler = filler
+        self.last_spot = -SPOT_SPACING
 
     def idle(self, count, reset=False, noise=None):
         for _ in range(count):
             op = noise() if noise else None
             self.cycles.append({"reset": reset, "op": op})
+        if reset:
+            self.last_spot = -SPOT_SPACING
 
     def issue(self, op):
+        # A spot that comes too early waits behind refreshes, as in the top
+        if op["kind"] == "spot":
+            while len(self.cycles) - self.last_spot < SPOT_SPACING:
+                self.cycles.append({"reset": False, "op": self.filler()})
+            self.last_spot = len(self.cycles)
         self.cycles.append({"reset": False, "op": op})
 
 
@@ -175,7 +187,7 @@ def refresh_op(fields):
 def build(seed, length):
     rng = random.Random(seed)
     source = Source(rng)
-    schedule = Schedule()
+    schedule = Schedule(lambda: refresh_op(source.market()))
 
     def noise():
         if rng.random() < 0.5:
@@ -186,7 +198,7 @@ def build(seed, length):
     schedule.idle(6, reset=True, noise=noise)
     schedule.idle(2)
 
-    # Spot corners back to back
+    # Spot corners as close as the spacing allows
     inside, outside = corner_spots()
     for s in inside + outside:
         schedule.issue(spot_op(s))
