@@ -139,12 +139,11 @@ These cases complete at once with PSLVERR, and change no register and raise no
 request:
 
 - a COMMAND with a code other than 1 to 4 in bits 2:0,
-- a write to COMMAND, INDEX or RECORD0 to RECORD7 while STATUS bit 1 (core in
-  reset) is set,
-- a command, or a held-off write, that is waiting or open when the core enters
-  reset.
+- a COMMAND while STATUS bit 1 (core in reset) is set,
+- a command that is waiting or open when the core enters reset.
 
-Reads and CTRL writes always complete with OKAY. STATUS bit 1 asserts within
+Every other access completes with OKAY. INDEX and RECORD0 to RECORD7 live in the
+`pclk` domain and take writes while the core is in reset. STATUS bit 1 asserts within
 about three `pclk` cycles of `rst_core_n` falling and clears four cycles after
 it rises.
 

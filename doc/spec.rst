@@ -370,13 +370,15 @@ Vol and rate ticks
 ~~~~~~~~~~~~~~~~~~
 
 A vol or rate tick updates one option through the refresh queue, which has
-`REFRESH_DEPTH` (40) entries. Under the feed contract of doc/interface.rst the
-queue needs 33 entries at most: two banks held at their limit with 16 entries
-each, and one more from a third bank. The total backlog only grows in a frame
-in which an issue slot goes unused, and that needs every queued entry to sit in
-at most two banks. `model/queue_bound.py` drives the queue with adversarial
-patterns that keep to the contract and reports the largest occupancy. We keep
-seven entries of margin. An entry holds the option index, a vol, a rate and two
+`REFRESH_DEPTH` (48) entries. Under the feed contract of doc/interface.rst an
+ideal queue needs 33 entries at most: two banks held at their limit with 16
+entries each, and one more from a third bank. The total backlog only grows in a
+frame in which an issue slot goes unused, and that needs every queued entry to
+sit in at most two banks. `model/queue_bound.py` drives such a queue with
+adversarial patterns that keep to the contract and reports the largest
+occupancy. In the RTL an entry stays queued until the function pipeline takes
+it, one or two frames after its bank read, and the same 48 patterns replayed
+into the RTL fill 38 entries at most. We keep ten entries of margin above that. An entry holds the option index, a vol, a rate and two
 flags that say which of them the ticks replaced. A tick for an option already
 queued (and not yet issued) updates that entry, so the latest tick wins. A tick
 that finds the queue full, with no entry for its option, is dropped, counted and

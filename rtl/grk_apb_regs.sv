@@ -126,7 +126,6 @@ module grk_apb_regs (
 
   // Write checks
   logic code_known;
-  logic feeds_core;
   logic refused;
   logic held;
 
@@ -134,8 +133,7 @@ module grk_apb_regs (
                     | (apb_pwdata[2:0] == grk_pkg::CMD_READ)
                     | (apb_pwdata[2:0] == grk_pkg::CMD_CLEAR)
                     | (apb_pwdata[2:0] == grk_pkg::CMD_CLEAR_STATUS);
-  assign feeds_core = select_index | select_record | select_command;
-  assign refused = apb_pwrite & ((select_command & !code_known) | (feeds_core & core_in_reset));
+  assign refused = apb_pwrite & select_command & (!code_known | core_in_reset);
   assign held = apb_pwrite & (select_index | select_record) & holdoff_q;
 
   // The code is taken from PWDATA only once the core is idle, because after presetn the
@@ -191,13 +189,7 @@ module grk_apb_regs (
         end
 
         HOLD: begin
-          if (core_in_reset) begin
-            write_index_q <= 1'b0;
-            write_record_q <= '0;
-            pready_q <= 1'b1;
-            pslverr_q <= 1'b1;
-            state_q <= RESPOND;
-          end else if (!holdoff_q) begin
+          if (!holdoff_q) begin
             pready_q <= 1'b1;
             state_q <= RESPOND;
           end

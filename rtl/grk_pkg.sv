@@ -17,7 +17,7 @@ package grk_pkg;
   localparam int FUNC_REFRESH_LATENCY = 16;
   localparam int TILE_LATENCY = 22;
 
-  localparam int REFRESH_DEPTH = 40;
+  localparam int REFRESH_DEPTH = 48;
   localparam int TICK_HOLDOFF = 8;
 
   // Record fields, bit offsets in the 256-bit record

@@ -15,7 +15,7 @@ timeout 300 verilator --binary --timing -j 2 --timescale 1ns/1ps --top-module co
   "$root/rtl/grk_cmd_cdc.sv" \
   "$root/rtl/grk_apb_regs.sv" \
   "$root/rtl/grk_control.sv" \
-  "$root/tests/control/ICGx2_ASAP7_75t_L.sv" \
+  "$root/tb/models/ICGx2_ASAP7_75t_L.v" \
   "$root/tests/control/control_tb.sv"
 
 timeout 60 "$build/Vcontrol_tb"

@@ -17,7 +17,7 @@ timeout 300 verilator --binary --timing -j 2 --timescale 1ns/1ps --top-module ti
   "$root/rtl/grk_tile_mul.sv" \
   "$root/rtl/grk_tile_normal_index.sv" \
   "$root/rtl/grk_tile.sv" \
-  "$root/tests/control/ICGx2_ASAP7_75t_L.sv" \
+  "$root/tb/models/ICGx2_ASAP7_75t_L.v" \
   "$root/tests/tile/tile_tb.sv"
 
 timeout 60 "$build/Vtile_tb" +vectors="$build/vectors.txt"

@@ -1,0 +1,189 @@
+// Greek changes for one row of two tiles
+// Each tile's result is captured with its prior word, which the prior bank read
+// just in time, in the tile's own holding registers. The two tiles of a row
+// capture two cycles apart, so one subtract and saturate stage serves both and
+// forms the row's output word. The captured result is also the data of the
+// tile's prior write-back.
+module grk_delta
+  import grk_pkg::*;
+#(
+  parameter int ROW = 0
+) (
+  input  logic                clk,
+  input  logic                rst_n,
+  input  logic                scan_en,
+
+  input  logic [1:0]          capture,
+  input  logic [1:0]          loaded,
+  input  logic [1:0]          put,
+  input  logic [1:0]          tag,
+  input  logic [1:0][7:0]     step,
+  input  logic [1:0]          res_valid,
+  input  logic [1:0][119:0]   res_data,
+  input  logic [1:0][4:0]     res_sat,
+  input  logic [1:0][119:0]   prior_data,
+
+  output logic [1:0][119:0]   result_greeks,
+  output logic                word_valid,
+  output logic [143:0]        word
+);
+
+  // Holding registers, one set per tile
+  logic [1:0]          held_valid;
+  logic [1:0][119:0]   held_result;
+  logic [1:0][4:0]     held_sat;
+  logic [1:0][119:0]   held_prior;
+  logic [1:0]          held_loaded;
+  logic [1:0]          held_put;
+  logic [1:0]          held_tag;
+  logic [1:0][7:0]     held_step;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      held_valid <= '0;
+    end else begin
+      held_valid <= capture;
+    end
+  end
+
+  for (genvar t = 0; t < 2; t++) begin : g_tile
+    logic         result_clk;
+    logic         prior_clk;
+    logic [119:0] result_q;
+    logic [4:0]   sat_q;
+    logic [119:0] prior_q;
+    logic         loaded_q;
+    logic         put_q;
+    logic         tag_q;
+    logic [7:0]   step_q;
+
+    grk_clock_gate u_result_gate (
+      .clk         (clk),
+      .enable      (capture[t]),
+      .test_enable (scan_en),
+      .gated_clk   (result_clk)
+    );
+
+    always_ff @(posedge result_clk) begin
+      result_q <= res_data[t];
+      sat_q <= res_sat[t];
+      loaded_q <= loaded[t];
+      put_q <= put[t];
+      tag_q <= tag[t];
+      step_q <= step[t];
+    end
+
+    // The prior bank is read only for loaded records.
+    grk_clock_gate u_prior_gate (
+      .clk         (clk),
+      .enable      (capture[t] & loaded[t]),
+      .test_enable (scan_en),
+      .gated_clk   (prior_clk)
+    );
+
+    always_ff @(posedge prior_clk) begin
+      prior_q <= prior_data[t];
+    end
+
+    // The tile's result arrives in the cycle that the record's flags do.
+    always_ff @(posedge clk) begin
+      if (rst_n && capture[t]) begin
+        assert (res_valid[t]);
+      end
+    end
+
+    assign held_result[t] = result_q;
+    assign held_sat[t] = sat_q;
+    assign held_prior[t] = prior_q;
+    assign held_loaded[t] = loaded_q;
+    assign held_put[t] = put_q;
+    assign held_tag[t] = tag_q;
+    assign held_step[t] = step_q;
+  end
+
+  assign result_greeks = held_result;
+
+  // Tile select
+  logic         odd;
+  logic         any_valid;
+  logic [119:0] new_greeks;
+  logic [119:0] prior_greeks;
+  logic [4:0]   tile_sat;
+  logic         row_loaded;
+  logic         row_put;
+  logic         row_tag;
+  logic [7:0]   row_step;
+
+  assign odd = held_valid[1];
+  assign any_valid = held_valid != '0;
+  assign new_greeks = held_result[odd];
+  assign prior_greeks = held_prior[odd];
+  assign tile_sat = held_sat[odd];
+  assign row_loaded = held_loaded[odd];
+  assign row_put = held_put[odd];
+  assign row_tag = held_tag[odd];
+  assign row_step = held_step[odd];
+
+  // Subtract and saturate
+  logic [119:0] change;
+  logic [4:0]   change_sat;
+
+  for (genvar g = 0; g < 5; g++) begin : g_greek
+    logic signed [24:0] difference;
+    logic               high;
+    logic               low;
+
+    assign difference = 25'(signed'(new_greeks[24*g +: 24])) - 25'(signed'(prior_greeks[24*g +: 24]));
+    assign high = !difference[24] & difference[23];
+    assign low = difference[24] & !difference[23];
+    assign change_sat[g] = high | low;
+    assign change[24*g +: 24] = high ? 24'h7FFFFF : (low ? 24'h800000 : difference[23:0]);
+  end
+
+  // Output word
+  logic [2:0]   tile_number;
+  logic         first;
+  logic         last;
+  logic         word_next_valid;
+  logic [143:0] word_next;
+  logic         word_clk;
+
+  assign tile_number = {2'(ROW), odd};
+  assign first = (tile_number == 3'd0) & (row_step == 8'd0);
+  assign last = (tile_number == 3'(TILES - 1)) & (row_step == 8'hFF);
+  assign word_next_valid = any_valid & (row_loaded | first | last);
+
+  always_comb begin
+    word_next = '0;
+    word_next[OUT_INDEX +: 11] = {tile_number, row_step};
+    word_next[OUT_PUT] = row_put;
+    word_next[OUT_FIRST] = first;
+    word_next[OUT_LAST] = last;
+    word_next[OUT_TAG] = row_tag;
+    word_next[OUT_NOT_LOADED] = !row_loaded;
+    if (row_loaded) begin
+      word_next[119:0] = change;
+      word_next[OUT_SAT +: 5] = tile_sat | change_sat;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      word_valid <= 1'b0;
+    end else begin
+      word_valid <= word_next_valid;
+    end
+  end
+
+  grk_clock_gate u_word_gate (
+    .clk         (clk),
+    .enable      (word_next_valid),
+    .test_enable (scan_en),
+    .gated_clk   (word_clk)
+  );
+
+  always_ff @(posedge word_clk) begin
+    word <= word_next;
+  end
+
+endmodule

@@ -1,0 +1,141 @@
+// Tick input
+// A tick is registered at the port and decoded in the next cycle. A spot tick
+// lands in the pending-spot register, where a later spot overwrites it until the
+// function pipeline takes it. A vol or rate tick becomes a one-cycle update for
+// the refresh queue.
+module grk_tick_in
+  import grk_pkg::*;
+(
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        scan_en,
+
+  input  logic        tick_valid,
+  input  logic [63:0] tick_data,
+
+  input  logic        spot_taken,
+  output logic        spot_arriving,
+  output logic        spot_pending,
+  output logic [23:0] spot_value,
+
+  output logic        update_valid,
+  output logic        update_rate,
+  output logic [10:0] update_index,
+  output logic [23:0] update_value
+);
+
+  localparam logic signed [23:0] SPOT_MIN = 24'sd4096;
+
+  // The core reset reaches this logic three edges after rst_core_n rises (two
+  // synchroniser stages and the distribution register), so we count only the
+  // remaining edges of the hold-off here.
+  localparam int RESET_EDGES = 3;
+  localparam int HOLDOFF_EDGES = TICK_HOLDOFF - RESET_EDGES;
+  localparam int HOLDOFF_WIDTH = $clog2(HOLDOFF_EDGES + 1);
+
+  // Hold-off after reset
+  logic [HOLDOFF_WIDTH-1:0] holdoff_count;
+  logic                     port_open;
+
+  assign port_open = holdoff_count == HOLDOFF_WIDTH'(HOLDOFF_EDGES);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      holdoff_count <= '0;
+    end else if (!port_open) begin
+      holdoff_count <= holdoff_count + 1'b1;
+    end
+  end
+
+  // Tick register
+  logic        tick_held;
+  logic [1:0]  held_kind;
+  logic [10:0] held_index;
+  logic [23:0] held_value;
+  logic        tick_clk;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      tick_held <= 1'b0;
+    end else begin
+      tick_held <= tick_valid & port_open;
+    end
+  end
+
+  grk_clock_gate u_tick_gate (
+    .clk         (clk),
+    .enable      (tick_valid),
+    .test_enable (scan_en),
+    .gated_clk   (tick_clk)
+  );
+
+  always_ff @(posedge tick_clk) begin
+    held_kind <= tick_data[63:62];
+    held_index <= tick_data[42:32];
+    held_value <= tick_data[23:0];
+  end
+
+  logic unused_tick_bits;
+
+  assign unused_tick_bits = ^{tick_data[61:43], tick_data[31:24]};
+
+  // Decode
+  logic is_spot;
+  logic is_update;
+
+  assign is_spot = tick_held & (held_kind == TICK_SPOT);
+  assign is_update = tick_held & ((held_kind == TICK_VOL) | (held_kind == TICK_RATE));
+  assign spot_arriving = is_spot;
+
+  // Pending spot
+  logic [23:0] clamped_spot;
+  logic        spot_clk;
+
+  assign clamped_spot = ($signed(held_value) < SPOT_MIN) ? SPOT_MIN : held_value;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      spot_pending <= 1'b0;
+    end else if (is_spot) begin
+      spot_pending <= 1'b1;
+    end else if (spot_taken) begin
+      spot_pending <= 1'b0;
+    end
+  end
+
+  grk_clock_gate u_spot_gate (
+    .clk         (clk),
+    .enable      (is_spot),
+    .test_enable (scan_en),
+    .gated_clk   (spot_clk)
+  );
+
+  always_ff @(posedge spot_clk) begin
+    spot_value <= clamped_spot;
+  end
+
+  // Vol and rate updates
+  logic update_clk;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      update_valid <= 1'b0;
+    end else begin
+      update_valid <= is_update;
+    end
+  end
+
+  grk_clock_gate u_update_gate (
+    .clk         (clk),
+    .enable      (is_update),
+    .test_enable (scan_en),
+    .gated_clk   (update_clk)
+  );
+
+  always_ff @(posedge update_clk) begin
+    update_rate <= held_kind == TICK_RATE;
+    update_index <= held_index;
+    update_value <= held_value;
+  end
+
+endmodule

@@ -1,0 +1,2393 @@
+`timescale 1ns / 1ps
+
+// Self-checking testbench of grk_top
+module grk_tb;
+
+  import grk_tb_pkg::*;
+
+  localparam int APB_TIMEOUT = 400;
+  localparam int REFRESH_WINDOW = 400;
+  localparam real PCLK_HALF_NS = 4.981;
+  localparam longint NEVER = 64'h7FFF_FFFF_FFFF_FFFF;
+
+  // Run selection
+  string test_name;
+  int seed;
+  longint watchdog_ns;
+
+  // Clocks
+  real core_period_ns;
+  logic clk_core;
+  logic pclk;
+  longint cyc;
+  longint pcyc;
+
+  initial begin
+    core_period_ns = 1.0;
+    void'($value$plusargs("period_ns=%f", core_period_ns));
+    clk_core = 1'b0;
+    forever #(core_period_ns / 2.0) clk_core = ~clk_core;
+  end
+
+  // pclk runs slightly off 10 ns so that its edges drift across clk_core
+  initial begin
+    int phase_seed;
+    phase_seed = 1;
+    void'($value$plusargs("seed=%d", phase_seed));
+    pclk = 1'b0;
+    #(3.37 + 0.61 * (phase_seed % 7));
+    forever #(PCLK_HALF_NS) pclk = ~pclk;
+  end
+
+  initial cyc = 0;
+  always @(posedge clk_core) cyc <= cyc + 1;
+
+  initial pcyc = 0;
+  always @(posedge pclk) pcyc <= pcyc + 1;
+
+  // Design
+  logic rst_core_n;
+  logic presetn;
+  logic tick_valid;
+  logic [63:0] tick_data;
+  logic apb_psel;
+  logic apb_penable;
+  logic apb_pwrite;
+  logic [11:0] apb_paddr;
+  logic [31:0] apb_pwdata;
+  wire [31:0] apb_prdata;
+  wire apb_pready;
+  wire apb_pslverr;
+  wire [3:0] greek_valid;
+  wire [143:0] greek_data [4];
+  wire [16:0] scan_out;
+
+  grk_top dut (
+    .clk_core(clk_core),
+    .rst_core_n(rst_core_n),
+    .tick_valid(tick_valid),
+    .tick_data(tick_data),
+    .greek0_valid(greek_valid[0]),
+    .greek1_valid(greek_valid[1]),
+    .greek2_valid(greek_valid[2]),
+    .greek3_valid(greek_valid[3]),
+    .greek0_data(greek_data[0]),
+    .greek1_data(greek_data[1]),
+    .greek2_data(greek_data[2]),
+    .greek3_data(greek_data[3]),
+    .pclk(pclk),
+    .presetn(presetn),
+    .apb_psel(apb_psel),
+    .apb_penable(apb_penable),
+    .apb_pwrite(apb_pwrite),
+    .apb_paddr(apb_paddr),
+    .apb_pwdata(apb_pwdata),
+    .apb_prdata(apb_prdata),
+    .apb_pready(apb_pready),
+    .apb_pslverr(apb_pslverr),
+    .scan_en(1'b0),
+    .test_mode(1'b0),
+    .scan_in(17'd0),
+    .scan_out(scan_out)
+  );
+
+  // Expected data
+  logic [31:0] slot_mem [SLOTS];
+  logic [63:0] event_mem [SLOTS * VERSIONS];
+  logic [255:0] staged_mem [SLOTS * VERSIONS];
+  logic [255:0] record_mem [SLOTS * VERSIONS];
+  logic [127:0] greeks_mem [SLOTS * VERSIONS * SPOTS];
+  logic [23:0] spot_mem [SPOTS];
+  logic [7:0] saturation_spot_mem [SATURATION_WALKS];
+
+  // Errors and the end of a run
+  int errors;
+  bit finished = 1'b0;
+
+  function automatic void finish_run();
+    if (finished) begin
+      return;
+    end
+    finished = 1'b1;
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL: %0d errors in %s", errors, test_name);
+    end
+    $finish;
+  endfunction
+
+  function automatic void fail(string message);
+    if (finished) begin
+      return;
+    end
+    errors++;
+    $display("BENCH FAIL at %0.3f ns, cycle %0d: %s", $realtime, cyc, message);
+    if (errors >= 40) begin
+      finish_run();
+    end
+  endfunction
+
+  function automatic string describe(logic [143:0] word);
+    return $sformatf("option %0d changes %h %h %h %h %h sat %b put %b first %b last %b tag %b not-loaded %b",
+                     word[130:120], word[23:0], word[47:24], word[71:48], word[95:72], word[119:96],
+                     word[135:131], word[136], word[137], word[138], word[139], word[140]);
+  endfunction
+
+  initial begin
+    watchdog_ns = 150000;
+    void'($value$plusargs("watchdog_ns=%d", watchdog_ns));
+    #(watchdog_ns * 1.0);
+    fail($sformatf("watchdog: %s still running after %0d ns", test_name, watchdog_ns));
+    finish_run();
+  end
+
+  // Slot data
+  function automatic int option_of(int p);
+    return int'(slot_mem[p][15:0]);
+  endfunction
+
+  function automatic int group_of(int p);
+    return int'(slot_mem[p][31:24]);
+  endfunction
+
+  function automatic int versions_of(int p);
+    return int'(slot_mem[p][23:16]);
+  endfunction
+
+  function automatic logic [1:0] event_of(int p, int v);
+    return event_mem[p * VERSIONS + v][63:62];
+  endfunction
+
+  function automatic logic [255:0] record_of(int p, int v);
+    if (v < 0) begin
+      return '0;
+    end
+    return record_mem[p * VERSIONS + v];
+  endfunction
+
+  function automatic logic [127:0] greeks_of(int p, int v, int spot);
+    return greeks_mem[(p * VERSIONS + v) * SPOTS + spot];
+  endfunction
+
+  function automatic bit loaded_in(int p, int v);
+    logic [255:0] record;
+    record = record_of(p, v);
+    return record[REC_LOADED];
+  endfunction
+
+  function automatic bit put_in(int p, int v);
+    logic [255:0] record;
+    record = record_of(p, v);
+    return record[REC_PUT];
+  endfunction
+
+  function automatic bit load_between(int p, int after, int upto);
+    for (int v = after + 1; v <= upto; v++) begin
+      if (v >= 0 && event_of(p, v) == EVENT_LOAD) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  // Scoreboard of the options
+  int slot_of [OPTIONS];
+  bit reserved [OPTIONS];
+  bit tracked [SLOTS];
+  int seen_version [SLOTS];
+  int sent_version [SLOTS];
+  int next_version [SLOTS];
+  int floor_version [SLOTS];
+  longint version_cyc [SLOTS];
+  int word_walk [SLOTS];
+  logic [119:0] prior [SLOTS];
+  int saturation_seen [5];
+  int suspects [$];
+
+  // Options whose word a core reset cut off, whose prior may hold that evaluation
+  bit prior_uncertain [SLOTS];
+  int uncertain_spot [SLOTS];
+  int uncertain_first [SLOTS];
+  int uncertain_last [SLOTS];
+
+  function automatic void track(int p);
+    slot_of[option_of(p)] = p;
+    tracked[p] = 1'b1;
+    prior[p] = '0;
+    word_walk[p] = -1;
+    seen_version[p] = -1;
+    sent_version[p] = -1;
+    next_version[p] = 0;
+    floor_version[p] = -1;
+    version_cyc[p] = 0;
+    prior_uncertain[p] = 1'b0;
+  endfunction
+
+  function automatic void untrack_all();
+    for (int o = 0; o < OPTIONS; o++) begin
+      slot_of[o] = -1;
+    end
+    for (int p = 0; p < SLOTS; p++) begin
+      tracked[p] = 1'b0;
+    end
+  endfunction
+
+  // Core and APB reset state
+  bit core_reset_active;
+  longint core_release_cyc;
+  bit apb_abort;
+  bit walk_enable_state;
+  longint enable_change_cyc;
+  bit clear_active;
+  longint last_refresh_edge;
+
+  // Every version sent since the last core reset is in its record once the block is idle
+  function automatic void settle_versions();
+    for (int p = 0; p < SLOTS; p++) begin
+      if (tracked[p] && version_cyc[p] > core_release_cyc) begin
+        floor_version[p] = sent_version[p];
+      end
+    end
+  endfunction
+
+  // Spot ticks taken since the core reset
+  int spot_log_id [$];
+  longint spot_log_edge [$];
+  bit spot_accepted;
+
+  // Walk state
+  bit verbose;
+  bit monitor_on;
+  bit walk_active;
+  longint walk_t0;
+  longint walk_t0_first;
+  longint walk_abort_at;
+  longint reset_assert_cyc;
+  longint last_walk_end_cyc;
+  bit walk_seen_since_reset;
+  bit walk_tag;
+  int walk_number;
+  int walks_total;
+  bit got_first;
+  bit got_last;
+  int spot_lo;
+  int spot_hi;
+  logic [63:0] spot_mask;
+  int spot_used;
+  bit strict_next_walk;
+  bit back_to_back_due;
+  longint chain_max;
+  int chain_pairs;
+  bit probe_armed;
+  longint probe_edge;
+  longint latency_max;
+  int latency_samples;
+
+  function automatic int last_spot_before(longint sampled);
+    int found;
+    found = -1;
+    for (int n = 0; n < spot_log_edge.size(); n++) begin
+      if (spot_log_edge[n] <= sampled) begin
+        found = n;
+      end
+    end
+    return found;
+  endfunction
+
+  function automatic void end_walk();
+    int first_version;
+    bit allowed;
+
+    walk_active = 1'b0;
+    last_walk_end_cyc = cyc;
+    if (!got_first) begin
+      fail($sformatf("walk %0d gave no word for option 0", walk_number));
+    end
+    if (!got_last) begin
+      fail($sformatf("walk %0d gave no word for option 2047", walk_number));
+    end
+
+    // Options with no word must have been unloaded
+    for (int p = 0; p < SLOTS; p++) begin
+      if (tracked[p] && word_walk[p] != walks_total) begin
+        first_version = seen_version[p] > floor_version[p] ? seen_version[p] : floor_version[p];
+        allowed = 1'b0;
+        for (int v = first_version; v <= sent_version[p]; v++) begin
+          if (!allowed && !loaded_in(p, v)) begin
+            allowed = 1'b1;
+            seen_version[p] = v;
+          end
+        end
+        if (!allowed) begin
+          fail($sformatf("walk %0d gave no word for option %0d, loaded in version %0d",
+                         walk_number, option_of(p), sent_version[p]));
+        end
+      end
+    end
+
+    for (int n = spot_hi; n >= spot_lo; n--) begin
+      if (n >= 0 && spot_mask[n - spot_lo]) begin
+        spot_used = n;
+      end
+    end
+  endfunction
+
+  function automatic void begin_walk(logic [143:0] word, longint t0);
+    longint spacing;
+    int latest;
+    int must;
+    int low;
+    bit tag;
+    bit before_probe;
+
+    if (walk_active) begin
+      fail($sformatf("walk started %0d cycles after the previous one", t0 - walk_t0));
+      end_walk();
+    end
+
+    if (!spot_accepted) begin
+      fail("walk started with no spot tick taken since the core reset");
+    end
+    if (!walk_enable_state && t0 - enable_change_cyc > 100) begin
+      fail("walk started with walk enable clear");
+    end
+
+    tag = ~walk_tag;
+    if (word[OUT_TAG] !== tag) begin
+      fail($sformatf("walk tag %b, expected %b", word[OUT_TAG], tag));
+    end
+    walk_tag = word[OUT_TAG];
+
+    // A walk this soon after the probe's tick was asked for by something else, so the probe waits for the next one
+    before_probe = probe_armed && t0 - probe_edge < SPOT_TO_FIRST_WORD;
+
+    // Frame alignment and the 1,024-cycle rule
+    latest = last_spot_before(t0 - SPOT_TO_FIRST_WORD);
+    if (walk_seen_since_reset) begin
+      spacing = t0 - walk_t0;
+      if ((t0 - walk_t0_first) % 4 != 0) begin
+        fail($sformatf("walk start off the frame: %0d cycles after the first walk", t0 - walk_t0_first));
+      end
+      if (spacing < CHAIN_CYCLES) begin
+        fail($sformatf("walks %0d cycles apart", spacing));
+      end
+      if (back_to_back_due) begin
+        if (spacing != CHAIN_CYCLES) begin
+          fail($sformatf("back-to-back walks %0d cycles apart", spacing));
+        end
+        if (spacing > chain_max) begin
+          chain_max = spacing;
+        end
+        chain_pairs++;
+      end
+      if (latest <= spot_used && last_refresh_edge < walk_t0 - START_TO_FIRST_WORD - REFRESH_WINDOW) begin
+        fail("walk started with no spot tick or refresh since the previous walk");
+      end
+    end else begin
+      walk_t0_first = t0;
+    end
+
+    // Spots that this walk may use
+    must = last_spot_before(t0 - LATENCY_BOUND);
+    low = must > spot_used ? must : spot_used;
+    if (latest < low) begin
+      latest = low;
+    end
+    if (strict_next_walk && !before_probe) begin
+      low = latest;
+    end
+    if (latest - low > 63) begin
+      low = latest - 63;
+    end
+    spot_lo = low;
+    spot_hi = latest;
+    spot_mask = '1;
+
+    if (probe_armed && !before_probe) begin
+      if (t0 - probe_edge > LATENCY_BOUND) begin
+        fail($sformatf("first word %0d cycles after the spot tick", t0 - probe_edge));
+      end
+      if (t0 - probe_edge > latency_max) begin
+        latency_max = t0 - probe_edge;
+      end
+      latency_samples++;
+      probe_armed = 1'b0;
+    end
+
+    if (verbose) begin
+      $display("walk %0d: first word at cycle %0d, tag %b, spot ticks %0d to %0d, last spot %0d", walk_number + 1,
+               t0, walk_tag, spot_lo, spot_hi, spot_hi >= 0 ? spot_log_id[spot_hi] : -1);
+    end
+    walk_active = 1'b1;
+    walk_t0 = t0;
+    walk_number++;
+    walks_total++;
+    walk_seen_since_reset = 1'b1;
+    got_first = 1'b0;
+    got_last = 1'b0;
+    back_to_back_due = 1'b0;
+    strict_next_walk = before_probe;
+  endfunction
+
+  function automatic void check_tracked(int p, int option, logic [143:0] word);
+    int first_version;
+    int found_version;
+    int found_spot;
+    bit found;
+    logic [63:0] matched;
+    logic [143:0] expected;
+    logic [119:0] prior_used;
+    logic [127:0] greeks;
+
+    first_version = seen_version[p] > floor_version[p] ? seen_version[p] : floor_version[p];
+
+    if (word[OUT_NOT_LOADED]) begin
+      for (int v = first_version; v <= sent_version[p]; v++) begin
+        if (!loaded_in(p, v) && word === unloaded_word(option, put_in(p, v), walk_tag)) begin
+          seen_version[p] = v;
+          word_walk[p] = walks_total;
+          return;
+        end
+      end
+      fail($sformatf("walk %0d: not-loaded word for option %0d, loaded in version %0d: %s",
+                     walk_number, option, sent_version[p], describe(word)));
+      word_walk[p] = walks_total;
+      return;
+    end
+
+    found = 1'b0;
+    found_version = -1;
+    found_spot = -1;
+    matched = '0;
+    for (int n = spot_lo; n <= spot_hi; n++) begin
+      if (n >= 0 && spot_mask[n - spot_lo]) begin
+        for (int v = first_version; v <= sent_version[p]; v++) begin
+          if (v >= 0 && loaded_in(p, v) && !matched[n - spot_lo]) begin
+            prior_used = load_between(p, seen_version[p], v) ? '0 : prior[p];
+            expected = loaded_word(option, greeks_of(p, v, spot_log_id[n]), prior_used, put_in(p, v), walk_tag);
+            if (word === expected) begin
+              matched[n - spot_lo] = 1'b1;
+              if (!found) begin
+                found = 1'b1;
+                found_version = v;
+                found_spot = n;
+              end
+            end
+          end
+        end
+      end
+    end
+
+    // A word cut off by a core reset may still have written its prior
+    if (!found && prior_uncertain[p]) begin
+      for (int n = spot_lo; n <= spot_hi; n++) begin
+        for (int v = first_version; v <= sent_version[p]; v++) begin
+          for (int u = uncertain_first[p]; u <= uncertain_last[p]; u++) begin
+            if (!found && n >= 0 && spot_mask[n - spot_lo] && v >= 0 && loaded_in(p, v) && u >= 0 &&
+                loaded_in(p, u) && !load_between(p, u, v)) begin
+              greeks = greeks_of(p, u, uncertain_spot[p]);
+              expected = loaded_word(option, greeks_of(p, v, spot_log_id[n]), greeks[119:0], put_in(p, v),
+                                     walk_tag);
+              if (word === expected) begin
+                found = 1'b1;
+                found_version = v;
+                found_spot = n;
+                matched[n - spot_lo] = 1'b1;
+              end
+            end
+          end
+        end
+      end
+      if (found && verbose) begin
+        $display("option %0d: prior holds the evaluation that the core reset cut off", option);
+      end
+    end
+    prior_uncertain[p] = 1'b0;
+
+    word_walk[p] = walks_total;
+    if (!found) begin
+      if (!(p inside {suspects}) && suspects.size() < 4) begin
+        suspects.push_back(p);
+      end
+      if (spot_hi >= 0 && sent_version[p] >= 0) begin
+        prior_used = load_between(p, seen_version[p], sent_version[p]) ? '0 : prior[p];
+        expected = loaded_word(option, greeks_of(p, sent_version[p], spot_log_id[spot_hi]), prior_used,
+                               put_in(p, sent_version[p]), walk_tag);
+        fail($sformatf("walk %0d, option %0d (versions %0d to %0d, spots %0d to %0d):\n  seen     %s\n  expected %s",
+                       walk_number, option, first_version, sent_version[p], spot_lo, spot_hi,
+                       describe(word), describe(expected)));
+      end else begin
+        fail($sformatf("walk %0d: word for option %0d before its load: %s", walk_number, option, describe(word)));
+      end
+      return;
+    end
+
+    spot_mask = matched;
+    greeks = greeks_of(p, found_version, spot_log_id[found_spot]);
+    prior[p] = greeks[119:0];
+    seen_version[p] = found_version;
+    for (int g = 0; g < 5; g++) begin
+      if (word[OUT_SAT + g]) begin
+        saturation_seen[g]++;
+      end
+    end
+  endfunction
+
+  function automatic void take_word(int stream, logic [143:0] word);
+    int option;
+    int offset;
+    int expected_option;
+    int p;
+
+    option = int'(word[OUT_INDEX +: 11]);
+    if (word[143:141] !== 3'b000) begin
+      fail($sformatf("bits 143:141 set in %s", describe(word)));
+    end
+    if (stream == 0 && option == 0) begin
+      begin_walk(word, cyc);
+    end else if (!walk_active && option_stream(option) == stream && cyc - option_offset(option) > walk_t0 + 1022) begin
+      fail($sformatf("walk begins without the word of option 0, first seen %s", describe(word)));
+      begin_walk(word, cyc - option_offset(option));
+    end
+    if (!walk_active) begin
+      fail($sformatf("word on stream %0d outside a walk: %s", stream, describe(word)));
+      return;
+    end
+
+    offset = int'(cyc - walk_t0);
+    if (offset % 2 != 0 || offset > 1022) begin
+      fail($sformatf("word on stream %0d at offset %0d of walk %0d: %s", stream, offset, walk_number, describe(word)));
+    end else begin
+      expected_option = 256 * (2 * stream + (offset % 4) / 2) + offset / 4;
+      if (option != expected_option) begin
+        fail($sformatf("stream %0d, offset %0d carries option %0d, expected %0d", stream, offset, option,
+                       expected_option));
+      end
+    end
+    if (word[OUT_FIRST] !== (option == 0) || word[OUT_LAST] !== (option == OPTIONS - 1)) begin
+      fail($sformatf("first or last flag wrong in %s", describe(word)));
+    end
+    if (option == 0) begin
+      got_first = 1'b1;
+    end
+    if (option == OPTIONS - 1) begin
+      got_last = 1'b1;
+    end
+
+    p = slot_of[option];
+    if (p >= 0) begin
+      check_tracked(p, option, word);
+    end else if (option == 0 || option == OPTIONS - 1) begin
+      if (word !== unloaded_word(option, 1'b0, walk_tag)) begin
+        fail($sformatf("walk %0d: %s, expected %s", walk_number, describe(word),
+                       describe(unloaded_word(option, 1'b0, walk_tag))));
+      end
+    end else begin
+      fail($sformatf("walk %0d: word for option %0d, which is not loaded: %s", walk_number, option, describe(word)));
+    end
+  endfunction
+
+  // A core reset ends the walk. Words due before it must have come. The spec does not say whether a word that
+  // the reset cuts off still writes its prior, so we accept either for the words due just after it.
+  function automatic void abort_walk();
+    int due;
+    int spot;
+    int first_version;
+    spot = -1;
+    for (int n = spot_hi; n >= spot_lo; n--) begin
+      if (n >= 0 && spot_mask[n - spot_lo]) begin
+        spot = spot_log_id[n];
+      end
+    end
+    for (int p = 0; p < SLOTS; p++) begin
+      due = int'(walk_t0) + option_offset(option_of(p));
+      first_version = seen_version[p] > floor_version[p] ? seen_version[p] : floor_version[p];
+      if (walk_active && tracked[p] && word_walk[p] != walks_total) begin
+        if (due <= reset_assert_cyc && loaded_in(p, first_version) && loaded_in(p, sent_version[p])) begin
+          fail($sformatf("walk %0d gave no word for option %0d before the core reset", walk_number, option_of(p)));
+        end else if (due > reset_assert_cyc && due <= reset_assert_cyc + 8 && spot >= 0) begin
+          prior_uncertain[p] = 1'b1;
+          uncertain_spot[p] = spot;
+          uncertain_first[p] = first_version;
+          uncertain_last[p] = sent_version[p];
+        end
+      end
+    end
+    walk_active = 1'b0;
+    walk_abort_at = NEVER;
+    spot_log_id.delete();
+    spot_log_edge.delete();
+    spot_accepted = 1'b0;
+    spot_used = -1;
+    walk_tag = 1'b0;
+    walk_seen_since_reset = 1'b0;
+    walk_number = 0;
+    back_to_back_due = 1'b0;
+    probe_armed = 1'b0;
+    strict_next_walk = 1'b0;
+  endfunction
+
+  // Output monitor
+  always @(negedge clk_core) begin
+    if (monitor_on) begin
+      if (cyc >= walk_abort_at) begin
+        abort_walk();
+      end
+      for (int s = 0; s < 4; s++) begin
+        if (verbose && greek_valid[s] === 1'b1 && slot_of[int'(greek_data[s][OUT_INDEX +: 11])] >= 0 &&
+            (!walk_active || walk_abort_at != NEVER)) begin
+          $display("word at cycle %0d: %s", cyc, describe(greek_data[s]));
+        end
+        if (greek_valid[s] === 1'b1) begin
+          take_word(s, greek_data[s]);
+        end else if (greek_valid[s] !== 1'b0) begin
+          fail($sformatf("greek%0d_valid is %b", s, greek_valid[s]));
+        end
+      end
+      if (walk_active && cyc == walk_t0 + 1023) begin
+        end_walk();
+      end
+      if (back_to_back_due && !walk_active && cyc == walk_t0 + CHAIN_CYCLES + 1) begin
+        fail($sformatf("no walk %0d cycles after walk %0d, with a spot tick taken during it", CHAIN_CYCLES,
+                       walk_number));
+        back_to_back_due = 1'b0;
+      end
+    end
+  end
+
+  // Tick driver
+  typedef struct {
+    logic [63:0] word;
+    int slot;
+    int version;
+    int spot;
+    bit probe;
+    longint not_before;
+  } tick_t;
+
+  tick_t tick_queue [$];
+  bit random_idle_data;
+
+  function automatic bit tick_taken(longint sampled);
+    return !core_reset_active && sampled - core_release_cyc >= 9;
+  endfunction
+
+  function automatic void note_tick(tick_t entry, longint sampled);
+    logic [1:0] kind;
+    kind = entry.word[63:62];
+    if (!tick_taken(sampled)) begin
+      return;
+    end
+    if (kind == KIND_SPOT) begin
+      spot_log_id.push_back(entry.spot);
+      spot_log_edge.push_back(sampled);
+      spot_accepted = 1'b1;
+      if (walk_active && walk_enable_state && sampled >= walk_t0 && sampled <= walk_t0 + 950) begin
+        back_to_back_due = 1'b1;
+      end
+      if (entry.probe) begin
+        probe_armed = 1'b1;
+        probe_edge = sampled;
+        strict_next_walk = 1'b1;
+      end
+    end else if (kind == KIND_VOL || kind == KIND_RATE) begin
+      last_refresh_edge = sampled;
+      if (entry.slot >= 0 && !clear_active && entry.version > sent_version[entry.slot]) begin
+        sent_version[entry.slot] = entry.version;
+        version_cyc[entry.slot] = sampled;
+      end
+      if (verbose) begin
+        $display("tick kind %0d for option %0d, value %h, version %0d, at cycle %0d", kind, entry.word[42:32],
+                 entry.word[23:0], entry.slot >= 0 ? entry.version : -1, sampled);
+      end
+    end
+  endfunction
+
+  // Bits that every tick ignores carry noise outside the workload
+  function automatic logic [63:0] with_noise(logic [63:0] word);
+    logic [63:0] noise;
+    noise = {$urandom, $urandom};
+    word[61:43] = noise[61:43];
+    word[31:24] = noise[31:24];
+    if (word[63:62] == KIND_SPOT) begin
+      word[42:32] = noise[42:32];
+    end
+    return word;
+  endfunction
+
+  always @(negedge clk_core) begin
+    tick_t entry;
+    if (tick_queue.size() > 0 && cyc >= tick_queue[0].not_before) begin
+      entry = tick_queue.pop_front();
+      tick_valid = 1'b1;
+      tick_data = random_idle_data ? with_noise(entry.word) : entry.word;
+      note_tick(entry, cyc + 1);
+    end else begin
+      tick_valid = 1'b0;
+      if (random_idle_data) begin
+        tick_data = {$urandom, $urandom};
+      end
+    end
+  end
+
+  function automatic void push_tick(logic [63:0] word, int slot, int version, int spot, bit probe,
+                                    longint not_before);
+    tick_t entry;
+    entry.word = word;
+    entry.slot = slot;
+    entry.version = version;
+    entry.spot = spot;
+    entry.probe = probe;
+    entry.not_before = not_before;
+    tick_queue.push_back(entry);
+  endfunction
+
+  function automatic void push_spot(int spot, bit probe, longint not_before);
+    push_tick(tick_word(KIND_SPOT, $urandom_range(0, 2047), spot_mem[spot]), -1, -1, spot, probe, not_before);
+  endfunction
+
+  // Next version of slot p, a vol or rate tick
+  function automatic void push_version(int p, longint not_before);
+    int v;
+    v = next_version[p];
+    if (v >= versions_of(p) || event_of(p, v) == EVENT_LOAD || event_of(p, v) == EVENT_NONE) begin
+      fail($sformatf("bench: version %0d of slot %0d is not a tick", v, p));
+      return;
+    end
+    push_tick(event_mem[p * VERSIONS + v], p, v, -1, 1'b0, not_before);
+    next_version[p] = v + 1;
+  endfunction
+
+  function automatic void push_filler(int bank, longint not_before);
+    int option;
+    logic [1:0] kind;
+    logic [23:0] value;
+    option = bank * 256 + $urandom_range(0, 255);
+    while (slot_of[option] >= 0 || reserved[option] || option == 0 || option == OPTIONS - 1) begin
+      option = bank * 256 + $urandom_range(0, 255);
+    end
+    kind = $urandom_range(0, 1) == 0 ? KIND_VOL : KIND_RATE;
+    if (random_idle_data && $urandom_range(0, 15) == 0) begin
+      kind = KIND_IGNORED;
+    end
+    value = kind == KIND_VOL ? 24'($urandom_range(52429, 1048576)) : 24'($urandom_range(0, 262144));
+    push_tick(tick_word(kind, option, value), -1, -1, -1, 1'b0, not_before);
+  endfunction
+
+  // Waits
+  task automatic wait_cycles(int count);
+    repeat (count) @(negedge clk_core);
+  endtask
+
+  task automatic wait_pclk(int count);
+    repeat (count) @(negedge pclk);
+  endtask
+
+  task automatic wait_walk_start(int limit);
+    int start;
+    int waited;
+    start = walks_total;
+    waited = 0;
+    while (walks_total == start && waited < limit) begin
+      @(negedge clk_core);
+      waited++;
+    end
+    if (walks_total == start) begin
+      fail($sformatf("no walk started within %0d cycles", limit));
+    end
+  endtask
+
+  task automatic wait_walk_active();
+    int waited;
+    waited = 0;
+    while (!walk_active && waited < 3000) begin
+      @(negedge clk_core);
+      waited++;
+    end
+    if (!walk_active) begin
+      fail("walks stopped under spot traffic");
+    end
+  endtask
+
+  task automatic wait_walk_end();
+    int waited;
+    waited = 0;
+    while (walk_active && waited < 1100) begin
+      @(negedge clk_core);
+      waited++;
+    end
+  endtask
+
+  task automatic wait_ticks_sent();
+    while (tick_queue.size() > 0) begin
+      @(negedge clk_core);
+    end
+  endtask
+
+  // No tick in flight, no walk running and none pending
+  task automatic wait_quiet();
+    int waited;
+    wait_ticks_sent();
+    waited = 0;
+    while (waited < 20000 && (walk_active || cyc - last_walk_end_cyc < 200 || cyc - last_refresh_edge < 300 ||
+                              cyc - enable_change_cyc < 100)) begin
+      @(negedge clk_core);
+      waited++;
+    end
+    if (waited >= 20000) begin
+      fail("the block did not go idle");
+    end
+  endtask
+
+  // Spot tick into an idle block, timed for the latency figure
+  task automatic probe(int spot, int phase);
+    wait_quiet();
+    if (walk_seen_since_reset) begin
+      while ((cyc + 2 - walk_t0_first) % 4 != phase) begin
+        @(negedge clk_core);
+      end
+    end
+    push_spot(spot, 1'b1, cyc + 1);
+    wait_walk_start(200);
+    wait_walk_end();
+  endtask
+
+  task automatic final_walk(int spot);
+    wait_quiet();
+    settle_versions();
+    probe(spot, 0);
+  endtask
+
+  // APB master
+  realtime apb_free_at;
+  logic [255:0] staged_now;
+  logic [7:0] staged_valid;
+  logic [10:0] index_now;
+
+  // One process drives every APB transfer, so that its steps are compiled once
+  bit apb_request;
+  bit apb_request_write;
+  logic [11:0] apb_request_address;
+  logic [31:0] apb_request_data;
+  logic [31:0] apb_reply_data;
+  bit apb_reply_error;
+  bit apb_reply_aborted;
+
+  initial begin
+    int waited;
+    apb_request = 1'b0;
+    forever begin
+      @(posedge apb_request);
+      if ($realtime != apb_free_at) begin
+        @(negedge pclk);
+      end
+      apb_reply_aborted = 1'b0;
+      apb_reply_error = 1'b0;
+      apb_reply_data = '0;
+      if (apb_abort) begin
+        fail("bench: APB access during presetn");
+        apb_reply_aborted = 1'b1;
+      end else begin
+        apb_psel = 1'b1;
+        apb_penable = 1'b0;
+        apb_pwrite = apb_request_write;
+        apb_paddr = apb_request_address;
+        apb_pwdata = apb_request_write ? apb_request_data : $urandom;
+        @(negedge pclk);
+        apb_penable = 1'b1;
+        waited = 0;
+        while (apb_pready !== 1'b1 && !apb_abort && waited < APB_TIMEOUT) begin
+          if (apb_pready !== 1'b0) begin
+            fail($sformatf("apb_pready is %b", apb_pready));
+          end
+          @(negedge pclk);
+          waited++;
+        end
+        if (waited >= APB_TIMEOUT) begin
+          fail($sformatf("APB %s of 0x%03h did not complete in %0d pclk cycles",
+                         apb_request_write ? "write" : "read", apb_request_address, APB_TIMEOUT));
+        end
+        apb_reply_aborted = apb_abort;
+        apb_reply_data = apb_prdata;
+        apb_reply_error = apb_pslverr;
+        if (!apb_abort) begin
+          @(negedge pclk);
+        end
+        apb_psel = 1'b0;
+        apb_penable = 1'b0;
+        apb_free_at = $realtime;
+      end
+      apb_request = 1'b0;
+    end
+  end
+
+  task automatic apb_transfer(input bit write, input logic [11:0] address, input logic [31:0] data,
+                              output logic [31:0] read_data, output bit error, output bit aborted);
+    apb_request_write = write;
+    apb_request_address = address;
+    apb_request_data = data;
+    apb_request = 1'b1;
+    @(negedge apb_request);
+    read_data = apb_reply_data;
+    error = apb_reply_error;
+    aborted = apb_reply_aborted;
+  endtask
+
+  // Staged words and INDEX as the bench last wrote them; a refused write changes nothing
+  task automatic note_write(logic [11:0] address, logic [31:0] data, bit error, bit aborted);
+    if (address >= REG_RECORD && address < REG_READBACK && !error) begin
+      staged_now[32 * ((address - REG_RECORD) / 4) +: 32] = data;
+      staged_valid[(address - REG_RECORD) / 4] = !aborted;
+    end
+    if (address == REG_INDEX && !error) begin
+      index_now = data[10:0];
+    end
+  endtask
+
+  task automatic apb_write(logic [11:0] address, logic [31:0] data);
+    logic [31:0] read_data;
+    bit error;
+    bit aborted;
+    apb_transfer(1'b1, address, data, read_data, error, aborted);
+    if (error) begin
+      fail($sformatf("APB write of 0x%08h to 0x%03h ended with PSLVERR", data, address));
+    end
+    note_write(address, data, error, aborted);
+  endtask
+
+  task automatic apb_write_refused(logic [11:0] address, logic [31:0] data, string what);
+    logic [31:0] read_data;
+    bit error;
+    bit aborted;
+    apb_transfer(1'b1, address, data, read_data, error, aborted);
+    if (!error) begin
+      fail($sformatf("%s: APB write of 0x%08h to 0x%03h ended without PSLVERR", what, data, address));
+    end
+    note_write(address, data, error, aborted);
+  endtask
+
+  task automatic apb_read(logic [11:0] address, output logic [31:0] data);
+    bit error;
+    bit aborted;
+    apb_transfer(1'b0, address, '0, data, error, aborted);
+    if (error) begin
+      fail($sformatf("APB read of 0x%03h ended with PSLVERR", address));
+    end
+    if ($isunknown(data)) begin
+      fail($sformatf("APB read of 0x%03h returned %h", address, data));
+    end
+  endtask
+
+  task automatic apb_expect(logic [11:0] address, logic [31:0] mask, logic [31:0] expected, string what);
+    logic [31:0] data;
+    apb_read(address, data);
+    if ((data & mask) !== (expected & mask)) begin
+      fail($sformatf("%s: register 0x%03h reads 0x%08h, expected 0x%08h under mask 0x%08h", what, address, data,
+                     expected, mask));
+    end
+  endtask
+
+  task automatic set_walk_enable(bit on);
+    apb_write(REG_CTRL, {31'd0, on});
+    walk_enable_state = on;
+    enable_change_cyc = cyc;
+  endtask
+
+  // Table commands
+
+  task automatic stage_record(logic [255:0] record);
+    for (int w = 0; w < 8; w++) begin
+      if (!staged_valid[w] || staged_now[32 * w +: 32] !== record[32 * w +: 32]) begin
+        apb_write(REG_RECORD + 12'(4 * w), record[32 * w +: 32]);
+      end
+    end
+  endtask
+
+  task automatic command(logic [31:0] code, output bit error, output bit aborted);
+    logic [31:0] unused;
+    if (code[2:0] == CMD_CLEAR[2:0]) begin
+      clear_active = 1'b1;
+    end
+    if (code[2:0] == CMD_LOAD[2:0]) begin
+      last_refresh_edge = cyc;
+    end
+    apb_transfer(1'b1, REG_COMMAND, code, unused, error, aborted);
+    if (code[2:0] == CMD_LOAD[2:0]) begin
+      last_refresh_edge = cyc;
+    end
+    clear_active = 1'b0;
+  endtask
+
+  task automatic command_ok(logic [31:0] code, string what);
+    bit error;
+    bit aborted;
+    command(code, error, aborted);
+    if (error || aborted) begin
+      fail($sformatf("%s: command %0d ended with PSLVERR", what, code));
+    end
+  endtask
+
+  task automatic clear_table();
+    command_ok(CMD_CLEAR, "clear");
+    untrack_all();
+  endtask
+
+  // Load version v of slot p, the slot's next version unless given
+  task automatic load_version(int p, int v);
+    if (v < 0) begin
+      v = next_version[p];
+    end
+    if (event_of(p, v) != EVENT_LOAD) begin
+      fail($sformatf("bench: version %0d of slot %0d is not a load", v, p));
+      return;
+    end
+    stage_record(staged_mem[p * VERSIONS + v]);
+    apb_write(REG_INDEX, option_of(p));
+    issue_load(p, v);
+  endtask
+
+  // Load command alone, with the record staged and INDEX written
+  task automatic issue_load(int p, int v);
+    if (v > sent_version[p]) begin
+      sent_version[p] = v;
+      version_cyc[p] = cyc;
+    end
+    next_version[p] = v + 1;
+    command_ok(CMD_LOAD, $sformatf("load of option %0d", option_of(p)));
+  endtask
+
+  task automatic track_and_load(int group, int first, int count);
+    for (int i = first; i < first + count; i++) begin
+      track(GROUP_BASE[group] + i);
+      load_version(GROUP_BASE[group] + i, -1);
+    end
+  endtask
+
+  task automatic read_back(int option, output logic [255:0] record, output bit error);
+    bit aborted;
+    logic [31:0] word;
+    record = '0;
+    apb_write(REG_INDEX, option);
+    command(CMD_READ_BACK, error, aborted);
+    if (error || aborted) begin
+      error = 1'b1;
+      return;
+    end
+    for (int w = 0; w < 8; w++) begin
+      apb_read(REG_READBACK + 12'(4 * w), word);
+      record[32 * w +: 32] = word;
+    end
+  endtask
+
+  // One word of a read-back
+  task automatic read_back_word(int option, int w, output logic [31:0] word);
+    bit error;
+    bit aborted;
+    apb_write(REG_INDEX, option);
+    command(CMD_READ_BACK, error, aborted);
+    if (error || aborted) begin
+      fail($sformatf("read-back of option %0d ended with PSLVERR", option));
+    end
+    apb_read(REG_READBACK + 12'(4 * w), word);
+  endtask
+
+  // A read-back that shows which of the sent versions took effect
+  task automatic observe_version(int p, string what);
+    logic [255:0] record;
+    bit error;
+    bit known;
+    read_back(option_of(p), record, error);
+    known = 1'b0;
+    for (int v = sent_version[p]; v >= (seen_version[p] > floor_version[p] ? seen_version[p] : floor_version[p]);
+         v--) begin
+      if (!known && v >= 0 && record === record_of(p, v)) begin
+        known = 1'b1;
+        floor_version[p] = v;
+        sent_version[p] = v;
+      end
+    end
+    if (error || !known) begin
+      fail($sformatf("%s: option %0d reads back\n  %h\n  which is none of its versions %0d to %0d", what,
+                     option_of(p), record, seen_version[p], sent_version[p]));
+    end
+  endtask
+
+  // Words 3 and 4 of a read-back hold vol, rate and the low half of vol x root expiry
+  task automatic check_vol_rate(int p, string what);
+    logic [255:0] expected;
+    logic [31:0] word;
+    bit error;
+    bit aborted;
+    expected = record_of(p, sent_version[p]);
+    apb_write(REG_INDEX, option_of(p));
+    command(CMD_READ_BACK, error, aborted);
+    for (int w = 3; w < 5; w++) begin
+      apb_read(REG_READBACK + 12'(4 * w), word);
+      if (error || word !== expected[32 * w +: 32]) begin
+        fail($sformatf("%s: option %0d, read-back word %0d is %h, expected %h", what, option_of(p), w, word,
+                       expected[32 * w +: 32]));
+      end
+    end
+  endtask
+
+  task automatic check_record(int option, logic [255:0] expected, string what);
+    logic [255:0] record;
+    bit error;
+    read_back(option, record, error);
+    if (error) begin
+      fail($sformatf("%s: read-back of option %0d ended with PSLVERR", what, option));
+    end else if (record !== expected) begin
+      fail($sformatf("%s: option %0d reads back\n  %h\n  expected\n  %h", what, option, record, expected));
+    end
+  endtask
+
+  // Resets, asserted and released 0.3 of a period after a rising edge
+  task automatic core_reset_assert();
+    if (verbose) begin
+      $display("rst_core_n falls after cycle %0d", cyc);
+    end
+    rst_core_n = 1'b0;
+    core_reset_active = 1'b1;
+    reset_assert_cyc = cyc;
+    walk_abort_at = cyc + 4;
+  endtask
+
+  task automatic core_reset_release();
+    if (verbose) begin
+      $display("rst_core_n rises after cycle %0d", cyc);
+    end
+    rst_core_n = 1'b1;
+    core_reset_active = 1'b0;
+    core_release_cyc = cyc;
+  endtask
+
+  task automatic core_reset(int cycles_low);
+    @(posedge clk_core);
+    #(core_period_ns * 0.3);
+    core_reset_assert();
+    repeat (cycles_low) @(posedge clk_core);
+    #(core_period_ns * 0.3);
+    core_reset_release();
+  endtask
+
+  task automatic apb_reset_assert();
+    presetn = 1'b0;
+    apb_abort = 1'b1;
+    apb_psel = 1'b0;
+    apb_penable = 1'b0;
+    walk_enable_state = 1'b0;
+    enable_change_cyc = cyc;
+    back_to_back_due = 1'b0;
+    staged_valid = '0;
+  endtask
+
+  task automatic apb_reset_release();
+    presetn = 1'b1;
+    apb_abort = 1'b0;
+    apb_free_at = -1.0;
+  endtask
+
+  task automatic apb_reset(int cycles_low);
+    @(posedge pclk);
+    #(3.0);
+    apb_reset_assert();
+    repeat (cycles_low) @(posedge pclk);
+    #(3.0);
+    apb_reset_release();
+  endtask
+
+  // Reset values once the core is out of reset
+  task automatic expect_reset_values(bit apb_was_reset, logic [31:0] ctrl, string what);
+    logic [31:0] status;
+    int reads;
+    reads = 0;
+    apb_read(REG_STATUS, status);
+    while (status[STATUS_CORE_RESET] && reads < 12) begin
+      apb_read(REG_STATUS, status);
+      reads++;
+    end
+    wait_pclk(4);
+    apb_expect(REG_STATUS, 32'hFFFF_FFFF, 32'h0, {what, ", STATUS"});
+    apb_expect(REG_WALK_COUNT, 32'hFFFF_FFFF, 32'h0, {what, ", WALK_COUNT"});
+    apb_expect(REG_DROP_COUNT, 32'hFFFF_FFFF, 32'h0, {what, ", DROP_COUNT"});
+    apb_expect(REG_CTRL, 32'hFFFF_FFFF, apb_was_reset ? 32'h0 : ctrl, {what, ", CTRL"});
+  endtask
+
+  task automatic expect_walk_count(string what);
+    wait_pclk(6);
+    apb_expect(REG_WALK_COUNT, 32'h0000_FFFF, 32'(walk_number), what);
+  endtask
+
+  // Random traffic: one spot tick in every walk, vol and rate ticks at the feed's contract
+  bit traffic_on;
+  bit traffic_spots;
+  bit traffic_bursts;
+  int traffic_percent;
+  int traffic_cap;
+
+  function automatic int pick_tracked(int bank);
+    int p;
+    for (int tries = 0; tries < 8; tries++) begin
+      p = $urandom_range(0, SLOTS - 1);
+      if (tracked[p] && (bank < 0 || option_bank(option_of(p)) == bank) && next_version[p] < versions_of(p) &&
+          next_version[p] <= traffic_cap && event_of(p, next_version[p]) inside {EVENT_VOL, EVENT_RATE}) begin
+        return p;
+      end
+    end
+    return -1;
+  endfunction
+
+  function automatic void push_traffic_tick(int bank);
+    int p;
+    p = -1;
+    if ($urandom_range(0, 2) == 0) begin
+      p = pick_tracked(bank);
+    end
+    if (p >= 0) begin
+      push_version(p, cyc);
+    end else begin
+      push_filler(bank < 0 ? $urandom_range(0, 7) : bank, cyc);
+    end
+  endfunction
+
+  task automatic feed_traffic();
+    int burst_left;
+    int burst_bank;
+    int quiet;
+    longint next_burst;
+    burst_left = 0;
+    burst_bank = 0;
+    quiet = 0;
+    next_burst = cyc + $urandom_range(1500, 2500);
+    while (traffic_on) begin
+      @(negedge clk_core);
+      if (tick_queue.size() > 2) begin
+        continue;
+      end
+      if (quiet > 0) begin
+        quiet--;
+      end else if (burst_left > 0) begin
+        push_traffic_tick(burst_bank);
+        burst_left--;
+        if (burst_left == 0) begin
+          quiet = 64;
+          next_burst = cyc + $urandom_range(2500, 3500);
+        end
+      end else if (traffic_bursts && cyc >= next_burst) begin
+        burst_bank = $urandom_range(0, 7);
+        burst_left = 16;
+      end else if ($urandom_range(0, 99) < traffic_percent) begin
+        push_traffic_tick(-1);
+      end
+    end
+  endtask
+
+  task automatic spot_traffic();
+    int walk_seen;
+    longint spot_at;
+    longint restarted;
+    int spot;
+    walk_seen = -1;
+    spot_at = 0;
+    restarted = cyc;
+    spot = SPOT_WALK_FIRST;
+    while (traffic_spots) begin
+      @(negedge clk_core);
+      if (walk_active && walks_total != walk_seen) begin
+        walk_seen = walks_total;
+        spot_at = walk_t0 + $urandom_range(30, 900);
+      end
+      if (walk_active && walk_seen == walks_total && cyc == spot_at) begin
+        push_spot(spot, 1'b0, cyc);
+        spot = spot == SPOT_WALK_FIRST + SPOT_WALK_COUNT - 1 ? SPOT_WALK_FIRST : spot + 1;
+      end
+      if (!walk_active && cyc - last_walk_end_cyc > 300 && cyc - restarted > 300 && tick_queue.size() == 0 &&
+          walk_enable_state && !core_reset_active && cyc - core_release_cyc > 20) begin
+        push_spot(spot, 1'b0, cyc);
+        spot = spot == SPOT_WALK_FIRST + SPOT_WALK_COUNT - 1 ? SPOT_WALK_FIRST : spot + 1;
+        restarted = cyc;
+      end
+    end
+  endtask
+
+  task automatic start_traffic(int percent, int cap, bit spots, bit bursts);
+    traffic_percent = percent;
+    traffic_cap = cap;
+    traffic_spots = spots;
+    traffic_bursts = bursts;
+    traffic_on = 1'b1;
+    fork
+      feed_traffic();
+      spot_traffic();
+    join_none
+  endtask
+
+  task automatic stop_traffic();
+    traffic_on = 1'b0;
+    traffic_spots = 1'b0;
+    wait_cycles(2);
+    wait_ticks_sent();
+  endtask
+
+  // One vol tick per cycle into bank 3, far beyond the queue, to set the overflow bit
+  task automatic cause_drops();
+    for (int i = 0; i < 200; i++) begin
+      push_filler(3, cyc + 1 + i);
+    end
+    wait_ticks_sent();
+    wait_cycles(1000);
+  endtask
+
+  // Both resets from power-up, then a cleared table
+  task automatic bring_up();
+    #(120.0);
+    @(posedge clk_core);
+    #(core_period_ns * 0.3);
+    core_reset_release();
+    apb_reset(0);
+    monitor_on = 1'b1;
+    expect_reset_values(1'b1, 32'h0, "after power-up");
+    clear_table();
+  endtask
+
+  // Sustained workload
+
+  task automatic test_workload();
+    realtime traffic_from_ns;
+    realtime traffic_to_ns;
+
+    bring_up();
+    track_and_load(GROUP_WORK, 0, GROUP_COUNT[GROUP_WORK]);
+    set_walk_enable(1'b1);
+
+    // Latency from an idle block, with the tick in each cycle of the frame
+    for (int phase = 0; phase < 5; phase++) begin
+      probe(SPOT_WALK_FIRST + phase, phase % 4);
+    end
+
+    // Back-to-back walks under feed traffic
+    random_idle_data = 1'b0;
+    traffic_from_ns = $realtime;
+    start_traffic(30, VERSIONS, 1'b1, 1'b1);
+    wait_cycles(14 * CHAIN_CYCLES);
+    stop_traffic();
+    traffic_to_ns = $realtime;
+
+    final_walk(SPOT_100_00);
+    expect_walk_count("workload, WALK_COUNT");
+    apb_expect(REG_DROP_COUNT, 32'hFFFF_FFFF, 32'h0, "workload, DROP_COUNT");
+    apb_expect(REG_STATUS, 32'hFFFF_FFFF, 32'h0, "workload, STATUS");
+
+    if (chain_pairs == 0) begin
+      fail("no back-to-back walks");
+    end
+    $display("FIGURE chain_cycles %0d", chain_max);
+    $display("FIGURE latency_cycles %0d", latency_max);
+    $display("FIGURE traffic_from_ns %0d", longint'(traffic_from_ns));
+    $display("FIGURE traffic_to_ns %0d", longint'(traffic_to_ns));
+    $display("workload: %0d walks, %0d back to back, %0d latency samples", walks_total, chain_pairs,
+             latency_samples);
+  endtask
+
+  // Core reset alone
+
+  task automatic drive_away_from_reset();
+    apb_write(REG_INDEX, 32'h5A5);
+    cause_drops();
+    if (walk_number % 2 == 0) begin
+      probe(SPOT_WALK_FIRST + 5, 0);
+    end
+    expect_walk_count("before the reset, WALK_COUNT");
+    apb_expect(REG_STATUS, 32'h4, 32'h4, "before the reset, overflow");
+    apb_expect(REG_CTRL, 32'h1, 32'h1, "before the reset, CTRL");
+  endtask
+
+  task automatic test_reset_core();
+    bit error;
+    bit aborted;
+    longint issued;
+    logic [255:0] staged;
+    logic [10:0] index;
+
+    bring_up();
+    track(GROUP_BASE[GROUP_SWEEP]);
+    track_and_load(GROUP_RESET, 0, GROUP_COUNT[GROUP_RESET]);
+    set_walk_enable(1'b1);
+    probe(SPOT_WALK_FIRST, 0);
+    drive_away_from_reset();
+
+    // Reset in mid-walk under traffic, held long enough to look at the APB side
+    start_traffic(25, 3, 1'b1, 1'b0);
+    wait_walk_start(3000);
+    wait_cycles($urandom_range(100, 700));
+    @(posedge clk_core);
+    #(core_period_ns * 0.3);
+    core_reset_assert();
+    wait_pclk(4);
+    apb_expect(REG_STATUS, 32'h2, 32'h2, "in core reset, STATUS");
+    staged = staged_now;
+    index = index_now;
+    for (int w = 0; w < 8; w++) begin
+      apb_write_refused(REG_RECORD + 12'(4 * w), staged_mem[(GROUP_BASE[GROUP_SWEEP]) * VERSIONS][32 * w +: 32],
+                        "staged word in core reset");
+    end
+    apb_write_refused(REG_INDEX, option_of(GROUP_BASE[GROUP_SWEEP]), "INDEX in core reset");
+    issued = pcyc;
+    command(CMD_LOAD, error, aborted);
+    if (!error) begin
+      fail("load in core reset ended without PSLVERR");
+    end
+    if (pcyc - issued > 4) begin
+      fail($sformatf("load in core reset took %0d pclk cycles", pcyc - issued));
+    end
+    apb_expect(REG_CTRL, 32'hFFFF_FFFF, 32'h1, "in core reset, CTRL");
+    set_walk_enable(1'b1);
+    wait_cycles(100);
+    @(posedge clk_core);
+    #(core_period_ns * 0.3);
+    core_reset_release();
+    traffic_spots = 1'b0;
+    wait_cycles(200);
+    stop_traffic();
+    expect_reset_values(1'b0, 32'h1, "after the core reset");
+    for (int w = 0; w < 8; w++) begin
+      apb_expect(REG_RECORD + 12'(4 * w), 32'hFFFF_FFFF, staged[32 * w +: 32], "staged word after a refused write");
+    end
+    apb_expect(REG_INDEX, 32'h0000_07FF, 32'(index), "INDEX after a refused write");
+    check_record(option_of(GROUP_BASE[GROUP_SWEEP]), '0, "load refused in core reset");
+
+    // No walk without a spot after the core reset, though loads and refreshes ask for one
+    track(GROUP_BASE[GROUP_SWEEP]);
+    load_version(GROUP_BASE[GROUP_SWEEP], -1);
+    for (int i = 0; i < GROUP_COUNT[GROUP_RESET]; i++) begin
+      if (next_version[GROUP_BASE[GROUP_RESET] + i] <= 4) begin
+        push_version(GROUP_BASE[GROUP_RESET] + i, cyc + 3 * i);
+      end
+    end
+    wait_cycles(1500);
+    if (walk_number != 0) begin
+      fail("walk after the core reset before any spot tick");
+    end
+    probe(SPOT_WALK_FIRST + 1, 0);
+    check_record(option_of(GROUP_BASE[GROUP_SWEEP]), record_of(GROUP_BASE[GROUP_SWEEP], 0), "load after core reset");
+
+    // Minimum length from a random state, then a tick one cycle inside the hold-off
+    start_traffic(25, 5, 1'b1, 1'b0);
+    wait_cycles($urandom_range(200, 1500));
+    core_reset(80);
+    traffic_on = 1'b0;
+    traffic_spots = 1'b0;
+    tick_queue.delete();
+    push_spot(SPOT_WALK_FIRST + 2, 1'b0, core_release_cyc + 7);
+    wait_cycles(400);
+    if (walk_number != 0) begin
+      fail("a spot tick in the hold-off started a walk");
+    end
+    wait_ticks_sent();
+    expect_reset_values(1'b0, 32'h1, "after a minimum core reset");
+
+    // Minimum length again, a spot tick in the first cycle that is taken
+    start_traffic(25, 5, 1'b1, 1'b0);
+    wait_cycles($urandom_range(200, 1500));
+    core_reset(80);
+    traffic_on = 1'b0;
+    traffic_spots = 1'b0;
+    tick_queue.delete();
+    push_spot(SPOT_WALK_FIRST + 3, 1'b1, core_release_cyc + 8);
+    wait_walk_start(200);
+    wait_walk_end();
+
+    // And a vol tick in the first cycle that is taken
+    core_reset(80);
+    for (int i = 0; i < GROUP_COUNT[GROUP_RESET]; i++) begin
+      if (next_version[GROUP_BASE[GROUP_RESET] + i] <= 6) begin
+        push_version(GROUP_BASE[GROUP_RESET] + i, core_release_cyc + 8);
+        break;
+      end
+    end
+    wait_quiet();
+    settle_versions();
+    probe(SPOT_WALK_FIRST + 4, 0);
+
+    // Every option to its last version
+    for (int i = 0; i < GROUP_COUNT[GROUP_RESET]; i++) begin
+      while (next_version[GROUP_BASE[GROUP_RESET] + i] < versions_of(GROUP_BASE[GROUP_RESET] + i)) begin
+        push_version(GROUP_BASE[GROUP_RESET] + i, cyc + 4 * i);
+      end
+    end
+    final_walk(SPOT_WALK_FIRST + 5);
+    expect_walk_count("after the core resets, WALK_COUNT");
+    apb_expect(REG_DROP_COUNT, 32'hFFFF_FFFF, 32'h0, "after the core resets, DROP_COUNT");
+  endtask
+
+  // APB reset alone
+
+  task automatic test_reset_apb();
+    logic [31:0] drops;
+    int walks_before;
+
+    bring_up();
+    track(GROUP_BASE[GROUP_SWEEP]);
+    track_and_load(GROUP_RESET, 0, GROUP_COUNT[GROUP_RESET]);
+    set_walk_enable(1'b1);
+    probe(SPOT_WALK_FIRST, 0);
+    drive_away_from_reset();
+    apb_read(REG_DROP_COUNT, drops);
+    if (drops == 0) begin
+      fail("no drop counted");
+    end
+
+    // Minimum reset in mid-walk under traffic, then a read in the first cycle
+    start_traffic(25, VERSIONS, 1'b1, 1'b0);
+    wait_walk_start(3000);
+    wait_cycles($urandom_range(100, 700));
+    apb_reset(8);
+    apb_expect(REG_CTRL, 32'hFFFF_FFFF, 32'h0, "first access after presetn, CTRL");
+    apb_expect(REG_STATUS, 32'h6, 32'h4, "after presetn, STATUS");
+    apb_expect(REG_DROP_COUNT, 32'hFFFF_FFFF, drops, "after presetn, DROP_COUNT");
+    wait_cycles(200);
+    walks_before = walks_total;
+    wait_cycles(1500);
+    if (walks_total != walks_before) begin
+      fail("walk with walk enable cleared by presetn");
+    end
+    expect_walk_count("after presetn, WALK_COUNT");
+    set_walk_enable(1'b1);
+    wait_walk_start(1200);
+
+    // Minimum reset from a random state, then a CTRL write in the first cycle
+    wait_cycles($urandom_range(300, 2000));
+    apb_reset(8);
+    set_walk_enable(1'b1);
+    apb_expect(REG_CTRL, 32'hFFFF_FFFF, 32'h1, "CTRL written in the first cycle after presetn");
+    wait_walk_start(2500);
+
+    // Minimum reset from a random state, then staged words in the first cycle
+    wait_cycles($urandom_range(300, 2000));
+    apb_reset(8);
+    track(GROUP_BASE[GROUP_SWEEP]);
+    load_version(GROUP_BASE[GROUP_SWEEP], -1);
+    check_record(option_of(GROUP_BASE[GROUP_SWEEP]), record_of(GROUP_BASE[GROUP_SWEEP], 0),
+                 "load staged in the first cycle after presetn");
+    set_walk_enable(1'b1);
+
+    stop_traffic();
+    final_walk(SPOT_WALK_FIRST + 6);
+    expect_walk_count("after the APB resets, WALK_COUNT");
+    apb_expect(REG_DROP_COUNT, 32'hFFFF_FFFF, drops, "after the APB resets, DROP_COUNT");
+    apb_expect(REG_STATUS, 32'h4, 32'h4, "after the APB resets, overflow");
+  endtask
+
+  // Both resets
+
+  task automatic test_reset_both();
+    bring_up();
+    track_and_load(GROUP_RESET, 0, GROUP_COUNT[GROUP_RESET]);
+    set_walk_enable(1'b1);
+    probe(SPOT_WALK_FIRST, 0);
+
+    for (int round = 0; round < 3; round++) begin
+      drive_away_from_reset();
+      start_traffic(25, 2 * round + 2, 1'b1, 1'b0);
+      wait_cycles($urandom_range(300, 2500));
+
+      // Together, core first, APB first; each at its minimum length
+      if (round == 0) begin
+        fork
+          core_reset(80);
+          apb_reset(8);
+        join
+      end else if (round == 1) begin
+        fork
+          core_reset(80);
+          begin
+            wait_cycles(37);
+            apb_reset(8);
+          end
+        join
+      end else begin
+        fork
+          apb_reset(8);
+          begin
+            wait_cycles(23);
+            core_reset(80);
+          end
+        join
+      end
+      traffic_on = 1'b0;
+      traffic_spots = 1'b0;
+      tick_queue.delete();
+
+      // A spot tick and an APB read in the first cycle each port takes them
+      push_spot(SPOT_WALK_FIRST + round, 1'b0, core_release_cyc + 8);
+      apb_expect(REG_CTRL, 32'hFFFF_FFFF, 32'h0, "first access after both resets, CTRL");
+      expect_reset_values(1'b1, 32'h0, "after both resets");
+      strict_next_walk = 1'b1;
+      set_walk_enable(1'b1);
+      wait_walk_start(300);
+      wait_walk_end();
+    end
+
+    for (int i = 0; i < GROUP_COUNT[GROUP_RESET]; i++) begin
+      while (next_version[GROUP_BASE[GROUP_RESET] + i] < versions_of(GROUP_BASE[GROUP_RESET] + i)) begin
+        push_version(GROUP_BASE[GROUP_RESET] + i, cyc + 4 * i);
+      end
+    end
+    final_walk(SPOT_WALK_FIRST + 7);
+    expect_walk_count("after both resets, WALK_COUNT");
+  endtask
+
+  // Resets across a command handshake
+
+  task automatic test_reset_command();
+    int p;
+    int option;
+    int loaded;
+    int target;
+    longint started;
+    int handshake;
+    bit error;
+    bit aborted;
+    bit retry;
+    bit completed;
+    logic [255:0] record;
+
+    bring_up();
+    p = GROUP_BASE[GROUP_SWEEP];
+    option = option_of(p);
+    track(p);
+    load_version(p, 0);
+    check_record(option, record_of(p, 0), "sweep, first load");
+
+    // Length of one load handshake in pclk cycles
+    stage_record(staged_mem[p * VERSIONS + 1]);
+    apb_write(REG_INDEX, option);
+    started = pcyc;
+    command_ok(CMD_LOAD, "sweep, timed load");
+    handshake = int'(pcyc - started);
+    check_record(option, record_of(p, 1), "sweep, timed load");
+    loaded = 1;
+    $display("reset_command: a load takes %0d pclk cycles", handshake);
+
+    for (int kind = 0; kind < 2; kind++) begin
+      for (int step = 0; step <= handshake + 1; step++) begin
+        target = 1 - loaded;
+        stage_record(staged_mem[p * VERSIONS + target]);
+        apb_write(REG_INDEX, option);
+        fork
+          command(CMD_LOAD, error, aborted);
+          begin
+            @(negedge pclk);
+            if (step == 0) begin
+              #(1.0);
+            end else begin
+              repeat (step) @(posedge pclk);
+              #(2.0);
+            end
+            if (kind == 0) begin
+              apb_reset_assert();
+              repeat (8) @(posedge pclk);
+              #(3.0);
+              apb_reset_release();
+            end else begin
+              core_reset_assert();
+              repeat (80) @(posedge clk_core);
+              #(core_period_ns * 0.3);
+              core_reset_release();
+            end
+          end
+        join
+
+        if (kind == 0) begin
+          // Staged word written in the first cycle; it must wait for the load in the core
+          apb_write(REG_RECORD, ~staged_mem[p * VERSIONS + target][31:0]);
+        end else begin
+          completed = !error && !aborted;
+          retry = 1'b1;
+          for (int tries = 0; tries < 20 && retry; tries++) begin
+            command(CMD_READ_BACK, error, aborted);
+            retry = error;
+          end
+          if (retry) begin
+            fail("read-back refused long after the core reset");
+          end
+        end
+
+        wait_pclk(4);
+        read_back(option, record, error);
+        if (error) begin
+          fail($sformatf("sweep step %0d: read-back ended with PSLVERR", step));
+        end else if (record === record_of(p, target)) begin
+          loaded = target;
+        end else if (kind == 1 && completed) begin
+          fail($sformatf("load completed with OKAY across a core reset at step %0d, yet option %0d reads back\n  %h",
+                         step, option, record));
+        end else if (record !== record_of(p, 1 - target)) begin
+          fail($sformatf("%s reset at step %0d of a load: option %0d reads back\n  %h\n  expected\n  %h\n  or\n  %h",
+                         kind == 0 ? "APB" : "core", step, option, record, record_of(p, target),
+                         record_of(p, 1 - target)));
+        end
+      end
+    end
+
+    // Minimum presetn during a clear, then a load straight after it
+    track(p + 1);
+    load_version(p + 1, 0);
+    fork
+      command(CMD_CLEAR, error, aborted);
+      begin
+        wait_pclk(30);
+        apb_reset(8);
+      end
+    join
+    untrack_all();
+    track(p);
+    load_version(p, 1 - loaded);
+    check_record(option, record_of(p, 1 - loaded), "load after presetn in a clear");
+    check_record(option_of(p + 1), '0, "other option after the clear");
+    set_walk_enable(1'b1);
+    probe(SPOT_WALK_FIRST, 0);
+  endtask
+
+  // Table commands
+
+  task automatic test_table();
+    bit error;
+    bit aborted;
+    int p;
+    longint start;
+    logic [11:0] unused [5] = '{12'h018, 12'h01C, 12'h060, 12'h100, 12'hFFC};
+    logic [31:0] unknown [4] = '{32'd0, 32'd5, 32'd6, 32'd7};
+
+    bring_up();
+    random_idle_data = 1'b1;
+
+    // Register map
+    apb_expect(REG_COMMAND, 32'hFFFF_FFFF, 32'h0, "COMMAND read");
+    foreach (unused[i]) begin
+      apb_write(unused[i], 32'hFFFF_FFFF);
+      apb_expect(unused[i], 32'hFFFF_FFFF, 32'h0, "unused offset");
+    end
+    apb_write(REG_INDEX, 32'hFFFF_FFFF);
+    apb_expect(REG_INDEX, 32'hFFFF_FFFF, 32'h7FF, "INDEX");
+    for (int w = 0; w < 8; w++) begin
+      apb_write(REG_RECORD + 12'(4 * w), 32'hA5C3_0F00 ^ (32'h1111_1111 * w));
+    end
+    for (int w = 0; w < 8; w++) begin
+      apb_expect(REG_RECORD + 12'(4 * w), 32'hFFFF_FFFF, 32'hA5C3_0F00 ^ (32'h1111_1111 * w), "RECORD");
+    end
+
+    // Loads and read-backs, both ends of the chain among them
+    track_and_load(GROUP_TABLE, 0, GROUP_COUNT[GROUP_TABLE]);
+    for (int i = 0; i < GROUP_COUNT[GROUP_TABLE]; i++) begin
+      p = GROUP_BASE[GROUP_TABLE] + i;
+      check_record(option_of(p), record_of(p, 0), "load");
+    end
+
+    // Unknown command codes do nothing
+    apb_write(REG_INDEX, option_of(GROUP_BASE[GROUP_TABLE]));
+    foreach (unknown[i]) begin
+      command(unknown[i], error, aborted);
+      if (!error) begin
+        fail($sformatf("command code %0d ended without PSLVERR", unknown[i]));
+      end
+    end
+    check_record(option_of(GROUP_BASE[GROUP_TABLE]), record_of(GROUP_BASE[GROUP_TABLE], 0), "after unknown commands");
+    command(32'hFFFF_FFF8, error, aborted);
+    if (!error) begin
+      fail("command 0xfffffff8 ended without PSLVERR");
+    end
+
+    // A read-back while a refresh of the option is in flight gives the old or the new record
+    p = GROUP_BASE[GROUP_TABLE] + 5;
+    apb_write(REG_INDEX, option_of(p));
+    push_version(p, cyc + 1);
+    wait_ticks_sent();
+    wait_cycles(4);
+    begin
+      logic [255:0] record;
+      bit refused;
+      read_back(option_of(p), record, refused);
+      if (refused || (record !== record_of(p, 0) && record !== record_of(p, 1))) begin
+        fail($sformatf("read-back during a refresh:\n  %h\n  expected\n  %h\n  or\n  %h", record, record_of(p, 0),
+                       record_of(p, 1)));
+      end
+    end
+    wait_cycles(200);
+    check_record(option_of(p), record_of(p, 1), "after a read-back during a refresh");
+
+    // Vol and rate ticks through the refresh
+    for (int i = 0; i < GROUP_COUNT[GROUP_TABLE]; i++) begin
+      if (next_version[GROUP_BASE[GROUP_TABLE] + i] == 1) begin
+        push_version(GROUP_BASE[GROUP_TABLE] + i, cyc + i);
+      end
+      push_version(GROUP_BASE[GROUP_TABLE] + i, cyc + 20 + i);
+    end
+    wait_ticks_sent();
+    wait_cycles(200);
+    for (int i = 0; i < GROUP_COUNT[GROUP_TABLE]; i++) begin
+      p = GROUP_BASE[GROUP_TABLE] + i;
+      check_record(option_of(p), record_of(p, 2), "vol and rate ticks");
+    end
+    set_walk_enable(1'b1);
+    probe(SPOT_WALK_FIRST, 0);
+    probe(SPOT_WALK_FIRST + 1, 1);
+    set_walk_enable(1'b0);
+    wait_quiet();
+
+    // Clear with refreshes in flight as it starts and ticks during it
+    track_and_load(GROUP_CLEAR, 0, GROUP_COUNT[GROUP_CLEAR]);
+    wait_quiet();
+    start = cyc;
+    for (int i = 0; i < GROUP_COUNT[GROUP_CLEAR]; i++) begin
+      push_version(GROUP_BASE[GROUP_CLEAR] + i, start + 2 * i);
+    end
+    for (int i = 0; i < 24; i++) begin
+      push_tick(event_mem[(GROUP_BASE[GROUP_TABLE] + i % 8) * VERSIONS + 1], -1, -1, -1, 1'b0, start + 100 + 37 * i);
+    end
+    push_spot(SPOT_WALK_FIRST + 5, 1'b0, start + 500);
+    wait_cycles(18);
+    clear_table();
+    wait_ticks_sent();
+    wait_cycles(100);
+    for (int i = 0; i < GROUP_COUNT[GROUP_CLEAR]; i++) begin
+      check_record(option_of(GROUP_BASE[GROUP_CLEAR] + i), '0, "after a clear with a refresh in flight");
+    end
+    for (int i = 0; i < GROUP_COUNT[GROUP_TABLE]; i++) begin
+      check_record(option_of(GROUP_BASE[GROUP_TABLE] + i), '0, "after a clear with ticks during it");
+    end
+    // A load after the clear, with bits 31:3 of its COMMAND set; the walk uses the spot taken during the clear
+    p = GROUP_BASE[GROUP_TABLE] + 3;
+    track(p);
+    stage_record(staged_mem[p * VERSIONS]);
+    apb_write(REG_INDEX, option_of(p));
+    sent_version[p] = 0;
+    next_version[p] = 1;
+    version_cyc[p] = cyc;
+    command_ok(32'hFFFF_FFF9, "load with bits 31:3 set");
+    check_record(option_of(p), record_of(p, 0), "load after a clear");
+    strict_next_walk = 1'b1;
+    set_walk_enable(1'b1);
+    wait_walk_start(300);
+    wait_walk_end();
+    final_walk(SPOT_WALK_FIRST + 3);
+
+    // Clear status after drops
+    cause_drops();
+    apb_expect(REG_STATUS, 32'h4, 32'h4, "before clear status, overflow");
+    command_ok(CMD_CLEAR_STATUS, "clear status");
+    apb_expect(REG_DROP_COUNT, 32'hFFFF_FFFF, 32'h0, "after clear status, DROP_COUNT");
+    apb_expect(REG_STATUS, 32'hFFFF_FFFE, 32'h0, "after clear status, STATUS");
+    expect_walk_count("table, WALK_COUNT");
+  endtask
+
+  // Clamps and saturation
+
+  task automatic test_saturation();
+    int p;
+
+    bring_up();
+    random_idle_data = 1'b1;
+    track_and_load(GROUP_SATURATE, 0, GROUP_COUNT[GROUP_SATURATE]);
+    for (int i = 0; i < GROUP_COUNT[GROUP_SATURATE]; i++) begin
+      p = GROUP_BASE[GROUP_SATURATE] + i;
+      check_record(option_of(p), record_of(p, 0), "load beyond the clamps");
+    end
+    set_walk_enable(1'b1);
+
+    // The first two walks move spot from 100.00 to 100.01
+    for (int i = 0; i < SATURATION_WALKS; i++) begin
+      probe(int'(saturation_spot_mem[i]), i % 4);
+    end
+
+    // Vol and rate ticks beyond their clamps, one at a time
+    p = GROUP_BASE[GROUP_SATURATE] + 4;
+    for (int v = 1; v < versions_of(p); v++) begin
+      push_version(p, cyc);
+      wait_quiet();
+      check_record(option_of(p), record_of(p, v), $sformatf("tick %0d beyond a clamp", v));
+      if (v % 3 == 0) begin
+        final_walk(SPOT_WALK_FIRST + v);
+      end
+    end
+    final_walk(SPOT_100_01);
+
+    for (int g = 2; g < 4; g++) begin
+      if (saturation_seen[g] == 0) begin
+        fail($sformatf("no saturation flag of Greek %0d seen", g));
+      end
+    end
+    $display("saturation flags seen: delta %0d, gamma %0d, vega %0d, theta %0d, vanna %0d", saturation_seen[0],
+             saturation_seen[1], saturation_seen[2], saturation_seen[3], saturation_seen[4]);
+  endtask
+
+  // Feed contract and overflow
+
+  localparam int OVERFLOW_FIRST = 8;
+  localparam int OVERFLOW_TICKS = 120;
+  localparam int OVERFLOW_MERGED = 12;
+
+  function automatic logic [23:0] overflow_vol(int i);
+    return 24'h040000 + 24'(i * 256);
+  endfunction
+
+  task automatic test_contract();
+    longint start;
+    int p;
+    int bank;
+    int sent;
+    int dropped;
+    logic [31:0] vol;
+
+    bring_up();
+    for (int i = 0; i < OVERFLOW_TICKS; i++) begin
+      reserved[OVERFLOW_FIRST + i] = 1'b1;
+    end
+    for (int tile = 0; tile < 8; tile++) begin
+      track_and_load(GROUP_WORK, 16 * tile, 8);
+    end
+    set_walk_enable(1'b1);
+    probe(SPOT_WALK_FIRST, 0);
+
+    // Two refreshes of one bank a few cycles apart among ticks for the other banks, each record read back
+    for (int gap = 0; gap < 8; gap++) begin
+      for (int b = 0; b < 8; b++) begin
+        p = GROUP_BASE[GROUP_WORK] + 16 * b + 2 * (gap % 4);
+        start = cyc + 2;
+        for (int i = 0; i < 16; i++) begin
+          if (i == 4) begin
+            push_version(p, start + i);
+          end else if (i == 5 + gap) begin
+            push_version(p + 1, start + i);
+          end else begin
+            push_filler((b + 1 + i % 7) % 8, start + i);
+          end
+        end
+        wait_ticks_sent();
+        wait_cycles(60);
+        check_vol_rate(p, $sformatf("refreshes %0d cycles apart", gap + 1));
+        check_vol_rate(p + 1, $sformatf("refreshes %0d cycles apart", gap + 1));
+      end
+    end
+
+    // Three ticks in every four cycles, spread over the banks, spots between
+    start = cyc + 4;
+    sent = 0;
+    for (int i = 0; i < 1600; i++) begin
+      if (i % 4 == 3) begin
+        if (i % 400 == 203) begin
+          push_spot(SPOT_WALK_FIRST + 1 + i / 400, 1'b0, start + i);
+        end
+        continue;
+      end
+      bank = sent % 8;
+      sent++;
+      p = -1;
+      for (int j = 0; j < 8 && p < 0; j++) begin
+        if (next_version[GROUP_BASE[GROUP_WORK] + 16 * bank + j] < versions_of(GROUP_BASE[GROUP_WORK] + 16 * bank + j)) begin
+          p = GROUP_BASE[GROUP_WORK] + 16 * bank + j;
+        end
+      end
+      if (p >= 0 && (i / 4) % 2 == 0) begin
+        push_version(p, start + i);
+      end else begin
+        push_filler(bank, start + i);
+      end
+    end
+    wait_ticks_sent();
+    final_walk(SPOT_WALK_FIRST + 6);
+    apb_expect(REG_DROP_COUNT, 32'hFFFF_FFFF, 32'h0, "ticks at three in four cycles, DROP_COUNT");
+    apb_expect(REG_STATUS, 32'h4, 32'h0, "ticks at three in four cycles, overflow");
+
+    // Every cycle a tick, spread over the banks, a spot in every eighth
+    start = cyc + 4;
+    for (int i = 0; i < 1200; i++) begin
+      if (i % 8 == 5) begin
+        push_spot(SPOT_WALK_FIRST + (i / 8) % SPOT_WALK_COUNT, 1'b0, start);
+      end else begin
+        push_filler(i % 8, start);
+      end
+    end
+    wait_ticks_sent();
+    wait_cycles(400);
+    apb_expect(REG_DROP_COUNT, 32'hFFFF_FFFF, 32'h0, "one tick per cycle over the banks, DROP_COUNT");
+    apb_expect(REG_STATUS, 32'h4, 32'h0, "one tick per cycle over the banks, overflow");
+
+    // Bursts of 16 ticks into one bank, each bank at one in four on average
+    start = cyc + 4;
+    for (int b = 0; b < 8; b++) begin
+      for (int i = 0; i < 16; i++) begin
+        push_filler(b, start + 64 * b + i);
+      end
+    end
+    wait_ticks_sent();
+    wait_cycles(200);
+    apb_expect(REG_DROP_COUNT, 32'hFFFF_FFFF, 32'h0, "bursts of 16, DROP_COUNT");
+    apb_expect(REG_STATUS, 32'h4, 32'h0, "bursts of 16, overflow");
+
+    // One tick per cycle into bank 0: the queue fills and ticks are dropped
+    // A second tick for one option follows its first closely, so it finds that entry queued
+    start = cyc + 4;
+    for (int i = 0; i < OVERFLOW_TICKS; i++) begin
+      push_tick(tick_word(KIND_VOL, OVERFLOW_FIRST + i, overflow_vol(i)), -1, -1, -1, 1'b0, start);
+      if (i == OVERFLOW_MERGED + 2) begin
+        push_tick(tick_word(KIND_VOL, OVERFLOW_FIRST + OVERFLOW_MERGED, overflow_vol(OVERFLOW_TICKS)), -1, -1, -1,
+                  1'b0, start);
+      end
+    end
+    wait_ticks_sent();
+    wait_cycles(1000);
+
+    // Each tick either wrote its vol or was dropped
+    dropped = 0;
+    for (int i = 0; i < OVERFLOW_TICKS; i++) begin
+      read_back_word(OVERFLOW_FIRST + i, 3, vol);
+      if (i == OVERFLOW_MERGED) begin
+        if (vol[23:0] !== overflow_vol(OVERFLOW_TICKS)) begin
+          fail($sformatf("second tick for queued option %0d was not merged: vol %h, expected %h", OVERFLOW_FIRST + i,
+                         vol[23:0], overflow_vol(OVERFLOW_TICKS)));
+        end
+      end else if (vol[23:0] === 24'd0) begin
+        dropped++;
+      end else if (vol[23:0] !== overflow_vol(i)) begin
+        fail($sformatf("option %0d has vol %h, expected %h or zero", OVERFLOW_FIRST + i, vol[23:0], overflow_vol(i)));
+      end
+    end
+    $display("contract: %0d of %0d ticks dropped", dropped, OVERFLOW_TICKS + 1);
+    if (dropped == 0) begin
+      fail("no tick dropped at one tick per cycle into one bank");
+    end
+    apb_expect(REG_DROP_COUNT, 32'hFFFF_FFFF, 32'(dropped), "after the overflow, DROP_COUNT");
+    apb_expect(REG_STATUS, 32'h4, 32'h4, "after the overflow, overflow");
+    wait_cycles(500);
+    apb_expect(REG_STATUS, 32'h4, 32'h4, "overflow, sticky");
+
+    command_ok(CMD_CLEAR_STATUS, "clear status");
+    apb_expect(REG_DROP_COUNT, 32'hFFFF_FFFF, 32'h0, "after clear status, DROP_COUNT");
+    apb_expect(REG_STATUS, 32'h4, 32'h0, "after clear status, overflow");
+
+    final_walk(SPOT_WALK_FIRST + 8);
+    expect_walk_count("contract, WALK_COUNT");
+  endtask
+
+  // Loads and ticks against walks and refreshes
+
+  task automatic test_races();
+    int p;
+    int option;
+    int spot;
+    longint target;
+    int delay;
+
+    bring_up();
+    random_idle_data = 1'b1;
+    track_and_load(GROUP_RELOAD, 0, GROUP_COUNT[GROUP_RELOAD]);
+    track_and_load(GROUP_INFLIGHT, 0, GROUP_COUNT[GROUP_INFLIGHT]);
+    set_walk_enable(1'b1);
+
+    // A spot tick in each of the last 12 cycles of a walk
+    probe(SPOT_WALK_FIRST, 0);
+    spot = SPOT_WALK_FIRST + 1;
+    push_spot(spot, 1'b0, cyc);
+    wait_walk_start(100);
+    for (int j = 1; j <= 12; j++) begin
+      spot = spot == SPOT_WALK_FIRST + SPOT_WALK_COUNT - 1 ? SPOT_WALK_FIRST : spot + 1;
+      target = walk_t0 - START_TO_FIRST_WORD + CHAIN_CYCLES - j;
+      push_spot(spot, 1'b0, target - 1);
+      strict_next_walk = 1'b1;
+      wait_walk_start(1200);
+    end
+    wait_walk_end();
+
+    // A walk asked for by a vol tick after two spot walks
+    probe(SPOT_WALK_FIRST + 3, 0);
+    probe(SPOT_WALK_FIRST + 4, 1);
+    wait_quiet();
+    push_version(GROUP_BASE[GROUP_INFLIGHT], cyc);
+    wait_ticks_sent();
+    strict_next_walk = 1'b1;
+    wait_walk_start(400);
+    wait_walk_end();
+
+    // Reloads during back-to-back walks, around the option's own record read
+    start_traffic(0, 0, 1'b1, 1'b0);
+    for (int round = 0; round < 2; round++) begin
+      for (int i = 0; i < GROUP_COUNT[GROUP_RELOAD]; i++) begin
+        p = GROUP_BASE[GROUP_RELOAD] + i;
+        option = option_of(p);
+        stage_record(staged_mem[p * VERSIONS + next_version[p]]);
+        apb_write(REG_INDEX, option);
+        delay = -48 + 6 * ((16 * round + i) % 17);
+        wait_walk_active();
+        target = walk_t0 + option_offset(option) - START_TO_FIRST_WORD + delay;
+        while (target < cyc + 10) begin
+          target += CHAIN_CYCLES;
+        end
+        while (cyc < target) begin
+          @(negedge clk_core);
+        end
+        issue_load(p, next_version[p]);
+      end
+    end
+
+    // Loads behind a vol tick of the same option
+    for (int round = 0; round < 2; round++) begin
+      for (int i = 0; i < GROUP_COUNT[GROUP_INFLIGHT]; i++) begin
+        p = GROUP_BASE[GROUP_INFLIGHT] + i;
+        if (next_version[p] + 1 >= versions_of(p)) begin
+          continue;
+        end
+        if (event_of(p, next_version[p]) == EVENT_LOAD) begin
+          load_version(p, -1);
+          continue;
+        end
+        stage_record(staged_mem[p * VERSIONS + next_version[p] + 1]);
+        apb_write(REG_INDEX, option_of(p));
+        push_version(p, cyc + 1);
+        wait_ticks_sent();
+        wait_cycles((16 * round + 2 * i) % 33);
+        issue_load(p, next_version[p]);
+        check_record(option_of(p), record_of(p, next_version[p] - 1), "load behind a vol tick");
+      end
+    end
+    // A vol tick behind a load of the same option, the load's record takes it unless the load came later
+    for (int i = 0; i < GROUP_COUNT[GROUP_INFLIGHT]; i++) begin
+      p = GROUP_BASE[GROUP_INFLIGHT] + i;
+      next_version[p] = VERSIONS - 2;
+      stage_record(staged_mem[p * VERSIONS + VERSIONS - 2]);
+      apb_write(REG_INDEX, option_of(p));
+      fork
+        issue_load(p, VERSIONS - 2);
+        begin
+          wait_cycles(3 * i);
+          push_version(p, cyc + 1);
+        end
+      join
+      wait_ticks_sent();
+      wait_cycles(100);
+      observe_version(p, "vol tick behind a load");
+    end
+    stop_traffic();
+    final_walk(SPOT_100_00);
+    expect_walk_count("races, WALK_COUNT");
+  endtask
+
+  // Run
+
+  initial begin
+    errors = 0;
+    seed = 1;
+    test_name = "workload";
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    void'($urandom(seed));
+    verbose = $test$plusargs("verbose");
+
+    $readmemh("tb/vectors/slot.hex", slot_mem);
+    $readmemh("tb/vectors/event.hex", event_mem);
+    $readmemh("tb/vectors/staged.hex", staged_mem);
+    $readmemh("tb/vectors/record.hex", record_mem);
+    $readmemh("tb/vectors/greeks.hex", greeks_mem);
+    $readmemh("tb/vectors/spot.hex", spot_mem);
+    $readmemh("tb/vectors/saturation_spots.hex", saturation_spot_mem);
+    for (int group = 0; group < GROUPS; group++) begin
+      if ($isunknown(slot_mem[GROUP_BASE[group]]) || group_of(GROUP_BASE[group]) != group ||
+          group_of(GROUP_BASE[group] + GROUP_COUNT[group] - 1) != group) begin
+        fail($sformatf("tb/vectors do not match the bench's slot groups at group %0d", group));
+        finish_run();
+      end
+    end
+    if ($isunknown(greeks_mem[SLOTS * VERSIONS * SPOTS - 1]) || $isunknown(spot_mem[SPOTS - 1])) begin
+      fail("tb/vectors are incomplete");
+      finish_run();
+    end
+
+    // Power-up state of the bench
+    rst_core_n = 1'b0;
+    presetn = 1'b0;
+    tick_valid = 1'b0;
+    tick_data = '0;
+    apb_psel = 1'b0;
+    apb_penable = 1'b0;
+    apb_pwrite = 1'b0;
+    apb_paddr = '0;
+    apb_pwdata = '0;
+    apb_free_at = -1.0;
+    apb_abort = 1'b1;
+    untrack_all();
+    for (int o = 0; o < OPTIONS; o++) begin
+      reserved[o] = 1'b0;
+    end
+    for (int p = 0; p < SLOTS; p++) begin
+      seen_version[p] = -1;
+      sent_version[p] = -1;
+      next_version[p] = 0;
+      floor_version[p] = -1;
+      word_walk[p] = -1;
+      version_cyc[p] = 0;
+      prior[p] = '0;
+      prior_uncertain[p] = 1'b0;
+    end
+    for (int g = 0; g < 5; g++) begin
+      saturation_seen[g] = 0;
+    end
+    core_reset_active = 1'b1;
+    core_release_cyc = 0;
+    walk_enable_state = 1'b0;
+    enable_change_cyc = 0;
+    clear_active = 1'b0;
+    last_refresh_edge = -100000;
+    spot_accepted = 1'b0;
+    monitor_on = 1'b0;
+    walk_active = 1'b0;
+    walk_t0 = -100000;
+    walk_t0_first = 0;
+    walk_abort_at = NEVER;
+    reset_assert_cyc = 0;
+    last_walk_end_cyc = -100000;
+    walk_seen_since_reset = 1'b0;
+    walk_tag = 1'b0;
+    walk_number = 0;
+    walks_total = 0;
+    got_first = 1'b0;
+    got_last = 1'b0;
+    spot_lo = -1;
+    spot_hi = -1;
+    spot_mask = '0;
+    spot_used = -1;
+    strict_next_walk = 1'b0;
+    back_to_back_due = 1'b0;
+    chain_max = 0;
+    chain_pairs = 0;
+    probe_armed = 1'b0;
+    probe_edge = 0;
+    latency_max = 0;
+    latency_samples = 0;
+    random_idle_data = 1'b0;
+    staged_now = '0;
+    staged_valid = '0;
+    index_now = '0;
+    traffic_on = 1'b0;
+    traffic_spots = 1'b0;
+    traffic_bursts = 1'b0;
+    traffic_percent = 0;
+    traffic_cap = 0;
+
+    if (!(test_name inside {"workload", "reset_core", "reset_apb", "reset_both", "reset_command", "table",
+                            "saturation", "contract", "races"})) begin
+      fail($sformatf("unknown test %s", test_name));
+      finish_run();
+    end
+  end
+
+  // Runs, each in a process of its own
+
+  // Records of options whose words did not match, for the log
+  task automatic report_suspects();
+    logic [255:0] record;
+    bit error;
+    traffic_on = 1'b0;
+    traffic_spots = 1'b0;
+    foreach (suspects[i]) begin
+      read_back(option_of(suspects[i]), record, error);
+      $display("option %0d reads back %h", option_of(suspects[i]), record);
+      for (int v = 0; v <= sent_version[suspects[i]]; v++) begin
+        $display("  version %0d (%s) %h", v, event_of(suspects[i], v) == EVENT_LOAD ? "load" :
+                 event_of(suspects[i], v) == EVENT_VOL ? "vol" : event_of(suspects[i], v) == EVENT_RATE ? "rate" :
+                 "none", record_of(suspects[i], v));
+      end
+    end
+  endtask
+
+  // A walk that nothing asked for would start within a walk's length of the last one
+  task automatic end_run();
+    wait_cycles(CHAIN_CYCLES + 100);
+    if (errors > 0) begin
+      report_suspects();
+    end
+    finish_run();
+  endtask
+
+  // R4, R6
+  initial begin
+    #(1.0);
+    if (test_name == "workload") begin
+      test_workload();
+      end_run();
+    end
+  end
+
+  // R1, R9
+  initial begin
+    #(1.0);
+    if (test_name == "reset_core") begin
+      test_reset_core();
+      end_run();
+    end
+  end
+
+  // R1
+  initial begin
+    #(1.0);
+    if (test_name == "reset_apb") begin
+      test_reset_apb();
+      end_run();
+    end
+  end
+
+  // R1
+  initial begin
+    #(1.0);
+    if (test_name == "reset_both") begin
+      test_reset_both();
+      end_run();
+    end
+  end
+
+  // Case (d)
+  initial begin
+    #(1.0);
+    if (test_name == "reset_command") begin
+      test_reset_command();
+      end_run();
+    end
+  end
+
+  // Case (c)
+  initial begin
+    #(1.0);
+    if (test_name == "table") begin
+      test_table();
+      end_run();
+    end
+  end
+
+  // Case (a)
+  initial begin
+    #(1.0);
+    if (test_name == "saturation") begin
+      test_saturation();
+      end_run();
+    end
+  end
+
+  // R5, case (b)
+  initial begin
+    #(1.0);
+    if (test_name == "contract") begin
+      test_contract();
+      end_run();
+    end
+  end
+
+  // R2, R3, case (e)
+  initial begin
+    #(1.0);
+    if (test_name == "races") begin
+      test_races();
+      end_run();
+    end
+  end
+
+endmodule
