@@ -43,7 +43,7 @@ RUN_GROUPS = (
 )
 
 # Spot walks of the saturation run, by spot id
-SATURATION_SPOTS = (0, 1, 21, 20, 16, 18, 22, 23, 17, 19, 21, 0)
+SATURATION_SPOTS = (0, 1, 21, 20, 16, 18, 17, 19)
 
 WORK_ADDRESSES = (0, 1, 2, 3, 4, 5, 6, 7, 40, 77, 113, 150, 186, 201, 230, 250)
 

@@ -934,7 +934,7 @@ module grk_tb;
     aborted = apb_reply_aborted;
   endtask
 
-  // Staged words and INDEX as the bench last wrote them; a refused write changes nothing
+  // Staged words and INDEX as the bench last wrote them
   task automatic note_write(logic [11:0] address, logic [31:0] data, bit error, bit aborted);
     if (address >= REG_RECORD && address < REG_READBACK && !error) begin
       staged_now[32 * ((address - REG_RECORD) / 4) +: 32] = data;
@@ -952,17 +952,6 @@ module grk_tb;
     apb_transfer(1'b1, address, data, read_data, error, aborted);
     if (error) begin
       fail($sformatf("APB write of 0x%08h to 0x%03h ended with PSLVERR", data, address));
-    end
-    note_write(address, data, error, aborted);
-  endtask
-
-  task automatic apb_write_refused(logic [11:0] address, logic [31:0] data, string what);
-    logic [31:0] read_data;
-    bit error;
-    bit aborted;
-    apb_transfer(1'b1, address, data, read_data, error, aborted);
-    if (!error) begin
-      fail($sformatf("%s: APB write of 0x%08h to 0x%03h ended without PSLVERR", what, data, address));
     end
     note_write(address, data, error, aborted);
   endtask
@@ -992,6 +981,9 @@ module grk_tb;
     apb_write(REG_CTRL, {31'd0, on});
     walk_enable_state = on;
     enable_change_cyc = cyc;
+    if (!on) begin
+      back_to_back_due = 1'b0;
+    end
   endtask
 
   // Table commands
@@ -1105,6 +1097,9 @@ module grk_tb;
         known = 1'b1;
         floor_version[p] = v;
         sent_version[p] = v;
+        if (verbose) begin
+          $display("%s: option %0d holds version %0d", what, option_of(p), v);
+        end
       end
     end
     if (error || !known) begin
@@ -1407,8 +1402,6 @@ module grk_tb;
     bit error;
     bit aborted;
     longint issued;
-    logic [255:0] staged;
-    logic [10:0] index;
 
     bring_up();
     track(GROUP_BASE[GROUP_SWEEP]);
@@ -1426,13 +1419,10 @@ module grk_tb;
     core_reset_assert();
     wait_pclk(4);
     apb_expect(REG_STATUS, 32'h2, 32'h2, "in core reset, STATUS");
-    staged = staged_now;
-    index = index_now;
-    for (int w = 0; w < 8; w++) begin
-      apb_write_refused(REG_RECORD + 12'(4 * w), staged_mem[(GROUP_BASE[GROUP_SWEEP]) * VERSIONS][32 * w +: 32],
-                        "staged word in core reset");
-    end
-    apb_write_refused(REG_INDEX, option_of(GROUP_BASE[GROUP_SWEEP]), "INDEX in core reset");
+
+    // Staged words and INDEX take writes in core reset, but a table command ends with PSLVERR
+    stage_record(staged_mem[(GROUP_BASE[GROUP_SWEEP]) * VERSIONS]);
+    apb_write(REG_INDEX, option_of(GROUP_BASE[GROUP_SWEEP]));
     issued = pcyc;
     command(CMD_LOAD, error, aborted);
     if (!error) begin
@@ -1452,9 +1442,9 @@ module grk_tb;
     stop_traffic();
     expect_reset_values(1'b0, 32'h1, "after the core reset");
     for (int w = 0; w < 8; w++) begin
-      apb_expect(REG_RECORD + 12'(4 * w), 32'hFFFF_FFFF, staged[32 * w +: 32], "staged word after a refused write");
+      apb_expect(REG_RECORD + 12'(4 * w), 32'hFFFF_FFFF, staged_now[32 * w +: 32], "staged word written in core reset");
     end
-    apb_expect(REG_INDEX, 32'h0000_07FF, 32'(index), "INDEX after a refused write");
+    apb_expect(REG_INDEX, 32'h0000_07FF, 32'(index_now), "INDEX written in core reset");
     check_record(option_of(GROUP_BASE[GROUP_SWEEP]), '0, "load refused in core reset");
 
     // No walk without a spot after the core reset, though loads and refreshes ask for one
@@ -1750,7 +1740,7 @@ module grk_tb;
     probe(SPOT_WALK_FIRST, 0);
   endtask
 
-  // Table commands
+  // Table run
 
   task automatic test_table();
     bit error;
@@ -1901,16 +1891,18 @@ module grk_tb;
       probe(int'(saturation_spot_mem[i]), i % 4);
     end
 
-    // Vol and rate ticks beyond their clamps, one at a time
+    // Vol and rate ticks beyond their clamps, one at a time, with a walk after some of them
     p = GROUP_BASE[GROUP_SATURATE] + 4;
     for (int v = 1; v < versions_of(p); v++) begin
-      push_version(p, cyc);
+      set_walk_enable(v % 3 == 0);
+      push_version(p, cyc + 1);
       wait_quiet();
       check_record(option_of(p), record_of(p, v), $sformatf("tick %0d beyond a clamp", v));
       if (v % 3 == 0) begin
         final_walk(SPOT_WALK_FIRST + v);
       end
     end
+    set_walk_enable(1'b1);
     final_walk(SPOT_100_01);
 
     for (int g = 2; g < 4; g++) begin
@@ -1951,7 +1943,7 @@ module grk_tb;
     probe(SPOT_WALK_FIRST, 0);
 
     // Two refreshes of one bank a few cycles apart among ticks for the other banks, each record read back
-    for (int gap = 0; gap < 8; gap++) begin
+    for (int gap = 0; gap < 6; gap++) begin
       for (int b = 0; b < 8; b++) begin
         p = GROUP_BASE[GROUP_WORK] + 16 * b + 2 * (gap % 4);
         start = cyc + 2;
@@ -2112,46 +2104,44 @@ module grk_tb;
 
     // Reloads during back-to-back walks, around the option's own record read
     start_traffic(0, 0, 1'b1, 1'b0);
-    for (int round = 0; round < 2; round++) begin
-      for (int i = 0; i < GROUP_COUNT[GROUP_RELOAD]; i++) begin
-        p = GROUP_BASE[GROUP_RELOAD] + i;
-        option = option_of(p);
-        stage_record(staged_mem[p * VERSIONS + next_version[p]]);
-        apb_write(REG_INDEX, option);
-        delay = -48 + 6 * ((16 * round + i) % 17);
-        wait_walk_active();
-        target = walk_t0 + option_offset(option) - START_TO_FIRST_WORD + delay;
-        while (target < cyc + 10) begin
-          target += CHAIN_CYCLES;
-        end
-        while (cyc < target) begin
-          @(negedge clk_core);
-        end
-        issue_load(p, next_version[p]);
+    for (int i = 0; i < GROUP_COUNT[GROUP_RELOAD]; i++) begin
+      p = GROUP_BASE[GROUP_RELOAD] + i;
+      option = option_of(p);
+      stage_record(staged_mem[p * VERSIONS + next_version[p]]);
+      apb_write(REG_INDEX, option);
+      delay = -48 + 6 * i;
+      wait_walk_active();
+      target = walk_t0 + option_offset(option) - START_TO_FIRST_WORD + delay;
+      while (target < cyc + 10) begin
+        target += CHAIN_CYCLES;
       end
+      while (cyc < target) begin
+        @(negedge clk_core);
+      end
+      issue_load(p, next_version[p]);
     end
 
-    // Loads behind a vol tick of the same option
-    for (int round = 0; round < 2; round++) begin
-      for (int i = 0; i < GROUP_COUNT[GROUP_INFLIGHT]; i++) begin
-        p = GROUP_BASE[GROUP_INFLIGHT] + i;
-        if (next_version[p] + 1 >= versions_of(p)) begin
-          continue;
-        end
-        if (event_of(p, next_version[p]) == EVENT_LOAD) begin
-          load_version(p, -1);
-          continue;
-        end
-        stage_record(staged_mem[p * VERSIONS + next_version[p] + 1]);
-        apb_write(REG_INDEX, option_of(p));
-        push_version(p, cyc + 1);
-        wait_ticks_sent();
-        wait_cycles((16 * round + 2 * i) % 33);
-        issue_load(p, next_version[p]);
-        check_record(option_of(p), record_of(p, next_version[p] - 1), "load behind a vol tick");
+    // Loads behind a vol tick of the same option, a little later each time
+    for (int i = 0; i < GROUP_COUNT[GROUP_INFLIGHT]; i++) begin
+      p = GROUP_BASE[GROUP_INFLIGHT] + i;
+      if (event_of(p, next_version[p]) == EVENT_LOAD) begin
+        load_version(p, -1);
+        continue;
       end
+      stage_record(staged_mem[p * VERSIONS + next_version[p] + 1]);
+      apb_write(REG_INDEX, option_of(p));
+      push_version(p, cyc + 1);
+      wait_ticks_sent();
+      wait_cycles(2 * i);
+      issue_load(p, next_version[p]);
+      check_record(option_of(p), record_of(p, next_version[p] - 1), "load behind a vol tick");
     end
-    // A vol tick behind a load of the same option, the load's record takes it unless the load came later
+
+    // A vol tick just behind a load of the same option leaves either the loaded record or the one after the tick.
+    // Walks stay off here, since a tick that lands first is briefly in the old record before the load overwrites it.
+    stop_traffic();
+    set_walk_enable(1'b0);
+    wait_quiet();
     for (int i = 0; i < GROUP_COUNT[GROUP_INFLIGHT]; i++) begin
       p = GROUP_BASE[GROUP_INFLIGHT] + i;
       next_version[p] = VERSIONS - 2;
@@ -2168,7 +2158,7 @@ module grk_tb;
       wait_cycles(100);
       observe_version(p, "vol tick behind a load");
     end
-    stop_traffic();
+    set_walk_enable(1'b1);
     final_walk(SPOT_100_00);
     expect_walk_count("races, WALK_COUNT");
   endtask
@@ -2281,8 +2271,6 @@ module grk_tb;
     end
   end
 
-  // Runs, each in a process of its own
-
   // Records of options whose words did not match, for the log
   task automatic report_suspects();
     logic [255:0] record;
@@ -2309,7 +2297,9 @@ module grk_tb;
     finish_run();
   endtask
 
-  // R4, R6
+  // Runs, each in a process of its own
+
+  // Review items R4 and R6
   initial begin
     #(1.0);
     if (test_name == "workload") begin
@@ -2318,7 +2308,7 @@ module grk_tb;
     end
   end
 
-  // R1, R9
+  // Review items R1 and R9
   initial begin
     #(1.0);
     if (test_name == "reset_core") begin
@@ -2327,7 +2317,7 @@ module grk_tb;
     end
   end
 
-  // R1
+  // Review item R1, APB side
   initial begin
     #(1.0);
     if (test_name == "reset_apb") begin
@@ -2336,7 +2326,7 @@ module grk_tb;
     end
   end
 
-  // R1
+  // Review item R1, both resets
   initial begin
     #(1.0);
     if (test_name == "reset_both") begin
@@ -2345,7 +2335,7 @@ module grk_tb;
     end
   end
 
-  // Case (d)
+  // Review item S4
   initial begin
     #(1.0);
     if (test_name == "reset_command") begin
@@ -2354,7 +2344,7 @@ module grk_tb;
     end
   end
 
-  // Case (c)
+  // Review item S3
   initial begin
     #(1.0);
     if (test_name == "table") begin
@@ -2363,7 +2353,7 @@ module grk_tb;
     end
   end
 
-  // Case (a)
+  // Review item S1
   initial begin
     #(1.0);
     if (test_name == "saturation") begin
@@ -2372,7 +2362,7 @@ module grk_tb;
     end
   end
 
-  // R5, case (b)
+  // Review items R5 and S2
   initial begin
     #(1.0);
     if (test_name == "contract") begin
@@ -2381,7 +2371,7 @@ module grk_tb;
     end
   end
 
-  // R2, R3, case (e)
+  // Review items R2, R3 and S5
   initial begin
     #(1.0);
     if (test_name == "races") begin

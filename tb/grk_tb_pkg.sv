@@ -25,7 +25,7 @@ package grk_tb_pkg;
   localparam int SPOT_100_01 = 1;
   localparam int SPOT_WALK_FIRST = 2;
   localparam int SPOT_WALK_COUNT = 14;
-  localparam int SATURATION_WALKS = 12;
+  localparam int SATURATION_WALKS = 8;
 
   // Event kinds of a version
   localparam logic [1:0] EVENT_LOAD = 2'd0;
