@@ -27,7 +27,7 @@ Plan review
      - high
      - The reset is ORed into the enable of every clock gate in front of
        registers that take a reset. Gated data-only registers take no reset.
-     - RUN_R1
+     - reset_core, reset_apb and reset_both, which first drive every control register away from its reset value; the four-state check in tests/xcheck
    * - R2
      - A vol tick's refresh of option 5 reads the record, a load of option 5
        follows, and the refresh writes the old record back over the load.
@@ -37,7 +37,7 @@ Plan review
      - A load goes through the refresh path and is never dropped. Only the
        refresh write-back writes the record and sets loaded. The prior clear
        waits for in-flight write-backs of that option.
-     - RUN_R2
+     - races (reloads swept over 48 cycles each side of the option's own record read, load behind a vol tick and the reverse)
    * - R3
      - A spot tick four cycles before a walk's last read starts the next walk
        at once, but its terms reach the tiles eight cycles later, so 16
@@ -47,7 +47,7 @@ Plan review
      - A walk starts at a frame boundary at which its terms reach the tiles
        in time, and the current terms are sent into the new tag's bank at
        every walk start.
-     - RUN_R3
+     - races (a spot tick in each of the last 12 cycles of a walk, a vol-triggered walk after two spot walks), bit-exact
    * - R4
      - A walk started at cycle 0 ends at 1,022, the next starts at 1,023, its
        reads fall in the APB slots and a tile gets records three cycles
@@ -55,7 +55,7 @@ Plan review
      - medium
      - One free-running frame counter. Every walk starts on slot 0, 1,024
        cycles after the previous one when back to back.
-     - RUN_R4
+     - the walk-start check in every run, and the workload's chain_cycles (1,024) and latency_cycles (43)
    * - R5
      - One vol tick per cycle for options 0 to 19, all in bank 0, fills a
        16-entry queue that drains one entry in four cycles, and later ticks
@@ -64,28 +64,28 @@ Plan review
      - Spot takes one issue slot per frame and refreshes three. The feed
        contract is stated in doc/interface.rst. Beyond it a tick is dropped,
        counted and flagged.
-     - RUN_R5
+     - contract (no drop at the contract rate, and an overflow case that checks DROP_COUNT and STATUS bit 2)
    * - R6
      - Holding the prior word from the record read to the result needs six
        words per tile, 5,760 flops in all.
      - high
      - The prior bank's walk read runs about five frames behind the record
        read, so each tile needs one holding register.
-     - RUN_R6
+     - workload, and the top's register count at its first synthesis (runs/top-1.rst)
    * - R7
      - An 80 x 84 um tile at 58% leaves 3,900 um2 of cells, while 28,000
        ASAP7 cells with scan flops need about 7,300 to 7,900 um2.
      - medium
      - The tile keeps the SRAMs' 84 um height and is widened from its first
        synthesis. The die grows to about 360 um.
-     - RUN_R7
+     - the tile outline from its first synthesis and the floorplan check (runs/tile-2.rst)
    * - R8
      - Single-point bumps give 2.1% to 3.2% of drop at the top, over its
        share of the 3% budget.
      - medium
      - Each bump feeds through its 16 um pad as several source points, and
        the budget is split 0.5% tile and 2.5% top.
-     - RUN_R8
+     - signoff's ir check at both levels, not run yet (no routed layout)
    * - R9
      - After rst_core_n, a load's refresh requests a walk before any spot
        tick, so every loaded option is evaluated at S = 0. After power-up the
@@ -93,7 +93,7 @@ Plan review
      - medium
      - A spot-valid bit, cleared by rst_core_n, gates every walk start. Walk
        enable resets to 0, and a clear command empties the table.
-     - RUN_R9
+     - reset_core (loads and refreshes after a core reset, no walk until a spot tick); gate-level runs from random starts not run yet
 
 Second review
 -------------
@@ -116,7 +116,7 @@ Second review
      - high
      - x times the reciprocal term, d1 and d2 saturate silently at +-128 in
        Q8.16. The normal functions are clamped beyond 8, so no Greek changes.
-     - RUN_S1
+     - saturation (spot 100.00 to 100.01, K = 100, vol 0.2, one year) and the model test of the same case
    * - S2
      - With one refresh-read slot per bank and three issue slots that each
        meet only some banks, three banks at the contract rate fill the queue
@@ -126,7 +126,7 @@ Second review
      - Each bank holds its refresh read and write-back in its own registers,
        so any issue slot serves any bank. Refreshes also use slot 0 when no
        spot waits. The contract bounds the total rate as well as each bank's.
-     - RUN_S2
+     - contract (three ticks in four cycles, one per cycle over all banks, bursts of 16 per bank) and model/queue_bound.py
    * - S3
      - A refresh of option 5 reads the record with loaded set, a clear then
        writes it unloaded, and the refresh writes the whole record back with
@@ -135,7 +135,7 @@ Second review
      - A clear discards queued tick refreshes, cancels in-flight write-backs
        and ignores vol and rate ticks until it ends. A tick refresh keeps the
        loaded flag as read.
-     - RUN_S3
+     - table (a clear started with refreshes in flight leaves every record zero and unloaded)
    * - S4
      - presetn at its minimum length early in a clear drops the request. If
        the core finishes the clear, a new load requested meanwhile is
@@ -145,7 +145,7 @@ Second review
      - The core always finishes an accepted command. Its busy level crosses
        to pclk, and after presetn the APB side holds off staged-word writes
        and table commands until it is low.
-     - RUN_S4
+     - reset_command (presetn at minimum length during a clear, then a load that must read back)
    * - S5
      - With options 0 to 1,999 loaded, option 2,047's word is suppressed, so
        the last-option flag never appears. The first flag is lost the same
@@ -153,4 +153,4 @@ Second review
      - medium
      - Options 0 and 2,047 always produce a word. An unloaded one carries zero
        changes and the not-loaded flag.
-     - RUN_S5
+     - races (options 0 and 2,047 unloaded throughout, so every walk checks the first and last flags on not-loaded words)

@@ -461,7 +461,12 @@ applied synchronously. Each reset must be held low for at least 8 cycles of
 `pclk` (80 cycles of `clk_core`).
 
 `rst_core_n` clears the core logic, the refresh queue, pending walks, the walk
-tag, spot-valid and the frame counter. The SRAM contents are kept. The tick port
+tag, spot-valid and the frame counter. The SRAM contents are kept. A core reset
+stops a running walk. Words still in the pipeline are not sent, but the prior of
+a word due within a few cycles of the reset may already be written, because
+the prior write-back comes one cycle before the word leaves. The first walk
+after a core reset carries tag 1. CTRL lives in the `pclk` domain and keeps its
+value through a core reset. The tick port
 ignores ticks until 8 cycles after `rst_core_n` rises.
 
 `presetn` clears the APB registers and any open command request. The core always
