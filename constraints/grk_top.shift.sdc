@@ -1,0 +1,12 @@
+# grk_top, scan shift mode
+
+create_clock -name clk_core -period 10000 [get_ports clk_core]
+create_clock -name pclk -period 10000 [get_ports pclk]
+
+# Scan shift holds scan_en high, which selects scan_in at every flop and opens every clock gate
+set_case_analysis 1 [get_ports scan_en]
+
+# Test mode bypasses the reset synchronisers, so the tester drives both resets straight from the pins
+set_case_analysis 1 [get_ports test_mode]
+
+source constraints/grk_top.sdc

@@ -1,0 +1,42 @@
+# grk_top, the shared logic, the 16 SRAMs and the eight hardened tiles
+
+export PLATFORM = asap7
+export DESIGN_NAME = grk_top
+export DESIGN_NICKNAME = grk_top
+
+# Sources
+RTL_FIRST = rtl/grk_pkg.sv rtl/grk_coeff_pkg.sv
+export VERILOG_FILES ?= $(RTL_FIRST) $(filter-out $(RTL_FIRST),$(sort $(wildcard rtl/*.sv)))
+export SDC_FILE = constraints/grk_top.func.sdc
+export SYNTH_HDL_FRONTEND = slang
+
+# Macros
+# The tile is hardened on its own, so synthesis keeps it as a black box. Floorplan and
+# placement take its abstract from the tile's build.
+export SYNTH_BLACKBOXES = grk_tile
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram7_256x256.lef $(PLATFORM_DIR)/lef/fakeram_256x128.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x256.lib $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
+
+# Synthesis
+# As for the tile: slow corner, LVT first, ABC's speed script for the adders.
+export CORNER = WC
+export ASAP7_USE_VT = LVT SLVT
+export ADDER_MAP_FILE =
+export SYNTH_ARGS = -noabc
+export ABC_AREA = 0
+export ABC_CLOCK_PERIOD_IN_PS = 1000
+export SYNTH_HIERARCHICAL = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 0
+# The coefficient tables and small register arrays are read as memories and mapped to cells
+export SYNTH_MEMORY_MAX_BITS = 8192
+
+# Floorplan
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# Placement, and the rip-up rounds of the global route estimate that follows it
+export ROUTE_ESTIMATE_ITERATIONS = 3
+export PLACE_DENSITY = 0.60
+
+# Scan
+export SCAN_CHAINS = 17

@@ -1,0 +1,174 @@
+# Top floorplan: four rows of two tiles with their banks, the east column, keep-out and taps
+
+source flow/common.tcl
+read_physical_views
+read_timing_views slow
+read_verilog $build/1_synth.v
+link_design $level
+read_sdc constraints/$level.func.sdc
+
+set db [ord::get_db]
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# Macros by kind, in index order from the first number in each instance name
+proc macros_of {master_name} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq $master_name} {
+      regexp {(\d+)} [$inst getName] -> number
+      lappend found [list $number $inst]
+    }
+  }
+  return [lmap entry [lsort -integer -index 0 $found] {lindex $entry 1}]
+}
+
+set tiles [macros_of grk_tile]
+set record_banks [macros_of fakeram7_256x256]
+set prior_banks [macros_of fakeram_256x128]
+foreach {kind list} [list tiles $tiles record_banks $record_banks prior_banks $prior_banks] {
+  if {[llength $list] != 8} {
+    error "floorplan: [llength $list] $kind"
+  }
+}
+
+proc width_of {inst} {
+  return [expr {double([[$inst getMaster] getWidth]) / [[ord::get_db_block] getDbUnitsPerMicron]}]
+}
+set tile_width [width_of [lindex $tiles 0]]
+set record_width [width_of [lindex $record_banks 0]]
+set prior_width [width_of [lindex $prior_banks 0]]
+
+# Strips for the top's own logic, sized from its synthesized area
+# The delta logic sits in the east column between each row's prior banks, the rest in the
+# west strip. We allow 15% for scan flops and repair buffers and fill each strip to 65%.
+set west_area 0.0
+set delta_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock]} {
+    continue
+  }
+  set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  if {[string match {*u_delta*} [$inst getName]]} {
+    set delta_area [expr {$delta_area + $area}]
+  } else {
+    set west_area [expr {$west_area + $area}]
+  }
+}
+set macro_height 84.0
+set fill [expr {0.65 / 1.15}]
+
+# Columns, west to east
+# Each SRAM's pin edge faces its tile or the delta strip across an 8 um gap, which is
+# kept for the hold buffers that the SRAMs' 50 ps hold time needs.
+set hold_gap 8.0
+set channel 12.0
+set margin 6.0
+set span [expr {4 * $macro_height + 3 * $channel}]
+set west_strip [expr {max(20.0, $west_area / $fill / $span)}]
+set delta_strip [expr {max(25.0, $delta_area / 4 / $fill / $macro_height + 2 * $hold_gap)}]
+set x_record_even $west_strip
+set x_tile_even [expr {$x_record_even + $record_width + $hold_gap}]
+set x_tile_odd [expr {$x_tile_even + $tile_width + $channel}]
+set x_record_odd [expr {$x_tile_odd + $tile_width + $hold_gap}]
+set x_prior_even [expr {$x_record_odd + $record_width + 1.0}]
+set x_prior_odd [expr {$x_prior_even + $prior_width + $delta_strip}]
+set die_width [expr {ceil(($x_prior_odd + $prior_width + 5.0) / 0.432) * 0.432}]
+puts [format "Floorplan: %.0f um2 of west logic, %.0f um2 of delta logic, west strip %.1f um, delta strip %.1f um" \
+  $west_area $delta_area $west_strip $delta_strip]
+
+# Rows, south to north, and the east column packed from the south under the keep-out
+set keepout 30.0
+set row_pitch [expr {$macro_height + $channel}]
+set die_height [expr {ceil((2 * $margin + $span) / 2.16) * 2.16}]
+set east_gap [expr {min($channel, ($die_height - $keepout - 2.0 - $margin - 4 * $macro_height) / 3)}]
+if {$east_gap < 2.0} {
+  error "floorplan: no room for the east column under the keep-out"
+}
+puts [format "Floorplan: die %.3f x %.3f um, tile %.3f um wide, east column gap %.2f um" \
+  $die_width $die_height $tile_width $east_gap]
+
+initialize_floorplan -die_area "0 0 $die_width $die_height" \
+  -core_area "0 0.54 $die_width [expr {$die_height - 0.54}]" -site asap7sc7p5t
+source $platform/openRoad/make_tracks.tcl
+
+# Macro placement
+# Origins sit on the 0.048 um grid of the M4 and M5 tracks. A mirrored tile is set off by
+# half a pitch, which brings its own M5 pins back onto the top's tracks.
+proc place {inst x y orientation} {
+  set pitch 0.048
+  set x [expr {round($x / $pitch) * $pitch}]
+  if {$orientation eq "MY" && [[$inst getMaster] getName] eq "grk_tile"} {
+    set x [expr {$x + $pitch / 2}]
+  }
+  set y [expr {round($y / $pitch) * $pitch}]
+  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
+}
+
+for {set row 0} {$row < 4} {incr row} {
+  set even [expr {2 * $row}]
+  set odd [expr {2 * $row + 1}]
+  set y_row [expr {$margin + $row * $row_pitch}]
+  set y_east [expr {$margin + $row * ($macro_height + $east_gap)}]
+  place [lindex $record_banks $even] $x_record_even $y_row MY
+  place [lindex $tiles $even] $x_tile_even $y_row R0
+  place [lindex $tiles $odd] $x_tile_odd $y_row MY
+  place [lindex $record_banks $odd] $x_record_odd $y_row R0
+  place [lindex $prior_banks $even] $x_prior_even $y_east MY
+  place [lindex $prior_banks $odd] $x_prior_odd $y_east R0
+}
+foreach inst [concat $tiles $record_banks $prior_banks] {
+  $inst setPlacementStatus FIRM
+}
+
+# Keep-out for the process monitor, closed to cells and to wires on every layer
+set keepout_x [expr {round(($die_width - $keepout) * $dbu)}]
+set keepout_y [expr {round(($die_height - $keepout) * $dbu)}]
+set keepout_box [list $keepout_x $keepout_y [expr {round($die_width * $dbu)}] [expr {round($die_height * $dbu)}]]
+odb::dbBlockage_create $block {*}$keepout_box
+foreach layer [[$db getTech] getLayers] {
+  if {[$layer getType] eq "ROUTING"} {
+    odb::dbObstruction_create $block $layer {*}$keepout_box
+  }
+}
+
+# Rows stop at the keep-out, so that no tap or end cap lands in it
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box yMax] <= $keepout_y} {
+    continue
+  }
+  set site [$row getSite]
+  set name [$row getName]
+  set orientation [$row getOrient]
+  lassign [$row getOrigin] x y
+  set sites [expr {($keepout_x - $x) / [$site getWidth]}]
+  odb::dbRow_destroy $row
+  odb::dbRow_create $block $name $site $x $y $orientation HORIZONTAL $sites [$site getWidth]
+}
+
+# Channels between the tiles take only repeaters, so the placer keeps logic out of them
+proc soft_blockage {x0 y0 x1 y1} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set blockage [odb::dbBlockage_create [ord::get_db_block] \
+    [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]]
+  $blockage setSoft
+}
+soft_blockage [expr {$x_tile_even + $tile_width}] $margin $x_tile_odd [expr {$margin + $span}]
+for {set row 0} {$row < 3} {incr row} {
+  set y_channel [expr {$margin + $row * $row_pitch + $macro_height}]
+  soft_blockage $x_record_even $y_channel [expr {$x_record_odd + $record_width}] [expr {$y_channel + $channel}]
+}
+
+# Rows under the macros go, with a 2 um halo, and taps fill the rest
+cut_rows -halo_width_x 2 -halo_width_y 2
+tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L
+
+# Ties, one for each load
+foreach {cell port} {TIELOx1_ASAP7_75t_L L TIEHIx1_ASAP7_75t_L H} {
+  set library [get_name [get_property [lindex [get_lib_cells $cell] 0] library]]
+  repair_tie_fanout -separation 0 $library/$cell/$port
+}
+
+save_stage 2_floorplan

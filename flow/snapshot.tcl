@@ -1,0 +1,11 @@
+# Picture of a placed level, without the supply nets so that the cells show
+
+source flow/common.tcl
+read_db $build/6_dplace.odb
+
+# Cells drop out of the picture above about 0.2 um a pixel, and below 0.1 the file grows
+# past a megabyte for the tile, so we stay between the two
+set block [ord::get_db_block]
+set width [expr {double([[$block getDieArea] dx]) / [$block getDbUnitsPerMicron]}]
+set resolution [expr {min(0.19, max(0.1, $width / 1800))}]
+save_image -resolution $resolution -display_option {Nets/Power false} -display_option {Nets/Ground false} $::env(SNAPSHOT)

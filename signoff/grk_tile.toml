@@ -1,0 +1,56 @@
+include = "signoff/grk_tile.limits.toml"
+design = "designs/grk_tile.json"
+
+[files]
+synth = "build/grk_tile/1_synth.v"
+odb = "build/grk_tile/final.odb"
+gds = "build/grk_tile/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/grk_tile.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/grk_tile.shift.sdc"]
+
+# Port budgets from the tile's share of the top's cycle
+[[timing.port]]
+name = "clk_core"
+driver = "BUFx4_ASAP7_75t_L"
+
+[[timing.port]]
+name = "rec_*"
+input_ns = [0.0, 0.45]
+driver = "BUFx4_ASAP7_75t_L"
+
+[[timing.port]]
+name = "spot_*"
+input_ns = [0.0, 0.30]
+driver = "BUFx4_ASAP7_75t_L"
+
+[[timing.port]]
+name = "res_*"
+output_ns = [0.0, 0.40]
+load_ff = 4.0
+
+[[timing.port]]
+name = "rst_n"
+input_ns = [0.0, 0.45]
+driver = "BUFx4_ASAP7_75t_L"
+
+[[timing.port]]
+name = "scan_in*"
+input_ns = [0.0, 0.45]
+driver = "BUFx4_ASAP7_75t_L"
+
+[[timing.port]]
+name = "scan_out*"
+output_ns = [0.0, 0.40]
+load_ff = 4.0
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched by location after synthesis"

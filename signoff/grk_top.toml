@@ -1,0 +1,108 @@
+include = "signoff/grk_top.limits.toml"
+design = "design.json"
+patience = 4
+
+[files]
+synth = "build/grk_top/1_synth.v"
+odb = "build/grk_top/final.odb"
+gds = "build/grk_top/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/grk_top.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/grk_top.shift.sdc"]
+
+# Memories and the hardened tile
+[[macro]]
+name = "fakeram7_256x256"
+
+[[macro]]
+name = "fakeram_256x128"
+
+[[macro]]
+name = "grk_tile"
+lef = "build/grk_tile/abstract/grk_tile.lef"
+gds = "build/grk_tile/final.gds"
+lib = { slow = "build/grk_tile/abstract/grk_tile_slow.lib", typical = "build/grk_tile/abstract/grk_tile_typical.lib", fast = "build/grk_tile/abstract/grk_tile_fast.lib" }
+
+# Ports that the locked limits leave open
+[[timing.port]]
+name = "clk_core"
+driver = "BUFx4_ASAP7_75t_L"
+
+[[timing.port]]
+name = "pclk"
+driver = "BUFx4_ASAP7_75t_L"
+
+[[timing.port]]
+name = "rst_core_n"
+driver = "BUFx4_ASAP7_75t_L"
+
+[[timing.port]]
+name = "presetn"
+driver = "BUFx4_ASAP7_75t_L"
+
+[[timing.port]]
+name = "scan_en"
+driver = "BUFx4_ASAP7_75t_L"
+
+[[timing.port]]
+name = "test_mode"
+driver = "BUFx4_ASAP7_75t_L"
+
+[[timing.port]]
+name = "scan_in*"
+input_ns = [0.0, 0.40]
+driver = "BUFx4_ASAP7_75t_L"
+
+[[timing.port]]
+name = "scan_out*"
+output_ns = [0.0, 0.55]
+load_ff = 4.0
+
+# Clock domain crossings
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "presetn"]
+modes = ["func"]
+reason = "both resets assert asynchronously and release through their reset synchronisers"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_core_n", "presetn"]
+modes = ["shift"]
+reason = "test mode bypasses the reset synchronisers, so the tester drives the resets from the pins"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_control.u_apb_regs.request", "u_control.u_apb_regs.walk_enable", "u_control.u_cmd_cdc.acknowledge_q", "u_control.u_cmd_cdc.busy_q"]
+reason = "command request, acknowledge and busy levels, and walk enable, each through a two-flop synchroniser"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_refresh_queue.overflow", "u_sequencer.walk_busy"]
+reason = "sticky overflow and walk busy are levels, each through a two-flop synchroniser"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_control.u_walk_count_sync.gray_source", "u_control.u_drop_count_sync.gray_source"]
+reason = "walk and drop counters in Gray code, one bit in flight"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_control.u_apb_regs.command_code", "u_control.u_apb_regs.command_index", "u_control.u_apb_regs.g_record[*].record_q"]
+reason = "staged command and record words stay stable while the request is open, and the core reads them only under cmd_valid"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_command.cmd_read_data"]
+reason = "read-back data stays stable from the command's completion until the acknowledge is seen low"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched by location after synthesis"
