@@ -2,7 +2,7 @@
 module grk_func_interp
   import grk_pkg::*;
 #(
-  parameter string FUNCTION = "recip"
+  parameter logic [71:0] FUNCTION = "recip"
 ) (
   input  logic        clk,
   input  logic        recip_select,
@@ -20,7 +20,7 @@ module grk_func_interp
   assign fraction = fraction_field[37 - SEGMENT_BITS -: 16];
 
   // Coefficient tables
-  function automatic logic [SEGMENTS-1:0][71:0] table_of(input string name);
+  function automatic logic [SEGMENTS-1:0][71:0] table_of(input logic [39:0] name);
     for (int i = 0; i < SEGMENTS; i++) begin
       if (name == "recip") begin
         table_of[i] = grk_coeff_pkg::coeff_recip(SEGMENT_BITS'(i));
@@ -32,9 +32,9 @@ module grk_func_interp
     end
   endfunction
 
-  localparam logic [SEGMENTS-1:0][71:0] LOG_TABLE = table_of("log");
-  localparam logic [SEGMENTS-1:0][71:0] RECIP_TABLE = table_of("recip");
-  localparam logic [SEGMENTS-1:0][71:0] EXP2_TABLE = table_of("exp2");
+  localparam logic [SEGMENTS*72-1:0] LOG_TABLE = table_of("log");
+  localparam logic [SEGMENTS*72-1:0] RECIP_TABLE = table_of("recip");
+  localparam logic [SEGMENTS*72-1:0] EXP2_TABLE = table_of("exp2");
 
   // Entry lookup
   // We OR together the masked entries instead of indexing the table. Yosys

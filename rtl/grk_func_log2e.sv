@@ -8,7 +8,7 @@ module grk_func_log2e (
   // Twelve set bits recode to nine digits, 2^23 - 2^21 - 2^18 + 2^14 + 2^12
   // + 2^10 + 2^8 + 2^5 - 2^1, so we add nine shifted copies of y.
   localparam int TERMS = 9;
-  localparam int SHIFTS [TERMS] = '{23, 21, 18, 14, 12, 10, 8, 5, 1};
+  localparam logic [TERMS*32-1:0] SHIFT_BITS = {32'd23, 32'd21, 32'd18, 32'd14, 32'd12, 32'd10, 32'd8, 32'd5, 32'd1};
   localparam logic [TERMS-1:0] NEGATIVE = 9'b011000001;
 
   // Each copy is y with its sign bit flipped, read as unsigned and inverted
@@ -18,9 +18,9 @@ module grk_func_log2e (
     logic [47:0] total;
     total = '0;
     for (int i = 0; i < TERMS; i++) begin
-      total = total - (48'd1 << (23 + SHIFTS[i]));
+      total = total - (48'd1 << (23 + SHIFT_BITS[(TERMS-1-i)*32 +: 32]));
       if (NEGATIVE[TERMS-1-i]) begin
-        total = total + (48'd1 << SHIFTS[i]);
+        total = total + (48'd1 << SHIFT_BITS[(TERMS-1-i)*32 +: 32]);
       end
     end
     return total;
@@ -40,9 +40,9 @@ module grk_func_log2e (
     sum = OFFSET;
     for (int i = 0; i < TERMS; i++) begin
       if (NEGATIVE[TERMS-1-i]) begin
-        sum = sum + (48'(inverted) << SHIFTS[i]);
+        sum = sum + (48'(inverted) << SHIFT_BITS[(TERMS-1-i)*32 +: 32]);
       end else begin
-        sum = sum + (48'(flipped) << SHIFTS[i]);
+        sum = sum + (48'(flipped) << SHIFT_BITS[(TERMS-1-i)*32 +: 32]);
       end
     end
   end

@@ -67,34 +67,47 @@ module grk_tile_mul #(
   logic [SUM_WIDTH-1:0] reduced_sum;
   logic [SUM_WIDTH-1:0] reduced_carry;
 
+  function automatic logic [8*(LEVELS+1)-1:0] rows_table();
+    for (int level = 0; level <= LEVELS; level++) begin
+      rows_table[8*level +: 8] = 8'(rows_at(level));
+    end
+  endfunction
+
+  function automatic logic [24*SUM_WIDTH-1:0] negative_table();
+    negative_table = '0;
+    for (int i = 0; i < 24; i++) begin
+      for (int j = 0; j < 24; j++) begin
+        negative_table[i*SUM_WIDTH + i + j] = negative_weight(j, i);
+      end
+    end
+  endfunction
+
+  localparam logic [8*(LEVELS+1)-1:0] ROWS_AT = rows_table();
+  localparam logic [24*SUM_WIDTH-1:0] NEGATIVE_ROWS = negative_table();
+
   always_comb begin
     logic [SUM_WIDTH-1:0] rows [ROWS];
     logic [SUM_WIDTH-1:0] x;
     logic [SUM_WIDTH-1:0] y;
     logic [SUM_WIDTH-1:0] z;
+    int count;
 
     for (int i = 0; i < 24; i++) begin
-      rows[i] = '0;
-      for (int j = 0; j < 24; j++) begin
-        rows[i][i+j] = (a[j] & b[i]) ^ negative_weight(j, i);
-      end
+      rows[i] = ((SUM_WIDTH'(a & {24{b[i]}})) << i) ^ NEGATIVE_ROWS[i*SUM_WIDTH +: SUM_WIDTH];
     end
     rows[24] = shift_select ? CORRECTION_1 : CORRECTION_0;
 
     for (int level = 0; level < LEVELS; level++) begin
-      for (int group = 0; group < ROWS / 3; group++) begin
-        if (group < rows_at(level) / 3) begin
-          x = rows[3*group];
-          y = rows[3*group+1];
-          z = rows[3*group+2];
-          rows[2*group] = x ^ y ^ z;
-          rows[2*group+1] = ((x & y) | (x & z) | (y & z)) << 1;
-        end
+      count = int'(ROWS_AT[8*level +: 8]);
+      for (int group = 0; group < count / 3; group++) begin
+        x = rows[3*group];
+        y = rows[3*group+1];
+        z = rows[3*group+2];
+        rows[2*group] = x ^ y ^ z;
+        rows[2*group+1] = ((x & y) | (x & z) | (y & z)) << 1;
       end
-      for (int row = 0; row < ROWS; row++) begin
-        if (row >= rows_at(level) / 3 * 3 && row < rows_at(level)) begin
-          rows[row-rows_at(level)/3] = rows[row];
-        end
+      for (int row = count / 3 * 3; row < count; row++) begin
+        rows[row-count/3] = rows[row];
       end
     end
 
