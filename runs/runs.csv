@@ -2,3 +2,5 @@ run,level,stage,setup_wns_ps,setup_tns_ps,hold_wns_ps,overflow,drc,cells,cell_ar
 tile-1,grk_tile,6_dplace,-25.1,-282.0,8.6,not run,not run,32957,4108.1,66.3,tile-1.rst
 tile-2,grk_tile,6_dplace,136.1,0.0,8.7,0,not run,24571,3414.7,61.1,tile-2.rst
 top-1,grk_top,6_dplace,-136.0,-40576.3,13.1,stopped,not run,94195,14705.5,71.2,top-1.rst
+top-2,grk_top,6_dplace,-280.6,-108221.8,8.9,3426,not run,97673,15370.0,71.2,top-2.rst
+tile-3,grk_tile,6_dplace,113.9,0.0,8.7,0,not run,24907,3441.8,60.8,
