@@ -127,3 +127,44 @@ layout-pictures: runs/grk_tile_placed.png runs/grk_top_placed.png
 
 runs/%_placed.png: $(BUILD)/%/6_dplace.odb flow/snapshot.tcl
 	$(call stage_env,$*) SNAPSHOT=$@ QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/snapshot.tcl
+
+# ---------------------------------------------------------------------------
+# Tests and CI
+# ---------------------------------------------------------------------------
+
+.PHONY: ci test-model test-units xcheck bench mutants early-ci check-floorplan-ci
+
+SIGNOFF := timeout 5400 signoff run -j 8
+
+test-model:
+	$(PYTHON) -m pytest -q tests/test_model.py
+
+test-units:
+	bash tests/tile/run.sh $(BUILD)/tile_unit
+	FUNC_BUILD=$(BUILD)/func_unit bash tests/func/run.sh
+	bash tests/control/run.sh $(BUILD)/control_unit
+
+xcheck:
+	GRK_XCHECK_BUILD=$(BUILD)/xcheck bash tests/xcheck/run.sh
+
+# Each sign-off run gets its own folder, since a run empties it first
+bench:
+	$(SIGNOFF) signoff/grk_top.toml --only lock,design,bench --out $(BUILD)/signoff/grk_top.bench
+	$(SIGNOFF) signoff/grk_tile.toml --only lock,design,bench --out $(BUILD)/signoff/grk_tile.bench
+
+mutants:
+	$(SIGNOFF) signoff/grk_top.toml --only mutants --out $(BUILD)/signoff/grk_top.mutants
+	$(SIGNOFF) signoff/grk_tile.toml --only mutants --out $(BUILD)/signoff/grk_tile.mutants
+
+# CI places only the tile, so the top's constraints are judged on its netlist
+early-ci: $(BUILD)/grk_tile/5_gplace.odb $(BUILD)/grk_top/1_synth.v
+	$(SIGNOFF) signoff/grk_tile.toml --early $(BUILD)/grk_tile/5_gplace.odb --out $(BUILD)/signoff/grk_tile.early
+	$(SIGNOFF) signoff/grk_top.toml --early $(BUILD)/grk_top/1_synth.v --out $(BUILD)/signoff/grk_top.early
+
+ci: test-model test-units xcheck bench mutants ci-flow early-ci check-floorplan-ci
+
+check-floorplan-ci: $(BUILD)/grk_tile/5_gplace.odb
+	$(OPENROAD_PYTHON) scripts/check_floorplan.py grk_tile $(BUILD)/grk_tile/5_gplace.odb
+	if $(OPENROAD_PYTHON) scripts/check_floorplan.py grk_tile tests/cases/bad_floorplan/grk_tile.def \
+	  --config tests/cases/bad_floorplan/config.mk | tee $(BUILD)/bad_floorplan.log; then false; fi
+	grep -q "FLOORPLAN FAIL .* findings in tests/cases/bad_floorplan" $(BUILD)/bad_floorplan.log

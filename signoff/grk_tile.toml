@@ -1,6 +1,13 @@
 include = "signoff/grk_tile.limits.toml"
 design = "designs/grk_tile.json"
 
+# The SRAMs stand in the top's bench, where the tile is tested
+[[macro]]
+name = "fakeram7_256x256"
+
+[[macro]]
+name = "fakeram_256x128"
+
 [files]
 synth = "build/grk_tile/1_synth.v"
 odb = "build/grk_tile/final.odb"
