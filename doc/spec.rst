@@ -476,3 +476,81 @@ level, seen through a synchroniser, is low.
 
 Each domain sees the other's reset through a synchroniser. A table command while
 the core is in reset completes at once with PSLVERR.
+
+
+Floorplan
+---------
+
+Both floorplans are drawn by the scripts in flow/ from the synthesized netlist,
+so the sizes below follow the cell area. Figures are from runs tile-3 and top-2
+in runs/.
+
+Tile
+~~~~
+
+The tile keeps the SRAMs' height of 84 um, so two tiles and their banks stack
+in rows of one height. Its width follows from the cell area at 58% utilization:
+3,264 um2 of cells / 0.58 / 82.9 um of rows gives 68.3 um, rounded to whole
+sites. The plan's 90 um assumed 28,000 cells; the tile synthesized to 25,124.
+The record inputs are on the west edge, facing the record bank, the results on
+the east edge, and the clock, spot terms, reset and scan on the south edge, with
+the clock pin in the middle. The tile routes on M1 to M5. Its grid has M1 and M2
+rails and M5 straps.
+
+Top
+~~~
+
+The top stands the tiles in four rows of two. Row s (s = 0 to 3 from the south)
+holds tiles 2s and 2s + 1 and feeds stream s. From west to east a row has:
+
+==================  ======================================================
+Column              Contents
+==================  ======================================================
+west strip          tick input, function pipeline, refresh queue, issue,
+                    sequencer, APB and crossings (sized from their area)
+record bank 2s      mirrored (MY), pins facing the tile
+8 um gap            hold buffers for the SRAM inputs
+tile 2s             R0
+12 um channel       repeaters and power straps only
+tile 2s + 1         mirrored (MY), record pins facing its bank
+8 um gap
+record bank 2s + 1  R0
+east column         prior bank 2s (MY), delta strip of row s, prior bank
+                    2s + 1 (R0)
+==================  ======================================================
+
+Rows are 84 um high with 12 um channels between them, so the core is
+4 x 84 + 3 x 12 = 372 um high plus margins. The strips are sized so that their
+logic, with 15% added for scan flops and repair buffers, fills 65% of them.
+With the top's own logic at 12,439 um2 this gives a west strip of 50.8 um
+(the plan had 20 um for 4,500 um2) and a die of 345.2 x 384.5 um. The east
+column is packed from the south, and the 30 x 30 um keep-out at the north-east
+corner is a placement and routing blockage. Placement rows stop at its edge, so
+no tap cell falls inside it.
+
+The top routes on M1 to M7 and crosses the tiles on M6 and M7 and the SRAMs on
+M5 to M7. M8 and M9 carry the power straps over the whole die.
+
+
+Clocking
+--------
+
+`clk_core` (1.0 GHz) and `pclk` (100 MHz) are asynchronous. Every crossing
+between them goes through `grk_sync` or `grk_reset_sync`, or is held data
+qualified by a synchronised handshake, and is bounded in the SDC by
+set_max_delay -ignore_clock_latency with a false path for hold.
+
+Registers that load once per frame, the spot banks, the function pipeline
+stages and the APB registers sit behind `grk_clock_gate` (an ICG cell) with
+scan_en on its test enable. A gate in front of registers that take a reset has
+the reset ORed into its enable.
+
+The tile's clock pin is at the middle of its south edge. The top's tree is to
+drive the eight tile pins from a trunk launched earlier than the top's own
+registers by the tile's insertion delay, with the SRAM clock pins on the
+register tree. Clock trees are not built yet.
+
+Scan uses ASAP7's SDFH flops, which have only an inverting output. Each tile
+has two chains. The top has seventeen: chain k below 16 runs through a share
+of the top's `clk_core` registers and then tile k/2's chain k mod 2, and chain
+16 holds the `pclk` registers. Only the reset synchronisers' flops are left out.
