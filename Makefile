@@ -140,12 +140,12 @@ test-model:
 	$(PYTHON) -m pytest -q tests/test_model.py
 
 test-units:
-	bash tests/tile/run.sh $(BUILD)/tile_unit
-	FUNC_BUILD=$(BUILD)/func_unit bash tests/func/run.sh
-	bash tests/control/run.sh $(BUILD)/control_unit
+	bash tests/tile/run.sh $(abspath $(BUILD)/tile_unit)
+	FUNC_BUILD=$(abspath $(BUILD)/func_unit) bash tests/func/run.sh
+	bash tests/control/run.sh $(abspath $(BUILD)/control_unit)
 
 xcheck:
-	GRK_XCHECK_BUILD=$(BUILD)/xcheck bash tests/xcheck/run.sh
+	GRK_XCHECK_BUILD=$(abspath $(BUILD)/xcheck) bash tests/xcheck/run.sh
 
 # Each sign-off run gets its own folder, since a run empties it first
 bench:
