@@ -62,7 +62,9 @@
     "timescale": "1ns/1ps",
     "instance": "dut.u_tile0",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=saturation",
+      "+test=races"
     ]
   },
   "spec": "doc/spec.rst",
