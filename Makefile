@@ -24,6 +24,11 @@ OPENROAD_PYTHON := timeout 600 openroad -python -exit -no_init -threads $(NUM_CO
 RTL_FIRST := rtl/grk_pkg.sv rtl/grk_coeff_pkg.sv
 RTL_FILES ?= $(RTL_FIRST) $(filter-out $(RTL_FIRST),$(sort $(wildcard rtl/*.sv)))
 
+# The tile's synthesis reads only its own files, so top-level edits leave it alone
+RTL_FILES_grk_top := $(RTL_FILES)
+RTL_FILES_grk_tile := $(RTL_FIRST) rtl/grk_clock_gate.sv rtl/grk_mul.sv rtl/grk_poly_eval.sv \
+  rtl/grk_tile_mul.sv rtl/grk_tile_normal_index.sv rtl/grk_tile.sv
+
 # The platform's own list, plus DFFHQx4, which has no scan twin. It has to go on
 # the command line because the platform's config.mk overwrites the variable.
 DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
@@ -42,14 +47,14 @@ place-top: $(BUILD)/grk_top/6_dplace.odb
 # Synthesis
 # We stop ORFS at its netlist: the top's netlist holds the tile as a black box, which
 # ORFS's own database step can't link.
-$(BUILD)/%/stamps/1_synth: $(RTL_FILES) flow/%/config.mk constraints/%.func.sdc constraints/%.sdc FORCE
+$(BUILD)/%/stamps/1_synth: $$(RTL_FILES_$$*) flow/%/config.mk constraints/%.func.sdc constraints/%.sdc FORCE
 	@$(PYTHON) scripts/stamp.py $@ $(filter-out FORCE,$^) --text "$(DONT_USE)"
 
 $(BUILD)/%/1_synth.v: $(BUILD)/%/stamps/1_synth
 	rm -rf $(BUILD)/$*/orfs
 	$(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/$*/config.mk \
 	  WORK_HOME=$(abspath $(BUILD)/$*/orfs) NUM_CORES=$(NUM_CORES) \
-	  VERILOG_FILES="$(RTL_FILES)" DONT_USE_CELLS="$(DONT_USE)" $(abspath $(call ORFS_RESULTS,$*))/1_2_yosys.v
+	  VERILOG_FILES="$(RTL_FILES_$*)" DONT_USE_CELLS="$(DONT_USE)" $(abspath $(call ORFS_RESULTS,$*))/1_2_yosys.v
 	cp $(call ORFS_RESULTS,$*)/1_2_yosys.v $@
 	$(if $(filter grk_top,$*),$(PYTHON) scripts/strip_block_params.py $@ grk_tile)
 	cp $(call ORFS_REPORTS,$*)/synth_stat.txt $(BUILD)/$*/1_synth_stat.txt

@@ -90,6 +90,8 @@ module grk_bank
   end
 
   // Write buffer
+  // A result that meets the start of a clear is dropped.
+  logic         arrival;
   logic         write_full;
   logic [241:0] write_record;
   logic [7:0]   write_address;
@@ -97,21 +99,23 @@ module grk_bank
   logic         write_clk;
   logic         refresh_write_access;
 
+  assign arrival = writeback_valid & !cancel;
+
   always_ff @(posedge clk) begin
     if (!rst_n || cancel) begin
       write_full <= 1'b0;
-    end else if (writeback_valid) begin
+    end else if (arrival) begin
       write_full <= 1'b1;
     end else if (refresh_write_access) begin
       write_full <= 1'b0;
     end
   end
 
-  // At a clear's start the write-back bus carries zeros, and the buffer keeps
-  // them as the data of every clear write.
+  // At a clear's start the buffer takes zeros and keeps them as the data of
+  // every clear write.
   grk_clock_gate u_write_gate (
     .clk         (clk),
-    .enable      (writeback_valid | cancel),
+    .enable      (arrival | cancel),
     .test_enable (scan_en),
     .gated_clk   (write_clk)
   );
@@ -119,13 +123,13 @@ module grk_bank
   // A bank gets one result per landing, and the bus timing makes each one
   // arrive after the previous one was written.
   always_ff @(posedge clk) begin
-    if (rst_n && writeback_valid && write_full) begin
+    if (rst_n && arrival && write_full) begin
       assert (refresh_write_access);
     end
   end
 
   always_ff @(posedge write_clk) begin
-    write_record <= writeback_record;
+    write_record <= writeback_record & {242{!cancel}};
     write_address <= writeback_address;
     write_load <= writeback_load;
   end
@@ -157,10 +161,10 @@ module grk_bank
         end
       end
       SLOT_REFRESH_WRITE: begin
-        next_refresh_write = (write_full & !cancel) | writeback_valid;
+        next_refresh_write = (write_full & !cancel) | arrival;
         next_enable = next_refresh_write;
         next_write = 1'b1;
-        if (writeback_valid) begin
+        if (arrival) begin
           next_address = writeback_address;
         end else if (write_full) begin
           next_address = write_address;

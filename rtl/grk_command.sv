@@ -3,7 +3,8 @@
 // it always runs to its end. A load waits for a queue entry and ends once its
 // option's prior word is cleared. A read-back reads the record in its bank's APB
 // slot. A clear cancels every refresh, then zeroes one address of all eight banks
-// per frame.
+// per frame. The controls that reach the banks leave from registers kept in each
+// row of two banks.
 module grk_command
   import grk_pkg::*;
 (
@@ -26,10 +27,12 @@ module grk_command
 
   output logic                       cancel,
   output logic                       clear_busy,
-  output logic                       clear_write,
-  output logic [7:0]                 clear_address,
   output logic                       clear_status,
 
+  output logic [STREAMS-1:0]         bank_cancel,
+  output logic [STREAMS-1:0]         bank_clear_write,
+  output logic [STREAMS-1:0][7:0]    bank_clear_address,
+  output logic [STREAMS-1:0][7:0]    bank_address,
   output logic [TILES-1:0]           readback_go,
   input  logic [TILES-1:0]           readback_ready,
   input  logic [TILES-1:0][255:0]    record_read_data
@@ -45,10 +48,35 @@ module grk_command
 
   command_state_t state;
   logic           accept;
+  logic           start_clear;
   logic           finish;
+  logic           clear_write;
+  logic [7:0]     clear_address;
+  logic           clear_write_next;
+  logic [7:0]     clear_address_next;
 
   // cmd_valid falls in the cycle after cmd_done, so we take nothing while done is high.
   assign accept = (state == IDLE) & cmd_valid & !cmd_done & !apb_in_reset;
+  assign start_clear = accept & (cmd_code == CMD_CLEAR);
+
+  // Clear writes
+  // Both bank parities write an address within one frame, from slot 0 on.
+  assign finish = clear_address == 8'hFF;
+
+  always_comb begin
+    clear_write_next = clear_write;
+    clear_address_next = clear_address;
+    if ((state == CLEAR) && (frame == 2'd3)) begin
+      if (!clear_write) begin
+        clear_write_next = 1'b1;
+        clear_address_next = '0;
+      end else if (finish) begin
+        clear_write_next = 1'b0;
+      end else begin
+        clear_address_next = clear_address + 8'd1;
+      end
+    end
+  end
 
   // Command sequence
   always_ff @(posedge clk) begin
@@ -61,8 +89,10 @@ module grk_command
       clear_address <= '0;
     end else begin
       cmd_done <= 1'b0;
-      cancel <= 1'b0;
+      cancel <= start_clear;
       clear_status <= 1'b0;
+      clear_write <= clear_write_next;
+      clear_address <= clear_address_next;
       case (state)
         IDLE: begin
           if (accept) begin
@@ -75,7 +105,6 @@ module grk_command
               end
               CMD_CLEAR: begin
                 state <= CLEAR;
-                cancel <= 1'b1;
               end
               CMD_CLEAR_STATUS: begin
                 clear_status <= 1'b1;
@@ -105,18 +134,9 @@ module grk_command
           end
         end
         CLEAR: begin
-          // Both bank parities write an address within one frame, from slot 0 on.
-          if (frame == 2'd3) begin
-            if (!clear_write) begin
-              clear_write <= 1'b1;
-              clear_address <= '0;
-            end else if (finish) begin
-              clear_write <= 1'b0;
-              state <= IDLE;
-              cmd_done <= 1'b1;
-            end else begin
-              clear_address <= clear_address + 8'd1;
-            end
+          if ((frame == 2'd3) && clear_write && finish) begin
+            state <= IDLE;
+            cmd_done <= 1'b1;
           end
         end
         default: begin
@@ -126,7 +146,6 @@ module grk_command
     end
   end
 
-  assign finish = clear_address == 8'hFF;
   assign clear_busy = state == CLEAR;
   assign load_request = state == LOAD_WAIT;
 
@@ -137,11 +156,45 @@ module grk_command
     end
   end
 
+  // Bank controls, one copy per row
+  // Each copy has its own block with a keep attribute, so that synthesis does
+  // not merge it with the others.
+  for (genvar r = 0; r < STREAMS; r++) begin : g_row
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        bank_cancel[r] <= 1'b0;
+        bank_clear_write[r] <= 1'b0;
+        bank_clear_address[r] <= '0;
+      end else begin
+        bank_cancel[r] <= start_clear;
+        bank_clear_write[r] <= clear_write_next;
+        bank_clear_address[r] <= clear_address_next;
+      end
+    end
+
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (accept) begin
+        bank_address[r] <= cmd_index[7:0];
+      end
+    end
+  end
+
   // Read-back
+  // The bank request follows the state by one cycle. It lingers into the bank's
+  // slot 1 after the read ends, and a bank sets up a read-back only in slot 2,
+  // so no second read starts.
   logic read_clk;
 
-  for (genvar b = 0; b < TILES; b++) begin : g_readback
-    assign readback_go[b] = (state == READ) & (command_index[10:8] == 3'(b));
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      readback_go <= '0;
+    end else begin
+      for (int b = 0; b < TILES; b++) begin
+        readback_go[b] <= (state == READ) & (command_index[10:8] == 3'(b));
+      end
+    end
   end
 
   grk_clock_gate u_read_gate (

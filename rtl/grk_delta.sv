@@ -1,9 +1,9 @@
 // Greek changes for one row of two tiles
 // Each tile's result is captured with its prior word, which the prior bank read
-// just in time, in the tile's own holding registers. The two tiles of a row
-// capture two cycles apart, so one subtract and saturate stage serves both and
-// forms the row's output word. The captured result is also the data of the
-// tile's prior write-back.
+// just in time, in the tile's own holding registers. Each tile has its own
+// subtract and saturate, and since the two tiles of a row capture two cycles
+// apart, a select after them forms the row's output word. The captured result
+// is also the data of the tile's prior write-back.
 module grk_delta
   import grk_pkg::*;
 #(
@@ -32,7 +32,6 @@ module grk_delta
   logic [1:0]          held_valid;
   logic [1:0][119:0]   held_result;
   logic [1:0][4:0]     held_sat;
-  logic [1:0][119:0]   held_prior;
   logic [1:0]          held_loaded;
   logic [1:0]          held_put;
   logic [1:0]          held_tag;
@@ -46,6 +45,9 @@ module grk_delta
     end
   end
 
+  logic [1:0][119:0]   held_change;
+  logic [1:0][4:0]     held_change_sat;
+
   for (genvar t = 0; t < 2; t++) begin : g_tile
     logic         result_clk;
     logic         prior_clk;
@@ -56,6 +58,8 @@ module grk_delta
     logic         put_q;
     logic         tag_q;
     logic [7:0]   step_q;
+    logic [119:0] change;
+    logic [4:0]   change_sat;
 
     grk_clock_gate u_result_gate (
       .clk         (clk),
@@ -92,13 +96,27 @@ module grk_delta
       end
     end
 
+    // Subtract and saturate
+    for (genvar g = 0; g < 5; g++) begin : g_greek
+      logic signed [24:0] difference;
+      logic               high;
+      logic               low;
+
+      assign difference = 25'(signed'(result_q[24*g +: 24])) - 25'(signed'(prior_q[24*g +: 24]));
+      assign high = !difference[24] & difference[23];
+      assign low = difference[24] & !difference[23];
+      assign change_sat[g] = high | low;
+      assign change[24*g +: 24] = high ? 24'h7FFFFF : (low ? 24'h800000 : difference[23:0]);
+    end
+
     assign held_result[t] = result_q;
     assign held_sat[t] = sat_q;
-    assign held_prior[t] = prior_q;
     assign held_loaded[t] = loaded_q;
     assign held_put[t] = put_q;
     assign held_tag[t] = tag_q;
     assign held_step[t] = step_q;
+    assign held_change[t] = change;
+    assign held_change_sat[t] = change_sat;
   end
 
   assign result_greeks = held_result;
@@ -106,8 +124,8 @@ module grk_delta
   // Tile select
   logic         odd;
   logic         any_valid;
-  logic [119:0] new_greeks;
-  logic [119:0] prior_greeks;
+  logic [119:0] change;
+  logic [4:0]   change_sat;
   logic [4:0]   tile_sat;
   logic         row_loaded;
   logic         row_put;
@@ -116,29 +134,13 @@ module grk_delta
 
   assign odd = held_valid[1];
   assign any_valid = held_valid != '0;
-  assign new_greeks = held_result[odd];
-  assign prior_greeks = held_prior[odd];
+  assign change = held_change[odd];
+  assign change_sat = held_change_sat[odd];
   assign tile_sat = held_sat[odd];
   assign row_loaded = held_loaded[odd];
   assign row_put = held_put[odd];
   assign row_tag = held_tag[odd];
   assign row_step = held_step[odd];
-
-  // Subtract and saturate
-  logic [119:0] change;
-  logic [4:0]   change_sat;
-
-  for (genvar g = 0; g < 5; g++) begin : g_greek
-    logic signed [24:0] difference;
-    logic               high;
-    logic               low;
-
-    assign difference = 25'(signed'(new_greeks[24*g +: 24])) - 25'(signed'(prior_greeks[24*g +: 24]));
-    assign high = !difference[24] & difference[23];
-    assign low = difference[24] & !difference[23];
-    assign change_sat[g] = high | low;
-    assign change[24*g +: 24] = high ? 24'h7FFFFF : (low ? 24'h800000 : difference[23:0]);
-  end
 
   // Output word
   logic [2:0]   tile_number;

@@ -1,13 +1,14 @@
 // Refresh queue
 // Each entry holds one option's waiting refresh: its index, a vol and a rate with
 // a flag for each that a tick replaced, or a load. An update or a load merges into
-// its option's entry until the function pipeline takes that entry. A new entry
-// whose option still has a refresh in flight is held for six frames before its
-// record may be read. Each bank picks one ready entry per frame, round robin.
+// its option's entry until the function pipeline takes it, and a new entry whose
+// option still has a refresh in flight is held for six frames before its record
+// may be read. Each bank picks one ready entry per frame, round robin, and every
+// compare, candidate set and issue select is prepared one cycle ahead in registers.
 module grk_refresh_queue
   import grk_pkg::*;
 #(
-  parameter  int INFLIGHT = FUNC_REFRESH_LATENCY + 3 + TILES,
+  parameter  int FOLLOW = FUNC_REFRESH_LATENCY + 2 + TILES,
   localparam int ENTRY_BITS = $clog2(REFRESH_DEPTH)
 ) (
   input  logic                               clk,
@@ -23,13 +24,15 @@ module grk_refresh_queue
   input  logic                               update_rate,
   input  logic [10:0]                        update_index,
   input  logic [23:0]                        update_value,
+  input  logic                               next_update_valid,
+  input  logic [10:0]                        next_update_index,
 
   input  logic                               load_request,
   input  logic [10:0]                        load_index,
   output logic                               load_accepted,
 
-  input  logic [INFLIGHT-1:0]                inflight_valid,
-  input  logic [INFLIGHT-1:0][10:0]          inflight_index,
+  input  logic [FOLLOW-1:0]                  follow_valid,
+  input  logic [FOLLOW-1:0][10:0]            follow_index,
 
   output logic [TILES-1:0]                   read_go,
   output logic [TILES-1:0]                   read_waiting,
@@ -38,8 +41,9 @@ module grk_refresh_queue
   output logic [TILES-1:0][ENTRY_BITS-1:0]   read_entry,
   input  logic [TILES-1:0]                   read_refuse,
 
+  input  logic                               issue_next_valid,
+  input  logic [ENTRY_BITS-1:0]              issue_next_entry,
   input  logic                               issue_valid,
-  input  logic [ENTRY_BITS-1:0]              issue_entry,
   output logic                               issue_load,
   output logic                               issue_new_vol,
   output logic                               issue_new_rate,
@@ -51,25 +55,47 @@ module grk_refresh_queue
 );
 
   localparam int DEPTH = REFRESH_DEPTH;
+  localparam int GROUP = 8;
+  localparam int GROUPS = (DEPTH + GROUP - 1) / GROUP;
 
   // An issued refresh is written back at most 23 cycles later. A held entry
   // is picked at least 22 cycles after it is allocated and read two cycles
   // after the pick, so it always reads the written record.
   localparam logic [2:0] HOLD_FRAMES = 3'd6;
 
-  function automatic logic [DEPTH-1:0] lowest(input logic [DEPTH-1:0] request);
-    lowest = request & (~request + 1'b1);
+  // Lowest set bit, in two levels: the lowest group of eight that has a bit
+  // set, from a registered flag per group, and the lowest bit in each group.
+  // Synthesis maps a flat priority over all entries to a long chain, and the
+  // registered flags keep it from merging the two levels back into one.
+  function automatic logic [GROUP-1:0] lowest_in_group(input logic [GROUP-1:0] request);
+    lowest_in_group = request & (~request + 1'b1);
   endfunction
 
-  function automatic logic [DEPTH-1:0] rotate_pick(
-    input logic [DEPTH-1:0]      request,
-    input logic [ENTRY_BITS-1:0] last
+  function automatic logic [GROUPS-1:0] lowest_group(input logic [GROUPS-1:0] request);
+    lowest_group = request & (~request + 1'b1);
+  endfunction
+
+  function automatic logic [DEPTH-1:0] lowest(
+    input logic [DEPTH-1:0]  request,
+    input logic [GROUPS-1:0] group_set
   );
-    logic [DEPTH-1:0] above;
-    logic [DEPTH-1:0] upper;
-    above = ~((DEPTH'(2) << last) - 1'b1);
-    upper = request & above;
-    rotate_pick = (upper != '0) ? lowest(upper) : lowest(request);
+    logic [GROUPS*GROUP-1:0] padded;
+    logic [GROUPS*GROUP-1:0] first;
+    logic [GROUPS-1:0]       first_group;
+    padded = (GROUPS*GROUP)'(request);
+    first_group = lowest_group(group_set);
+    for (int g = 0; g < GROUPS; g++) begin
+      first[GROUP*g +: GROUP] = lowest_in_group(padded[GROUP*g +: GROUP]) & {GROUP{first_group[g]}};
+    end
+    lowest = first[DEPTH-1:0];
+  endfunction
+
+  function automatic logic [GROUPS-1:0] groups_set(input logic [DEPTH-1:0] request);
+    logic [GROUPS*GROUP-1:0] padded;
+    padded = (GROUPS*GROUP)'(request);
+    for (int g = 0; g < GROUPS; g++) begin
+      groups_set[g] = padded[GROUP*g +: GROUP] != '0;
+    end
   endfunction
 
   function automatic logic [ENTRY_BITS-1:0] encode(input logic [DEPTH-1:0] onehot);
@@ -81,60 +107,164 @@ module grk_refresh_queue
     end
   endfunction
 
+  // Banks whose pick turn falls in a frame slot, one for each picker
+  function automatic logic [TILES-1:0] turn_banks(input logic [1:0] slot);
+    turn_banks = '0;
+    for (int p = 0; p < 2; p++) begin
+      case (slot)
+        2'd0: turn_banks[2 * p + 5] = 1'b1;
+        2'd1: turn_banks[2 * p + 1] = 1'b1;
+        2'd2: turn_banks[2 * p + 4] = 1'b1;
+        default: turn_banks[2 * p] = 1'b1;
+      endcase
+    end
+  endfunction
+
+  // Frame decodes
+  // These registers decode the slot ahead of time. Their reset values are those
+  // of slot 0, because the frame counter leaves reset in the same cycle.
+  logic [1:0]       next_frame;
+  logic [TILES-1:0] turn_next;
+  logic [TILES-1:0] pick_turn;
+  logic             hold_step;
+
+  assign next_frame = frame + 2'd1;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      turn_next <= turn_banks(2'd1);
+      pick_turn <= turn_banks(2'd0);
+      hold_step <= 1'b1;
+    end else begin
+      turn_next <= turn_banks(frame + 2'd2);
+      pick_turn <= turn_next;
+      hold_step <= next_frame == 2'd0;
+    end
+  end
+
   // Entry state
   logic [DEPTH-1:0]         entry_valid;
   logic [DEPTH-1:0]         entry_load;
   logic [DEPTH-1:0]         entry_new_vol;
   logic [DEPTH-1:0]         entry_new_rate;
-  logic [DEPTH-1:0]         entry_ready;
+  logic [1:0][DEPTH-1:0]    candidate_next;
   logic [DEPTH-1:0][10:0]   entry_index;
   logic [DEPTH-1:0][23:0]   entry_vol;
   logic [DEPTH-1:0][23:0]   entry_rate;
 
+  // Entry leaving for the pipeline
+  // The issue logic names the entry a cycle ahead. A grant that gives way to a
+  // spot is withdrawn late by issue_valid, so only the select is registered.
+  logic [DEPTH-1:0]      leaving_select;
+  logic [ENTRY_BITS-1:0] leaving_entry;
+  logic [DEPTH-1:0]      leaving;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      leaving_select <= '0;
+      leaving_entry <= '0;
+    end else begin
+      for (int i = 0; i < DEPTH; i++) begin
+        leaving_select[i] <= issue_next_valid & (issue_next_entry == ENTRY_BITS'(i));
+      end
+      leaving_entry <= issue_next_entry;
+    end
+  end
+
+  assign leaving = leaving_select & {DEPTH{issue_valid}};
+
   // Port, an update before a load
+  // A load compares its index one cycle ahead like an update, so it is taken
+  // from the second cycle of its request, once that compare has seen its index.
+  logic        load_armed;
   logic        take_update;
   logic        take_load;
   logic        op_valid;
   logic [10:0] op_index;
 
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      load_armed <= 1'b0;
+    end else begin
+      load_armed <= load_request;
+    end
+  end
+
   assign take_update = update_valid & !clear_busy;
-  assign take_load = load_request & !take_update;
+  assign take_load = load_request & load_armed & !update_valid;
   assign op_valid = take_update | take_load;
   assign op_index = take_update ? update_index : load_index;
 
-  // Match against entries and refreshes in flight
-  logic [DEPTH-1:0]    match;
-  logic [DEPTH-1:0]    leaving;
-  logic [DEPTH-1:0]    merge;
-  logic [INFLIGHT-1:0] inflight_match;
-  logic                merge_found;
-  logic                inflight_found;
+  // Matches for this cycle's update or load
+  // An option has one entry at most, so one bit of match at most is set, and
+  // its number is kept beside it. An entry that the pipeline takes in this
+  // cycle is already in flight.
+  logic [DEPTH-1:0]      match;
+  logic [GROUPS-1:0]     match_groups;
+  logic [ENTRY_BITS-1:0] match_entry;
+  logic                  match_any;
+  logic                  follow_hit;
+  logic                  leaving_match;
+  logic [DEPTH-1:0]      merge;
+  logic                  merge_found;
+  logic                  inflight_found;
 
-  for (genvar i = 0; i < DEPTH; i++) begin : g_match
-    assign match[i] = entry_valid[i] & (entry_index[i] == op_index);
-    assign leaving[i] = issue_valid & (issue_entry == ENTRY_BITS'(i));
-  end
-
-  for (genvar j = 0; j < INFLIGHT; j++) begin : g_inflight_match
-    assign inflight_match[j] = inflight_valid[j] & (inflight_index[j] == op_index);
-  end
-
-  // An entry that the pipeline takes in this cycle is already in flight.
+  assign match_any = match_groups != '0;
+  assign leaving_match = issue_valid & match_any & (match_entry == leaving_entry);
   assign merge = match & ~leaving & {DEPTH{op_valid}};
-  assign merge_found = |merge;
-  assign inflight_found = (|inflight_match) | (|(match & leaving));
+  assign merge_found = op_valid & match_any & !leaving_match;
+  assign inflight_found = follow_hit | leaving_match;
 
   // Allocation and drop
-  logic [DEPTH-1:0] free;
-  logic [DEPTH-1:0] allocate;
-  logic             room;
-  logic             drop;
+  logic [DEPTH-1:0]  free;
+  logic [GROUPS-1:0] free_groups;
+  logic [DEPTH-1:0]  allocate;
+  logic              room;
+  logic              drop;
 
   assign free = ~entry_valid;
-  assign room = |free;
-  assign allocate = (op_valid & !merge_found & room) ? lowest(free) : '0;
+  assign room = free_groups != '0;
+  assign allocate = (op_valid & !merge_found & room) ? lowest(free, free_groups) : '0;
   assign load_accepted = take_load & (merge_found | room);
   assign drop = take_update & !merge_found & !room;
+
+  // Matches for the next cycle
+  // The next operation's index is compared with the entries as they will stand
+  // after this cycle, which includes the entry allocated now, so a second tick
+  // for one option in the next cycle still merges. The refreshes in flight are
+  // compared at the positions they move to, and the entry leaving now is the
+  // one that enters the operation stage.
+  logic [10:0]       next_index;
+  logic              same_index;
+  logic [DEPTH-1:0]  index_equal;
+  logic [DEPTH-1:0]  next_match;
+  logic [FOLLOW-1:0] follow_equal;
+
+  assign next_index = next_update_valid ? next_update_index : load_index;
+  assign same_index = op_index == next_index;
+
+  for (genvar i = 0; i < DEPTH; i++) begin : g_match
+    assign index_equal[i] = entry_index[i] == next_index;
+    assign next_match[i] = (entry_valid[i] & !leaving[i] & index_equal[i]) | (allocate[i] & same_index);
+  end
+
+  for (genvar j = 0; j < FOLLOW; j++) begin : g_follow
+    assign follow_equal[j] = follow_valid[j] & (follow_index[j] == next_index);
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || flush) begin
+      match <= '0;
+      match_groups <= '0;
+      match_entry <= '0;
+      follow_hit <= 1'b0;
+    end else begin
+      match <= next_match;
+      match_groups <= groups_set(next_match);
+      match_entry <= encode(next_match);
+      follow_hit <= (|follow_equal) | (|(leaving & index_equal));
+    end
+  end
 
   // Bank picks
   // Two pickers serve the eight banks, each bank once per frame. Banks 0 to 3
@@ -142,7 +272,6 @@ module grk_refresh_queue
   // before it. A record that finds the bank's read buffer still full is refused.
   // The refusal comes in the bank's next turn or one cycle before it, and the
   // bank then reads the same entry again instead of picking a new one.
-  logic [TILES-1:0]                 pick_turn;
   logic [TILES-1:0]                 pick_found;
   logic [TILES-1:0][ENTRY_BITS-1:0] pick_entry;
   logic [TILES-1:0][7:0]            pick_address;
@@ -156,31 +285,67 @@ module grk_refresh_queue
   assign retry = retry_held | read_refuse;
   assign pick_new = pick_turn & pick_found & ~retry;
 
+  // Each picker's candidates for the next cycle are registered together with
+  // the part of them above the bank's rotation point, so a pick starts from
+  // registers.
   for (genvar p = 0; p < 2; p++) begin : g_picker
-    logic [2:0]            bank;
+    localparam logic [TILES-1:0] SERVED = TILES'(8'h33 << (2 * p));
+
+    logic [2:0]            next_bank;
+    logic [DEPTH-1:0]      above_next;
+    logic [DEPTH-1:0]      upper_next;
     logic [DEPTH-1:0]      candidate;
+    logic [DEPTH-1:0]      upper;
+    logic [GROUPS-1:0]     candidate_groups;
+    logic [GROUPS-1:0]     upper_groups;
+    logic                  candidate_found;
+    logic                  upper_found;
     logic [DEPTH-1:0]      choice;
     logic [DEPTH-1:0][7:0] chosen_address;
     logic [7:0]            address;
     logic [ENTRY_BITS-1:0] choice_entry;
+    logic                  turn_retry;
 
+    // The rotation point of the bank whose turn comes next. That bank does not
+    // pick in this cycle, so its last pick is already in place.
     always_comb begin
-      case (frame)
-        2'd0: bank = 3'(2 * p + 5);
-        2'd1: bank = 3'(2 * p + 1);
-        2'd2: bank = 3'(2 * p + 4);
-        default: bank = 3'(2 * p);
-      endcase
+      next_bank = '0;
+      for (int b = 0; b < TILES; b++) begin
+        if (turn_next[b] && SERVED[b]) begin
+          next_bank = 3'(b);
+        end
+      end
     end
 
-    for (genvar i = 0; i < DEPTH; i++) begin : g_candidate
-      assign candidate[i] = entry_ready[i] & (entry_index[i][10:8] == bank);
+    assign above_next = ~((DEPTH'(2) << last_pick[next_bank]) - 1'b1);
+    assign upper_next = candidate_next[p] & above_next;
+
+    always_ff @(posedge clk) begin
+      if (!rst_n || flush) begin
+        candidate <= '0;
+        upper <= '0;
+        candidate_groups <= '0;
+        upper_groups <= '0;
+        candidate_found <= 1'b0;
+        upper_found <= 1'b0;
+      end else begin
+        candidate <= candidate_next[p];
+        upper <= upper_next;
+        candidate_groups <= groups_set(candidate_next[p]);
+        upper_groups <= groups_set(upper_next);
+        candidate_found <= candidate_next[p] != '0;
+        upper_found <= upper_next != '0;
+      end
+    end
+
+    for (genvar i = 0; i < DEPTH; i++) begin : g_address
       assign chosen_address[i] = entry_index[i][7:0] & {8{choice[i]}};
     end
 
-    assign choice = rotate_pick(candidate, last_pick[bank]);
+    assign choice = upper_found ? lowest(upper, upper_groups) : lowest(candidate, candidate_groups);
     assign choice_entry = encode(choice);
-    assign picker_take[p] = choice & {DEPTH{!retry[bank]}};
+    assign turn_retry = |(retry & pick_turn & SERVED);
+    assign picker_take[p] = choice & {DEPTH{!turn_retry}};
 
     always_comb begin
       address = '0;
@@ -190,9 +355,8 @@ module grk_refresh_queue
     end
 
     for (genvar b = 0; b < TILES; b++) begin : g_bank
-      if (b % 4 == 2 * p || b % 4 == 2 * p + 1) begin : g_served
-        assign pick_turn[b] = bank == 3'(b);
-        assign pick_found[b] = choice != '0;
+      if (SERVED[b]) begin : g_served
+        assign pick_found[b] = candidate_found;
         assign pick_entry[b] = choice_entry;
         assign pick_address[b] = address;
       end
@@ -223,15 +387,25 @@ module grk_refresh_queue
 
   // Held picks and reads
   // A pick waits in these registers until the bank's read slot comes round.
+  // The read strobe itself is registered, since it crosses the die to the banks.
   logic [TILES-1:0] pick_held;
-  logic [TILES-1:0] read_slot;
+  logic [TILES-1:0] held_next;
+  logic [TILES-1:0] read_slot_next;
+
+  for (genvar b = 0; b < TILES; b++) begin : g_read_slot
+    assign read_slot_next[b] = next_frame == ((b % 2 == 1) ? 2'd2 : 2'd0);
+  end
+
+  assign held_next = (pick_held & ~(pick_turn & ~retry)) | pick_new;
 
   always_ff @(posedge clk) begin
     if (!rst_n || flush) begin
       pick_held <= '0;
+      read_go <= '0;
       read_waiting <= '0;
     end else begin
-      pick_held <= (pick_held & ~(pick_turn & ~retry)) | pick_new;
+      pick_held <= held_next;
+      read_go <= held_next & read_slot_next;
       read_waiting <= (read_waiting & ~read_go & ~pick_turn) | (pick_turn & ((pick_held & retry) | pick_new));
     end
   end
@@ -244,12 +418,6 @@ module grk_refresh_queue
       end
     end
   end
-
-  for (genvar b = 0; b < TILES; b++) begin : g_read_slot
-    assign read_slot[b] = frame == ((b % 2 == 1) ? 2'd2 : 2'd0);
-  end
-
-  assign read_go = pick_held & read_slot;
 
   // Entries waiting for a pick, by bank
   logic [TILES-1:0]                 allocate_bank;
@@ -275,11 +443,17 @@ module grk_refresh_queue
   end
 
   // Entries
+  logic [DEPTH-1:0] valid_next;
+
+  assign valid_next = (entry_valid & ~leaving) | allocate;
+
   always_ff @(posedge clk) begin
     if (!rst_n || flush) begin
       entry_valid <= '0;
+      free_groups <= '1;
     end else begin
-      entry_valid <= (entry_valid & ~leaving) | allocate;
+      entry_valid <= valid_next;
+      free_groups <= groups_set(~valid_next);
     end
   end
 
@@ -297,6 +471,10 @@ module grk_refresh_queue
     logic        index_clk;
     logic        vol_clk;
     logic        rate_clk;
+    logic        idle_next;
+    logic        released_next;
+    logic [2:0]  bank_next;
+    logic        on_turn;
 
     assign write_vol = take_update & !update_rate & (merge[i] | allocate[i]);
     assign write_rate = take_update & update_rate & (merge[i] | allocate[i]);
@@ -325,11 +503,21 @@ module grk_refresh_queue
         if (write_rate) begin
           new_rate_q <= 1'b1;
         end
-        if ((frame == 2'd0) && (hold_q != 3'd0)) begin
+        if (hold_step && (hold_q != 3'd0)) begin
           hold_q <= hold_q - 3'd1;
         end
       end
     end
+
+    // Candidate for its bank's turn in the next cycle
+    // A pick in this cycle needs no term here, since the picked entry's bank
+    // has no turn in the next cycle.
+    assign idle_next = allocate[i] | !reading_q;
+    assign released_next = allocate[i] ? !inflight_found : ((hold_q == 3'd0) | ((hold_q == 3'd1) & hold_step));
+    assign bank_next = allocate[i] ? op_index[10:8] : index_q[10:8];
+    assign on_turn = valid_next[i] & idle_next & released_next & turn_next[bank_next];
+    assign candidate_next[0][i] = on_turn & !bank_next[1];
+    assign candidate_next[1][i] = on_turn & bank_next[1];
 
     grk_clock_gate u_index_gate (
       .clk         (clk),
@@ -367,34 +555,67 @@ module grk_refresh_queue
     assign entry_load[i] = load_q;
     assign entry_new_vol[i] = new_vol_q;
     assign entry_new_rate[i] = new_rate_q;
-    assign entry_ready[i] = entry_valid[i] & !reading_q & (hold_q == 3'd0);
     assign entry_index[i] = index_q;
     assign entry_vol[i] = vol_q;
     assign entry_rate[i] = rate_q;
   end
 
-  // Entry leaving for the pipeline
+  // Read of the leaving entry, registered for the operation stage
+  logic        issue_clk;
+  logic        read_load;
+  logic        read_new_vol;
+  logic        read_new_rate;
+  logic [23:0] read_vol;
+  logic [23:0] read_rate;
+
   always_comb begin
-    issue_load = 1'b0;
-    issue_new_vol = 1'b0;
-    issue_new_rate = 1'b0;
-    issue_vol = '0;
-    issue_rate = '0;
+    read_load = 1'b0;
+    read_new_vol = 1'b0;
+    read_new_rate = 1'b0;
+    read_vol = '0;
+    read_rate = '0;
     for (int i = 0; i < DEPTH; i++) begin
-      issue_load = issue_load | (entry_load[i] & leaving[i]);
-      issue_new_vol = issue_new_vol | (entry_new_vol[i] & leaving[i]);
-      issue_new_rate = issue_new_rate | (entry_new_rate[i] & leaving[i]);
-      issue_vol = issue_vol | (entry_vol[i] & {24{leaving[i]}});
-      issue_rate = issue_rate | (entry_rate[i] & {24{leaving[i]}});
+      read_load = read_load | (entry_load[i] & leaving_select[i]);
+      read_new_vol = read_new_vol | (entry_new_vol[i] & leaving_select[i]);
+      read_new_rate = read_new_rate | (entry_new_rate[i] & leaving_select[i]);
+      read_vol = read_vol | (entry_vol[i] & {24{leaving_select[i]}});
+      read_rate = read_rate | (entry_rate[i] & {24{leaving_select[i]}});
     end
   end
 
+  grk_clock_gate u_issue_gate (
+    .clk         (clk),
+    .enable      (issue_valid),
+    .test_enable (scan_en),
+    .gated_clk   (issue_clk)
+  );
+
+  always_ff @(posedge issue_clk) begin
+    issue_load <= read_load;
+    issue_new_vol <= read_new_vol;
+    issue_new_rate <= read_new_rate;
+    issue_vol <= read_vol;
+    issue_rate <= read_rate;
+  end
+
   // Overflow and drop count
+  // The drop is decided in one cycle and counted in the next. A clear-status
+  // command in the cycle of the drop still wins over it.
+  logic drop_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      drop_q <= 1'b0;
+    end else begin
+      drop_q <= drop & !clear_status;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n || clear_status) begin
       overflow <= 1'b0;
       drop_count <= '0;
-    end else if (drop) begin
+    end else if (drop_q) begin
       overflow <= 1'b1;
       drop_count <= drop_count + 16'd1;
     end

@@ -21,6 +21,7 @@ module grk_sequencer
   input  logic                      refresh_written,
 
   output logic                      walk_read,
+  output logic                      walk_active,
   output logic [7:0]                walk_step,
   output logic                      walk_tag,
 
@@ -45,33 +46,40 @@ module grk_sequencer
   end
 
   // Walk start
-  logic       walk_active;
+  // The start reaches the even banks' read setup in the cycle that the spot
+  // returns, so everything but the spot's own strobe is prepared in registers.
+  // Walk enable comes through a synchroniser and may take one cycle more here.
   logic [7:0] step_count;
   logic       tag_q;
   logic       request_q;
   logic       terms_valid_q;
+  logic       start_slot;
   logic       request_now;
   logic       terms_valid;
   logic       start;
 
   assign request_now = request_q | spot_done | refresh_written;
   assign terms_valid = terms_valid_q | spot_done;
-  assign start = (frame == 2'd3) & request_now & walk_enable & terms_valid & !walk_active;
+  assign start = start_slot & (((request_q | refresh_written) & terms_valid_q) | spot_done);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       request_q <= 1'b0;
       terms_valid_q <= 1'b0;
+      start_slot <= 1'b0;
     end else begin
       request_q <= request_now & !start;
       terms_valid_q <= terms_valid;
+      start_slot <= (frame == 2'd2) & walk_enable & !walk_active;
     end
   end
 
   // Walk steps
   // The banks set up their walk read in the cycle before it, the even banks in
-  // slot 3 and the odd banks in slot 1, so the step of a starting walk goes to
-  // them in the cycle of the start decision.
+  // slot 3 and the odd banks in slot 1, so the start goes to the even banks in
+  // the cycle of the decision. The odd banks take walk_active, since no walk
+  // starts in slot 1. The step count rests at zero between walks, and the tag
+  // that a starting walk will have is the inverse of the current one.
   logic broadcast_go;
 
   always_ff @(posedge clk) begin
@@ -98,8 +106,14 @@ module grk_sequencer
   end
 
   assign walk_read = walk_active | start;
-  assign walk_step = start ? 8'd0 : step_count;
-  assign walk_tag = start ? !tag_q : tag_q;
+  assign walk_step = step_count;
+  assign walk_tag = walk_active ? tag_q : !tag_q;
+
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (walk_active || step_count == 8'd0);
+    end
+  end
 
   // Walk busy
   logic [4:0] drain;

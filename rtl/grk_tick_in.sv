@@ -1,8 +1,8 @@
 // Tick input
-// A tick is registered at the port and decoded in the next cycle. A spot tick
+// A tick is registered at the port, its kind decoded on the way in. A spot tick
 // lands in the pending-spot register, where a later spot overwrites it until the
 // function pipeline takes it. A vol or rate tick becomes a one-cycle update for
-// the refresh queue.
+// the refresh queue, which also sees its index one cycle earlier.
 module grk_tick_in
   import grk_pkg::*;
 (
@@ -21,7 +21,9 @@ module grk_tick_in
   output logic        update_valid,
   output logic        update_rate,
   output logic [10:0] update_index,
-  output logic [23:0] update_value
+  output logic [23:0] update_value,
+  output logic        next_update_valid,
+  output logic [10:0] next_update_index
 );
 
   localparam logic signed [23:0] SPOT_MIN = 24'sd4096;
@@ -48,7 +50,10 @@ module grk_tick_in
   end
 
   // Tick register
-  logic        tick_held;
+  // The kind is decoded ahead of the register, because the spot and update
+  // strobes feed the issue grant and the queue's compares in the next cycle.
+  logic        spot_held;
+  logic        update_held;
   logic [1:0]  held_kind;
   logic [10:0] held_index;
   logic [23:0] held_value;
@@ -56,9 +61,11 @@ module grk_tick_in
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      tick_held <= 1'b0;
+      spot_held <= 1'b0;
+      update_held <= 1'b0;
     end else begin
-      tick_held <= tick_valid & port_open;
+      spot_held <= tick_valid & port_open & (tick_data[63:62] == TICK_SPOT);
+      update_held <= tick_valid & port_open & ((tick_data[63:62] == TICK_VOL) | (tick_data[63:62] == TICK_RATE));
     end
   end
 
@@ -79,13 +86,11 @@ module grk_tick_in
 
   assign unused_tick_bits = ^{tick_data[61:43], tick_data[31:24]};
 
-  // Decode
-  logic is_spot;
-  logic is_update;
+  assign spot_arriving = spot_held;
 
-  assign is_spot = tick_held & (held_kind == TICK_SPOT);
-  assign is_update = tick_held & ((held_kind == TICK_VOL) | (held_kind == TICK_RATE));
-  assign spot_arriving = is_spot;
+  // The queue compares the next update's index one cycle early.
+  assign next_update_valid = update_held;
+  assign next_update_index = held_index;
 
   // Pending spot
   logic [23:0] clamped_spot;
@@ -96,7 +101,7 @@ module grk_tick_in
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       spot_pending <= 1'b0;
-    end else if (is_spot) begin
+    end else if (spot_held) begin
       spot_pending <= 1'b1;
     end else if (spot_taken) begin
       spot_pending <= 1'b0;
@@ -105,7 +110,7 @@ module grk_tick_in
 
   grk_clock_gate u_spot_gate (
     .clk         (clk),
-    .enable      (is_spot),
+    .enable      (spot_held),
     .test_enable (scan_en),
     .gated_clk   (spot_clk)
   );
@@ -121,13 +126,13 @@ module grk_tick_in
     if (!rst_n) begin
       update_valid <= 1'b0;
     end else begin
-      update_valid <= is_update;
+      update_valid <= update_held;
     end
   end
 
   grk_clock_gate u_update_gate (
     .clk         (clk),
-    .enable      (is_update),
+    .enable      (update_held),
     .test_enable (scan_en),
     .gated_clk   (update_clk)
   );

@@ -39,7 +39,7 @@ module grk_top
 );
 
   localparam int ENTRY_BITS = $clog2(REFRESH_DEPTH);
-  localparam int INFLIGHT = FUNC_REFRESH_LATENCY + 3 + TILES;
+  localparam int FOLLOW = FUNC_REFRESH_LATENCY + 2 + TILES;
 
   // Core reset
   logic core_rst_n;
@@ -145,36 +145,40 @@ module grk_top
   logic [TILES-1:0]              prior_cleared;
   logic                          cancel;
   logic                          clear_busy;
-  logic                          clear_write;
-  logic [7:0]                    clear_address;
   logic                          clear_status;
+  logic [STREAMS-1:0]            bank_cancel;
+  logic [STREAMS-1:0]            bank_clear_write;
+  logic [STREAMS-1:0][7:0]       bank_clear_address;
+  logic [STREAMS-1:0][7:0]       bank_address;
   logic [TILES-1:0]              readback_go;
   logic [TILES-1:0]              readback_ready;
   logic [TILES-1:0][255:0]       record_read_data;
 
   grk_command u_command (
-    .clk              (clk_core),
-    .rst_n            (queue_rst_n),
-    .scan_en          (scan_en),
-    .frame            (frame),
-    .cmd_valid        (cmd_valid),
-    .cmd_code         (cmd_code),
-    .cmd_index        (cmd_index),
-    .apb_in_reset     (apb_in_reset),
-    .cmd_done         (cmd_done),
-    .cmd_read_data    (cmd_read_data),
-    .load_request     (load_request),
-    .command_index    (command_index),
-    .load_accepted    (load_accepted),
-    .prior_cleared    (prior_cleared),
-    .cancel           (cancel),
-    .clear_busy       (clear_busy),
-    .clear_write      (clear_write),
-    .clear_address    (clear_address),
-    .clear_status     (clear_status),
-    .readback_go      (readback_go),
-    .readback_ready   (readback_ready),
-    .record_read_data (record_read_data)
+    .clk                (clk_core),
+    .rst_n              (queue_rst_n),
+    .scan_en            (scan_en),
+    .frame              (frame),
+    .cmd_valid          (cmd_valid),
+    .cmd_code           (cmd_code),
+    .cmd_index          (cmd_index),
+    .apb_in_reset       (apb_in_reset),
+    .cmd_done           (cmd_done),
+    .cmd_read_data      (cmd_read_data),
+    .load_request       (load_request),
+    .command_index      (command_index),
+    .load_accepted      (load_accepted),
+    .prior_cleared      (prior_cleared),
+    .cancel             (cancel),
+    .clear_busy         (clear_busy),
+    .clear_status       (clear_status),
+    .bank_cancel        (bank_cancel),
+    .bank_clear_write   (bank_clear_write),
+    .bank_clear_address (bank_clear_address),
+    .bank_address       (bank_address),
+    .readback_go        (readback_go),
+    .readback_ready     (readback_ready),
+    .record_read_data   (record_read_data)
   );
 
   // Tick input
@@ -186,26 +190,30 @@ module grk_top
   logic        update_rate;
   logic [10:0] update_index;
   logic [23:0] update_value;
+  logic        next_update_valid;
+  logic [10:0] next_update_index;
 
   grk_tick_in u_tick_in (
-    .clk           (clk_core),
-    .rst_n         (queue_rst_n),
-    .scan_en       (scan_en),
-    .tick_valid    (tick_valid),
-    .tick_data     (tick_data),
-    .spot_taken    (spot_taken),
-    .spot_arriving (spot_arriving),
-    .spot_pending  (spot_pending),
-    .spot_value    (spot_value),
-    .update_valid  (update_valid),
-    .update_rate   (update_rate),
-    .update_index  (update_index),
-    .update_value  (update_value)
+    .clk               (clk_core),
+    .rst_n             (queue_rst_n),
+    .scan_en           (scan_en),
+    .tick_valid        (tick_valid),
+    .tick_data         (tick_data),
+    .spot_taken        (spot_taken),
+    .spot_arriving     (spot_arriving),
+    .spot_pending      (spot_pending),
+    .spot_value        (spot_value),
+    .update_valid      (update_valid),
+    .update_rate       (update_rate),
+    .update_index      (update_index),
+    .update_value      (update_value),
+    .next_update_valid (next_update_valid),
+    .next_update_index (next_update_index)
   );
 
   // Refresh queue
-  logic [INFLIGHT-1:0]              inflight_valid;
-  logic [INFLIGHT-1:0][10:0]        inflight_index;
+  logic [FOLLOW-1:0]                follow_valid;
+  logic [FOLLOW-1:0][10:0]          follow_index;
   logic [TILES-1:0]                 read_go;
   logic [TILES-1:0]                 read_waiting;
   logic [TILES-1:0]                 backlog;
@@ -213,8 +221,9 @@ module grk_top
   logic [TILES-1:0][ENTRY_BITS-1:0] read_entry;
   logic [TILES-1:0]                 read_accept;
   logic [TILES-1:0]                 read_refuse;
+  logic                             issue_next_valid;
+  logic [ENTRY_BITS-1:0]            issue_next_entry;
   logic                             issue_valid;
-  logic [ENTRY_BITS-1:0]            issue_entry;
   logic                             issue_load;
   logic                             issue_new_vol;
   logic                             issue_new_rate;
@@ -222,39 +231,42 @@ module grk_top
   logic [23:0]                      issue_rate;
 
   grk_refresh_queue #(
-    .INFLIGHT (INFLIGHT)
+    .FOLLOW (FOLLOW)
   ) u_refresh_queue (
-    .clk            (clk_core),
-    .rst_n          (queue_rst_n),
-    .scan_en        (scan_en),
-    .frame          (frame),
-    .flush          (cancel),
-    .clear_busy     (clear_busy),
-    .clear_status   (clear_status),
-    .update_valid   (update_valid),
-    .update_rate    (update_rate),
-    .update_index   (update_index),
-    .update_value   (update_value),
-    .load_request   (load_request),
-    .load_index     (command_index),
-    .load_accepted  (load_accepted),
-    .inflight_valid (inflight_valid),
-    .inflight_index (inflight_index),
-    .read_go        (read_go),
-    .read_waiting   (read_waiting),
-    .backlog        (backlog),
-    .read_address   (read_address),
-    .read_entry     (read_entry),
-    .read_refuse    (read_refuse),
-    .issue_valid    (issue_valid),
-    .issue_entry    (issue_entry),
-    .issue_load     (issue_load),
-    .issue_new_vol  (issue_new_vol),
-    .issue_new_rate (issue_new_rate),
-    .issue_vol      (issue_vol),
-    .issue_rate     (issue_rate),
-    .overflow       (queue_overflow),
-    .drop_count     (drop_count)
+    .clk               (clk_core),
+    .rst_n             (queue_rst_n),
+    .scan_en           (scan_en),
+    .frame             (frame),
+    .flush             (cancel),
+    .clear_busy        (clear_busy),
+    .clear_status      (clear_status),
+    .update_valid      (update_valid),
+    .update_rate       (update_rate),
+    .update_index      (update_index),
+    .update_value      (update_value),
+    .next_update_valid (next_update_valid),
+    .next_update_index (next_update_index),
+    .load_request      (load_request),
+    .load_index        (command_index),
+    .load_accepted     (load_accepted),
+    .follow_valid      (follow_valid),
+    .follow_index      (follow_index),
+    .read_go           (read_go),
+    .read_waiting      (read_waiting),
+    .backlog           (backlog),
+    .read_address      (read_address),
+    .read_entry        (read_entry),
+    .read_refuse       (read_refuse),
+    .issue_next_valid  (issue_next_valid),
+    .issue_next_entry  (issue_next_entry),
+    .issue_valid       (issue_valid),
+    .issue_load        (issue_load),
+    .issue_new_vol     (issue_new_vol),
+    .issue_new_rate    (issue_new_rate),
+    .issue_vol         (issue_vol),
+    .issue_rate        (issue_rate),
+    .overflow          (queue_overflow),
+    .drop_count        (drop_count)
   );
 
   // Function pipeline issue
@@ -290,7 +302,6 @@ module grk_top
     .scan_en             (scan_en),
     .frame               (frame),
     .cancel              (cancel),
-    .clear_busy          (clear_busy),
     .spot_pending        (spot_pending),
     .spot_arriving       (spot_arriving),
     .spot_value          (spot_value),
@@ -303,8 +314,9 @@ module grk_top
     .read_accept         (read_accept),
     .read_refuse         (read_refuse),
     .read_buffer         (read_buffer),
+    .issue_next_valid    (issue_next_valid),
+    .issue_next_entry    (issue_next_entry),
     .issue_valid         (issue_valid),
-    .issue_entry         (issue_entry),
     .issue_load          (issue_load),
     .issue_new_vol       (issue_new_vol),
     .issue_new_rate      (issue_new_rate),
@@ -331,8 +343,8 @@ module grk_top
     .writeback_address   (writeback_address),
     .writeback_load      (writeback_load),
     .refresh_written     (refresh_written),
-    .inflight_valid      (inflight_valid),
-    .inflight_index      (inflight_index)
+    .follow_valid        (follow_valid),
+    .follow_index        (follow_index)
   );
 
   grk_func_pipe u_func_pipe (
@@ -362,6 +374,7 @@ module grk_top
 
   // Walk sequencer
   logic                     walk_read;
+  logic                     walk_active;
   logic [7:0]               walk_step;
   logic                     walk_tag;
   logic [STREAMS-1:0]       spot_valid;
@@ -380,6 +393,7 @@ module grk_top
     .spot_inv        (spot_inv),
     .refresh_written (refresh_written),
     .walk_read       (walk_read),
+    .walk_active     (walk_active),
     .walk_step       (walk_step),
     .walk_tag        (walk_tag),
     .spot_valid      (spot_valid),
@@ -414,14 +428,19 @@ module grk_top
   logic [TILES-1:0]          result_tag;
   logic [TILES-1:0][7:0]     result_step;
 
+  // The odd banks set up their walk reads in slot 1, where no walk starts.
   for (genvar b = 0; b < TILES; b++) begin : g_bank
+    logic bank_walk_read;
+
+    assign bank_walk_read = (b % 2 == 1) ? walk_active : walk_read;
+
     grk_bank #(
       .BANK (b)
     ) u_bank (
       .clk               (clk_core),
       .rst_n             (bank_rst_n[b]),
       .scan_en           (scan_en),
-      .walk_read         (walk_read),
+      .walk_read         (bank_walk_read),
       .walk_step         (walk_step),
       .walk_tag          (walk_tag),
       .rec_valid         (rec_valid[b]),
@@ -430,15 +449,15 @@ module grk_top
       .read_address      (read_address[b]),
       .read_accept       (read_accept[b]),
       .read_buffer       (read_buffer[b]),
-      .cancel            (cancel),
+      .cancel            (bank_cancel[b / 2]),
       .writeback_valid   (writeback_valid[b]),
       .writeback_record  (writeback_record),
       .writeback_address (writeback_address),
       .writeback_load    (writeback_load),
-      .clear_write       (clear_write),
-      .clear_address     (clear_address),
+      .clear_write       (bank_clear_write[b / 2]),
+      .clear_address     (bank_clear_address[b / 2]),
       .readback_go       (readback_go[b]),
-      .readback_address  (command_index[7:0]),
+      .readback_address  (bank_address[b / 2]),
       .readback_ready    (readback_ready[b]),
       .prior_cleared     (prior_cleared[b]),
       .record_enable     (record_enable[b]),

@@ -1,23 +1,22 @@
 // Function pipeline issue and refresh write-back
 // The pending spot takes slot 0 of the frame, and every other slot goes to a bank
-// whose read buffer holds a record, round robin. A record lands in its buffer only
-// if the buffer is free by then, otherwise the bank reads it again later. The
-// record fields that the pipeline does not return travel beside it in a side line,
-// and we shadow each bank's write buffer so the queue sees every refresh in flight.
+// whose read buffer holds a record, round robin. A granted record passes through a
+// register stage in its row and an operation stage in the west strip before the
+// pipeline takes it, and the fields that the pipeline does not return travel
+// beside it in a side line. We shadow each bank's write buffer so the queue sees
+// every refresh in flight.
 module grk_top_issue
   import grk_pkg::*;
 #(
   localparam int ENTRY_BITS = $clog2(REFRESH_DEPTH),
   localparam int SIDE_STAGES = FUNC_REFRESH_LATENCY + 1,
-  localparam int BUS_STAGES = 2,
-  localparam int INFLIGHT = SIDE_STAGES + BUS_STAGES + TILES
+  localparam int FOLLOW = 1 + SIDE_STAGES + TILES
 ) (
   input  logic                               clk,
   input  logic                               rst_n,
   input  logic                               scan_en,
   input  logic [1:0]                         frame,
   input  logic                               cancel,
-  input  logic                               clear_busy,
 
   input  logic                               spot_pending,
   input  logic                               spot_arriving,
@@ -33,8 +32,9 @@ module grk_top_issue
   output logic [TILES-1:0]                   read_refuse,
   input  logic [TILES-1:0][145:0]            read_buffer,
 
+  output logic                               issue_next_valid,
+  output logic [ENTRY_BITS-1:0]              issue_next_entry,
   output logic                               issue_valid,
-  output logic [ENTRY_BITS-1:0]              issue_entry,
   input  logic                               issue_load,
   input  logic                               issue_new_vol,
   input  logic                               issue_new_rate,
@@ -65,8 +65,8 @@ module grk_top_issue
   output logic                               writeback_load,
   output logic                               refresh_written,
 
-  output logic [INFLIGHT-1:0]                inflight_valid,
-  output logic [INFLIGHT-1:0][10:0]          inflight_index
+  output logic [FOLLOW-1:0]                  follow_valid,
+  output logic [FOLLOW-1:0][10:0]            follow_index
 );
 
   // Side line word: bank, address, load, put, loaded, hit, sqt, T, ln K
@@ -87,8 +87,41 @@ module grk_top_issue
     end
   endfunction
 
+  // Frame slot, decoded a cycle ahead
+  // The reset value is slot 0, because the frame counter leaves reset in the
+  // same cycle.
+  logic [1:0] next_frame;
+  logic       slot_zero;
+  logic       slot_two;
+  logic       slot_three;
+
+  assign next_frame = frame + 2'd1;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      slot_zero <= 1'b1;
+      slot_two <= 1'b0;
+      slot_three <= 1'b0;
+    end else begin
+      slot_zero <= next_frame == 2'd0;
+      slot_two <= next_frame == 2'd2;
+      slot_three <= next_frame == 2'd3;
+    end
+  end
+
   // Spot slot
-  assign spot_taken = (frame == 2'd0) & spot_pending;
+  assign spot_taken = slot_zero & spot_pending;
+
+  // A grant reaches the pipeline one cycle after it is made. One made in slot 3
+  // for a record that would meet a spot arriving in slot 0 is withdrawn in that
+  // cycle. The spot could not be seen when the grant was decided.
+  logic             spot_hold;
+  logic [TILES-1:0] grant;
+  logic             grant_any;
+  logic [TILES-1:0] grant_now;
+
+  assign spot_hold = slot_three & spot_arriving;
+  assign grant_now = grant & {TILES{!spot_hold}};
 
   // Read buffer state
   // A bank's record lands in its read buffer three cycles after the queue's pick
@@ -100,12 +133,16 @@ module grk_top_issue
   logic [TILES-1:0]                 buffer_full;
   logic [TILES-1:0][ENTRY_BITS-1:0] buffer_entry;
   logic [TILES-1:0][7:0]            buffer_address;
-  logic [TILES-1:0]                 grant;
   logic [TILES-1:0]                 full_next;
+  logic [TILES-1:0][ENTRY_BITS-1:0] entry_next;
 
-  assign read_accept = landing_second & (~buffer_full | grant);
+  assign read_accept = landing_second & (~buffer_full | grant_now);
   assign read_refuse = landing_second & ~read_accept;
-  assign full_next = (buffer_full & ~grant) | read_accept;
+  assign full_next = (buffer_full & ~grant_now) | read_accept;
+
+  for (genvar b = 0; b < TILES; b++) begin : g_entry_next
+    assign entry_next[b] = read_accept[b] ? landing_entry[b] : buffer_entry[b];
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n || cancel) begin
@@ -133,10 +170,10 @@ module grk_top_issue
   end
 
   // Refresh grant
-  // We choose the bank one cycle ahead, so the operand select comes from a
-  // register. Slot 0 stays free when a spot will be pending in it. Banks whose
-  // next record lands soonest go first, then banks with entries still waiting
-  // in the queue, so that few landings find their buffer still full.
+  // We choose the bank one cycle ahead, so the grant and the queue's read select
+  // come from registers. Slot 3 stays free when a spot will be pending in slot 0.
+  // Banks whose next record lands soonest go first, then banks with entries still
+  // waiting in the queue, so that few landings find their buffer still full.
   logic             spot_next;
   logic [TILES-1:0] request;
   logic [TILES-1:0] landing_soon;
@@ -150,7 +187,7 @@ module grk_top_issue
   logic [TILES-1:0] grant_next;
   logic [2:0]       issue_bank;
 
-  assign spot_next = (frame == 2'd3) & (spot_pending | spot_arriving);
+  assign spot_next = slot_two & (spot_pending | spot_arriving);
   assign request = full_next & {TILES{!spot_next}};
   assign last_next = issue_valid ? issue_bank : last_grant;
   assign landing_soon = request & landing_first;
@@ -176,8 +213,10 @@ module grk_top_issue
   always_ff @(posedge clk) begin
     if (!rst_n || cancel) begin
       grant <= '0;
+      grant_any <= 1'b0;
     end else begin
       grant <= grant_next;
+      grant_any <= grant_next != '0;
     end
   end
 
@@ -189,9 +228,80 @@ module grk_top_issue
     end
   end
 
-  assign issue_valid = grant != '0;
+  // grant_any repeats the grant's OR in a register, so issue_valid is one gate deep.
+  assign issue_valid = grant_any & !spot_hold;
   assign issue_bank = encode(grant);
-  assign issue_entry = buffer_entry[issue_bank];
+
+  // Queue entry of the next grant
+  always_comb begin
+    issue_next_entry = '0;
+    for (int b = 0; b < TILES; b++) begin
+      issue_next_entry = issue_next_entry | (entry_next[b] & {ENTRY_BITS{grant_next[b]}});
+    end
+  end
+
+  assign issue_next_valid = grant_next != '0;
+
+  // Row stage
+  // Each row of two banks has one register stage between its read buffers and
+  // the west strip, selected by the row's two grant bits. A withdrawn grant
+  // still loads it, which is harmless because the stage is only data.
+  logic [STREAMS-1:0][145:0] row_record;
+
+  for (genvar r = 0; r < STREAMS; r++) begin : g_row
+    logic         row_clk;
+    logic [145:0] row_word;
+
+    grk_clock_gate u_row_gate (
+      .clk         (clk),
+      .enable      (grant[2 * r] | grant[2 * r + 1]),
+      .test_enable (scan_en),
+      .gated_clk   (row_clk)
+    );
+
+    always_ff @(posedge row_clk) begin
+      row_word <= grant[2 * r + 1] ? read_buffer[2 * r + 1] : read_buffer[2 * r];
+    end
+
+    assign row_record[r] = row_word;
+  end
+
+  // Operation stage
+  logic               stage_valid;
+  logic               stage_clk;
+  logic [STREAMS-1:0] stage_row;
+  logic [2:0]         stage_bank;
+  logic [7:0]         stage_address;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || cancel) begin
+      stage_valid <= 1'b0;
+    end else begin
+      stage_valid <= issue_valid;
+    end
+  end
+
+  grk_clock_gate u_stage_gate (
+    .clk         (clk),
+    .enable      (issue_valid),
+    .test_enable (scan_en),
+    .gated_clk   (stage_clk)
+  );
+
+  always_ff @(posedge stage_clk) begin
+    for (int r = 0; r < STREAMS; r++) begin
+      stage_row[r] <= grant_now[2 * r] | grant_now[2 * r + 1];
+    end
+    stage_bank <= issue_bank;
+    stage_address <= buffer_address[issue_bank];
+  end
+
+  // The spot slot and the withdrawn slot-3 grant keep these apart.
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (!(spot_taken && stage_valid));
+    end
+  end
 
   // Operand select
   logic [145:0] selected;
@@ -199,8 +309,8 @@ module grk_top_issue
 
   always_comb begin
     selected = '0;
-    for (int b = 0; b < TILES; b++) begin
-      selected = selected | (read_buffer[b] & {146{grant[b]}});
+    for (int r = 0; r < STREAMS; r++) begin
+      selected = selected | (row_record[r] & {146{stage_row[r]}});
     end
   end
 
@@ -218,7 +328,7 @@ module grk_top_issue
     end
   end
 
-  assign op_valid = spot_taken | issue_valid;
+  assign op_valid = spot_taken | stage_valid;
   assign op_refresh = !spot_taken;
   assign op_spot = spot_value;
   assign op_log_strike = source[REC_LOG_STRIKE +: 24];
@@ -233,8 +343,8 @@ module grk_top_issue
   logic [SIDE_WIDTH-1:0]                  side_in;
 
   assign side_in = {
-    issue_bank,
-    buffer_address[issue_bank],
+    stage_bank,
+    stage_address,
     issue_load,
     source[REC_PUT],
     source[REC_LOADED],
@@ -245,34 +355,34 @@ module grk_top_issue
     if (!rst_n || cancel) begin
       side_valid <= '0;
     end else begin
-      side_valid <= {side_valid[SIDE_STAGES-2:0], issue_valid};
+      side_valid <= {side_valid[SIDE_STAGES-2:0], stage_valid};
     end
   end
 
   for (genvar s = 0; s < SIDE_STAGES; s++) begin : g_side
     logic                  stage_load;
-    logic                  stage_clk;
+    logic                  side_clk;
     logic [SIDE_WIDTH-1:0] word_q;
 
     if (s == 0) begin : g_first
-      assign stage_load = issue_valid;
+      assign stage_load = stage_valid;
     end else begin : g_next
       assign stage_load = side_valid[s-1];
     end
 
-    grk_clock_gate u_stage_gate (
+    grk_clock_gate u_side_gate (
       .clk         (clk),
       .enable      (stage_load),
       .test_enable (scan_en),
-      .gated_clk   (stage_clk)
+      .gated_clk   (side_clk)
     );
 
     if (s == 0) begin : g_first_word
-      always_ff @(posedge stage_clk) begin
+      always_ff @(posedge side_clk) begin
         word_q <= side_in;
       end
     end else begin : g_next_word
-      always_ff @(posedge stage_clk) begin
+      always_ff @(posedge side_clk) begin
         word_q <= side_word[s-1];
       end
     end
@@ -281,22 +391,25 @@ module grk_top_issue
   end
 
   // Write-back bus
-  // Two register stages on the bus make a bank's result land in its write
+  // One register stage on the bus makes a bank's result land in its write
   // buffer just before the write slot that follows the next record's landing,
-  // so one result per landing never meets an unwritten one. They also split
-  // the wire to the far banks.
-  localparam int BUS_WIDTH = 3 + 8 + 1 + 242;
+  // so one result per landing never meets an unwritten one. Together with the
+  // row and operation stages it keeps the grant-to-write timing of the record.
+  localparam int BUS_WIDTH = 8 + 1 + 242;
 
-  logic [CONST_WIDTH-1:0]               last_const;
-  logic [BUS_WIDTH-1:0]                 bus_in;
-  logic [BUS_STAGES-1:0]                bus_valid;
-  logic [BUS_STAGES-1:0][BUS_WIDTH-1:0] bus_word;
-  logic [2:0]                           bus_bank;
+  logic [CONST_WIDTH-1:0] last_const;
+  logic [2:0]             last_bank;
+  logic [BUS_WIDTH-1:0]   bus_in;
+  logic [BUS_WIDTH-1:0]   bus_word;
+  logic [TILES-1:0]       bus_select;
+  logic                   bus_clk;
+  logic [TILES-1:0]       arrival;
 
   assign last_const = side_word[LAST][CONST_WIDTH-1:0];
+  assign last_bank = side_word[LAST][SIDE_WIDTH-1 -: 3];
 
   assign bus_in = {
-    side_word[LAST][SIDE_WIDTH-1 -: 12],
+    side_word[LAST][SIDE_WIDTH-4 -: 9],
     last_const[97],
     last_const[96],
     refresh_disc_strike,
@@ -317,51 +430,31 @@ module grk_top_issue
 
   always_ff @(posedge clk) begin
     if (!rst_n || cancel) begin
-      bus_valid <= '0;
+      bus_select <= '0;
     end else begin
-      bus_valid <= {bus_valid[BUS_STAGES-2:0], side_valid[LAST]};
-    end
-  end
-
-  for (genvar n = 0; n < BUS_STAGES; n++) begin : g_bus
-    logic                 stage_load;
-    logic                 stage_clk;
-    logic [BUS_WIDTH-1:0] word_q;
-
-    if (n == 0) begin : g_first
-      assign stage_load = side_valid[LAST];
-
-      always_ff @(posedge stage_clk) begin
-        word_q <= bus_in;
-      end
-    end else begin : g_next
-      assign stage_load = bus_valid[n-1];
-
-      always_ff @(posedge stage_clk) begin
-        word_q <= bus_word[n-1];
+      for (int b = 0; b < TILES; b++) begin
+        bus_select[b] <= side_valid[LAST] & (last_bank == 3'(b));
       end
     end
-
-    grk_clock_gate u_bus_gate (
-      .clk         (clk),
-      .enable      (stage_load),
-      .test_enable (scan_en),
-      .gated_clk   (stage_clk)
-    );
-
-    assign bus_word[n] = word_q;
   end
 
-  assign bus_bank = bus_word[BUS_STAGES-1][BUS_WIDTH-1 -: 3];
-  assign writeback_address = bus_word[BUS_STAGES-1][BUS_WIDTH-4 -: 8];
-  assign writeback_load = bus_word[BUS_STAGES-1][242];
+  grk_clock_gate u_bus_gate (
+    .clk         (clk),
+    .enable      (side_valid[LAST]),
+    .test_enable (scan_en),
+    .gated_clk   (bus_clk)
+  );
 
-  for (genvar b = 0; b < TILES; b++) begin : g_writeback
-    assign writeback_valid[b] = bus_valid[BUS_STAGES-1] & (bus_bank == 3'(b)) & !cancel;
+  always_ff @(posedge bus_clk) begin
+    bus_word <= bus_in;
   end
 
-  // During a clear the bus carries zeros, which the banks keep for the clear writes.
-  assign writeback_record = bus_word[BUS_STAGES-1][241:0] & {242{!clear_busy}};
+  // Each bank drops its result itself when a clear starts in the same cycle.
+  assign writeback_valid = bus_select;
+  assign writeback_address = bus_word[BUS_WIDTH-1 -: 8];
+  assign writeback_load = bus_word[242];
+  assign writeback_record = bus_word[241:0];
+  assign arrival = bus_select & {TILES{!cancel}};
 
   // Write buffer shadow
   // A bank writes in its slot 2, frame slot 2 for even banks and 0 for odd ones.
@@ -371,7 +464,7 @@ module grk_top_issue
   logic [TILES-1:0]      written;
 
   for (genvar b = 0; b < TILES; b++) begin : g_shadow
-    assign write_slot[b] = frame == ((b % 2 == 1) ? 2'd0 : 2'd2);
+    assign write_slot[b] = (b % 2 == 1) ? slot_zero : slot_two;
   end
 
   assign written = pending & write_slot;
@@ -380,13 +473,13 @@ module grk_top_issue
     if (!rst_n || cancel) begin
       pending <= '0;
     end else begin
-      pending <= writeback_valid | (pending & ~write_slot);
+      pending <= arrival | (pending & ~write_slot);
     end
   end
 
   always_ff @(posedge clk) begin
     for (int b = 0; b < TILES; b++) begin
-      if (writeback_valid[b]) begin
+      if (arrival[b]) begin
         pending_address[b] <= writeback_address;
       end
     end
@@ -400,20 +493,19 @@ module grk_top_issue
     end
   end
 
-  // Refreshes in flight
-  for (genvar s = 0; s < SIDE_STAGES; s++) begin : g_inflight_side
-    assign inflight_valid[s] = side_valid[s];
-    assign inflight_index[s] = side_word[s][SIDE_WIDTH-1 -: 11];
+  // Refreshes in flight, as they will stand in the next cycle
+  // The queue adds the entry that leaves in this cycle.
+  assign follow_valid[0] = stage_valid;
+  assign follow_index[0] = {stage_bank, stage_address};
+
+  for (genvar s = 0; s < SIDE_STAGES; s++) begin : g_follow_side
+    assign follow_valid[1 + s] = side_valid[s];
+    assign follow_index[1 + s] = side_word[s][SIDE_WIDTH-1 -: 11];
   end
 
-  for (genvar n = 0; n < BUS_STAGES; n++) begin : g_inflight_bus
-    assign inflight_valid[SIDE_STAGES + n] = bus_valid[n];
-    assign inflight_index[SIDE_STAGES + n] = bus_word[n][BUS_WIDTH-1 -: 11];
-  end
-
-  for (genvar b = 0; b < TILES; b++) begin : g_inflight_bank
-    assign inflight_valid[SIDE_STAGES + BUS_STAGES + b] = pending[b];
-    assign inflight_index[SIDE_STAGES + BUS_STAGES + b] = {3'(b), pending_address[b]};
+  for (genvar b = 0; b < TILES; b++) begin : g_follow_bank
+    assign follow_valid[1 + SIDE_STAGES + b] = arrival[b] | (pending[b] & !write_slot[b]);
+    assign follow_index[1 + SIDE_STAGES + b] = {3'(b), arrival[b] ? writeback_address : pending_address[b]};
   end
 
 endmodule
