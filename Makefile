@@ -173,3 +173,7 @@ check-floorplan-ci: $(BUILD)/grk_tile/5_gplace.odb
 	if $(OPENROAD_PYTHON) scripts/check_floorplan.py grk_tile tests/cases/bad_floorplan/grk_tile.def \
 	  --config tests/cases/bad_floorplan/config.mk | tee $(BUILD)/bad_floorplan.log; then false; fi
 	grep -q "FLOORPLAN FAIL .* findings in tests/cases/bad_floorplan" $(BUILD)/bad_floorplan.log
+
+# The README's small picture of the placed top
+runs/grk_top_placed_small.png: runs/grk_top_placed.png
+	convert $< -resize 400x400 $@

@@ -11,7 +11,7 @@ HERE = os.path.dirname(os.path.abspath(__file__))
 sys.path.insert(0, os.path.join(HERE, "..", "model"))
 import grk_model as m  # noqa: E402
 
-SLOTS = 222
+SLOTS = 225
 VERSIONS = 8
 SPOTS = 24
 
@@ -31,6 +31,7 @@ GROUPS = (
     ("table", 188, 8),
     ("clear", 196, 24),
     ("sweep", 220, 2),
+    ("exponent", 222, 3),
 )
 
 # Groups that one run loads together
@@ -38,14 +39,20 @@ RUN_GROUPS = (
     ("work",),
     ("reset", "sweep"),
     ("reload", "inflight"),
-    ("table", "clear"),
+    ("table", "clear", "exponent"),
     ("saturate",),
 )
 
 # Spot walks of the saturation run, by spot id
 SATURATION_SPOTS = (0, 1, 21, 20, 16, 18, 17, 19)
 
-WORK_ADDRESSES = (0, 1, 2, 3, 4, 5, 6, 7, 40, 77, 113, 150, 186, 201, 230, 250)
+# Every address bit of a bank has two loaded options that differ in that bit alone
+WORK_ADDRESSES = (0, 1, 2, 3, 4, 5, 6, 7, 8, 16, 32, 64, 128, 77, 201, 250)
+
+# Log discount arguments (Q5.19) whose product with log2 e has bits 18 to 7 all set, so
+# that the discounted strike depends on the low bits of the product
+EXPONENT_ARGUMENTS = (3450905, 3691731, 3756082)
+EXPONENT_OPTIONS = (600, 1200, 1900)
 
 rng = random.Random(2048)
 
@@ -115,7 +122,7 @@ def mixed_walk(record, count):
 
 
 def build_slots():
-    # workload: 16 options in every tile, a run of eight and eight spread
+    # workload: 16 options in every tile, a run of eight, the powers of two and three spread
     for tile in range(8):
         for address in WORK_ADDRESSES:
             record = random_option()
@@ -166,6 +173,22 @@ def build_slots():
         add_slot("sweep", option,
                  [(EVENT_LOAD, random_option(False)),
                   (EVENT_LOAD, random_option(True))])
+
+    # discounted strike: ln K set so that ln K - rate x expiry is one of the arguments.
+    # They draw from their own generator, so the spot list does not depend on them.
+    local = random.Random(222)
+    for option, argument in zip(EXPONENT_OPTIONS, EXPONENT_ARGUMENTS):
+        expiry = local.choice((0.25, 0.5, 1.0, 2.0))
+        rate = local.uniform(0.01, 0.05)
+        record = staged(math.exp(argument / float(1 << 19)), expiry, local.uniform(0.15, 0.4), rate,
+                        local.random() < 0.5)
+        f = m.unpack_record(record)
+        rt, _ = m.mul(f["rate"], 22, f["expiry"], 18, 20)
+        record = with_fields(record, log_strike=2 * argument + rt)
+        f = m.unpack_record(record)
+        assert m.add(f["log_strike"], 20, -rt, 20, 19)[0] == argument
+        assert ((argument * m.LOG2E) >> 7) & 0xFFF == 0xFFF
+        add_slot("exponent", option, [(EVENT_LOAD, record)])
 
 
 def build_saturation():

@@ -1166,6 +1166,38 @@ module grk_tb;
     core_reset_release();
   endtask
 
+  // We release rst_core_n just after a pclk edge and read STATUS with its setup phase in the fourth pclk
+  // cycle, then again two cycles later. Bit 1 clears four cycles after the release, so the first read
+  // must still see it set and the second must see it clear.
+  task automatic release_core_on_pclk();
+    realtime released;
+    realtime sampled;
+    logic [31:0] status;
+    @(posedge pclk);
+    @(posedge clk_core);
+    #(core_period_ns * 0.3);
+    core_reset_release();
+    released = $realtime;
+    repeat (3) @(posedge pclk);
+    fork
+      apb_read(REG_STATUS, status);
+      begin
+        @(posedge pclk);
+        sampled = $realtime;
+      end
+    join
+    if (sampled - released >= 4.0 * 2.0 * PCLK_HALF_NS) begin
+      fail($sformatf("bench: STATUS sampled %0.3f ns after rst_core_n rose", sampled - released));
+    end
+    if (!status[STATUS_CORE_RESET]) begin
+      fail($sformatf("STATUS bit 1 clear %0.3f ns after rst_core_n rose", sampled - released));
+    end
+    apb_read(REG_STATUS, status);
+    if (status[STATUS_CORE_RESET]) begin
+      fail("STATUS bit 1 still set more than five pclk cycles after rst_core_n rose");
+    end
+  endtask
+
   task automatic apb_reset_assert();
     presetn = 1'b0;
     apb_abort = 1'b1;
@@ -1419,6 +1451,8 @@ module grk_tb;
     core_reset_assert();
     wait_pclk(4);
     apb_expect(REG_STATUS, 32'h2, 32'h2, "in core reset, STATUS");
+    apb_expect(REG_WALK_COUNT, 32'hFFFF_FFFF, 32'h0, "in core reset, WALK_COUNT");
+    apb_expect(REG_DROP_COUNT, 32'hFFFF_FFFF, 32'h0, "in core reset, DROP_COUNT");
 
     // Staged words and INDEX take writes in core reset, but a table command ends with PSLVERR
     stage_record(staged_mem[(GROUP_BASE[GROUP_SWEEP]) * VERSIONS]);
@@ -1434,10 +1468,8 @@ module grk_tb;
     apb_expect(REG_CTRL, 32'hFFFF_FFFF, 32'h1, "in core reset, CTRL");
     set_walk_enable(1'b1);
     wait_cycles(100);
-    @(posedge clk_core);
-    #(core_period_ns * 0.3);
-    core_reset_release();
     traffic_spots = 1'b0;
+    release_core_on_pclk();
     wait_cycles(200);
     stop_traffic();
     expect_reset_values(1'b0, 32'h1, "after the core reset");
@@ -1775,6 +1807,13 @@ module grk_tb;
       check_record(option_of(p), record_of(p, 0), "load");
     end
 
+    // Discounted strikes that hang on the low bits of the exponential's product
+    track_and_load(GROUP_EXPONENT, 0, GROUP_COUNT[GROUP_EXPONENT]);
+    for (int i = 0; i < GROUP_COUNT[GROUP_EXPONENT]; i++) begin
+      p = GROUP_BASE[GROUP_EXPONENT] + i;
+      check_record(option_of(p), record_of(p, 0), "load of a rare discounted strike");
+    end
+
     // Unknown command codes do nothing
     apb_write(REG_INDEX, option_of(GROUP_BASE[GROUP_TABLE]));
     foreach (unknown[i]) begin
@@ -1924,17 +1963,83 @@ module grk_tb;
     return 24'h040000 + 24'(i * 256);
   endfunction
 
+  // Vol and rate tick pairs for unloaded options of banks 1 to 7, each pair's rate tick meant to
+  // arrive while the vol tick's refresh is in flight
+  localparam int HOLD_SWEEP = 24;
+  localparam int HOLD_FLOODS = 9;
+  localparam int FLOOD_PAIRS = 8;
+  localparam int FLOOD_START = 20;
+  localparam int FLOOD_CYCLES = 110;
+  localparam int FLOOD_FILLERS = 55;
+  localparam int HOLD_PAIRS = HOLD_SWEEP + HOLD_FLOODS * FLOOD_PAIRS;
+  localparam int FLOOD_IDLE = -1;
+  localparam int FLOOD_FILLER = -2;
+
+  int flood_plan [FLOOD_CYCLES];
+
+  function automatic int hold_option(int n);
+    return 256 * (1 + n % 7) + 192 + n / 7;
+  endfunction
+
+  function automatic logic [23:0] hold_vol(int n);
+    return 24'h040000 + 24'(n * 4099);
+  endfunction
+
+  function automatic logic [23:0] hold_rate(int n);
+    return 24'h000800 + 24'(n * 771);
+  endfunction
+
+  function automatic void push_hold_tick(int n, bit rate, longint not_before);
+    push_tick(tick_word(rate ? KIND_RATE : KIND_VOL, hold_option(n), rate ? hold_rate(n) : hold_vol(n)), -1, -1, -1,
+              1'b0, not_before);
+  endfunction
+
+  // Both ticks of every pair must have reached the record
+  task automatic check_hold_pairs(int first, int count, string what);
+    logic [31:0] word;
+    logic [23:0] rate;
+    for (int n = first; n < first + count; n++) begin
+      read_back_word(hold_option(n), 3, word);
+      rate = hold_rate(n);
+      if (word !== {rate[7:0], hold_vol(n)}) begin
+        fail($sformatf("%s: option %0d, read-back word 3 is %h, expected %h", what, hold_option(n), word,
+                       {rate[7:0], hold_vol(n)}));
+      end
+    end
+  endtask
+
+  // Over the floods a rate tick arrives in each of the first 72 cycles after the fillers start
+  function automatic int flood_rate_cycle(int flood, int k);
+    return FLOOD_START + 9 * k + flood;
+  endfunction
+
+  // A pair's tick goes to the first free cycle from the one asked for
+  function automatic void place_flood_tick(int j, int code);
+    while (flood_plan[j] != FLOOD_IDLE) begin
+      j++;
+    end
+    flood_plan[j] = code;
+  endfunction
+
+  function automatic int flood_gap(int flood, int k);
+    return 11 + (3 * k + flood) % 9;
+  endfunction
+
   task automatic test_contract();
     longint start;
     int p;
     int bank;
     int sent;
     int dropped;
+    int filler;
     logic [31:0] vol;
 
     bring_up();
     for (int i = 0; i < OVERFLOW_TICKS; i++) begin
       reserved[OVERFLOW_FIRST + i] = 1'b1;
+    end
+    for (int n = 0; n < HOLD_PAIRS; n++) begin
+      reserved[hold_option(n)] = 1'b1;
     end
     for (int tile = 0; tile < 8; tile++) begin
       track_and_load(GROUP_WORK, 16 * tile, 8);
@@ -1963,14 +2068,16 @@ module grk_tb;
       end
     end
 
-    // Three ticks in every four cycles, spread over the banks, spots between
+    // Three ticks in every four cycles, spread over the banks, and a spot every 50 cycles in turn in each cycle
+    // of the frame, so that spots meet refreshes in every issue slot
     start = cyc + 4;
     sent = 0;
     for (int i = 0; i < 1600; i++) begin
+      if (i % 50 == 25 + (i / 50) % 4) begin
+        push_spot(SPOT_WALK_FIRST + 1 + (i / 50) % 5, 1'b0, start + i);
+        continue;
+      end
       if (i % 4 == 3) begin
-        if (i % 400 == 203) begin
-          push_spot(SPOT_WALK_FIRST + 1 + i / 400, 1'b0, start + i);
-        end
         continue;
       end
       bank = sent % 8;
@@ -2017,6 +2124,55 @@ module grk_tb;
     wait_cycles(200);
     apb_expect(REG_DROP_COUNT, 32'hFFFF_FFFF, 32'h0, "bursts of 16, DROP_COUNT");
     apb_expect(REG_STATUS, 32'h4, 32'h0, "bursts of 16, overflow");
+
+    // A rate tick 1 to 24 cycles after a vol tick of the same option, into an idle queue
+    start = cyc + 4;
+    for (int n = 0; n < HOLD_SWEEP; n++) begin
+      push_hold_tick(n, 1'b0, start + 64 * n);
+      push_hold_tick(n, 1'b1, start + 64 * n + 1 + n);
+    end
+    wait_ticks_sent();
+    wait_cycles(100);
+    check_hold_pairs(0, HOLD_SWEEP, "rate tick behind a vol tick");
+
+    // The same pairs while a flood into bank 0 fills the queue, so the later entries hold them.
+    // Each flood starts in the same cycle of the frame, so the queue fills alike in every one.
+    for (int flood = 0; flood < HOLD_FLOODS; flood++) begin
+      for (int j = 0; j < FLOOD_CYCLES; j++) begin
+        flood_plan[j] = FLOOD_IDLE;
+      end
+      for (int k = 0; k < FLOOD_PAIRS; k++) begin
+        place_flood_tick(flood_rate_cycle(flood, k) - flood_gap(flood, k), 2 * (FLOOD_PAIRS * flood + k));
+        place_flood_tick(flood_rate_cycle(flood, k), 2 * (FLOOD_PAIRS * flood + k) + 1);
+      end
+      filler = 0;
+      for (int j = FLOOD_START; j < FLOOD_CYCLES && filler < FLOOD_FILLERS; j++) begin
+        if (flood_plan[j] == FLOOD_IDLE) begin
+          flood_plan[j] = FLOOD_FILLER;
+          filler++;
+        end
+      end
+
+      while ((cyc + 2 - walk_t0_first) % 4 != 0) begin
+        @(negedge clk_core);
+      end
+      start = cyc + 1;
+      filler = 0;
+      for (int j = 0; j < FLOOD_CYCLES; j++) begin
+        if (flood_plan[j] == FLOOD_FILLER) begin
+          push_tick(tick_word(KIND_VOL, 128 + filler, 24'($urandom_range(16384, 4194304))), -1, -1, -1, 1'b0,
+                    start + j);
+          filler++;
+        end else if (flood_plan[j] >= 0) begin
+          push_hold_tick(HOLD_SWEEP + flood_plan[j] / 2, flood_plan[j] % 2 == 1, start + j);
+        end
+      end
+      wait_ticks_sent();
+      wait_cycles(100);
+      apb_expect(REG_DROP_COUNT, 32'hFFFF_FFFF, 32'h0, "flood kept within the queue, DROP_COUNT");
+      check_hold_pairs(HOLD_SWEEP + FLOOD_PAIRS * flood, FLOOD_PAIRS,
+                       "rate tick behind a vol tick in a filling queue");
+    end
 
     // One tick per cycle into bank 0: the queue fills and ticks are dropped
     // A second tick for one option follows its first closely, so it finds that entry queued
