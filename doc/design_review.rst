@@ -154,3 +154,42 @@ Second review
      - Options 0 and 2,047 always produce a word. An unloaded one carries zero
        changes and the not-loaded flag.
      - races (options 0 and 2,047 unloaded throughout, so every walk checks the first and last flags on not-loaded words)
+
+Later findings
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 30 18
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - L1
+     - The RTL keeps a refresh entry queued until the function pipeline takes
+       it, one or two frames after its bank read, so contract patterns that
+       need 33 entries in an ideal queue fill 38. A 40-entry queue had two
+       entries of margin.
+     - medium
+     - The queue has 48 entries.
+     - contract (floods into bank 0 reach 43 of 48 with no drop) and the
+       replay of model/queue_bound.py's patterns
+   * - L2
+     - The top's own logic synthesizes to about 92,000 cells against the
+       plan's 17,000, mostly in the full-rate function pipeline and the
+       refresh queue with its per-bank buffers.
+     - medium
+     - None yet. The spot's two functions already share one evaluator. The
+       figure stands in signoff/pending.
+     - runs top-1 and top-3
+   * - L3
+     - Over the tiles and SRAMs, M6 is the top's only horizontal layer, and
+       each row carries the banks' 256-bit refresh words west and the
+       write-back word east beside the results and spot terms. The route
+       estimate overflows by 2,302 on M6.
+     - high
+     - Open. Each bank should keep the record fields that a refresh does not
+       change, so that only the changed fields cross the row.
+     - run top-3
