@@ -96,6 +96,6 @@ Python 3 with pytest.
 | flow/ | ORFS settings and the project's own Tcl stages |
 | scripts/ | flow helpers and the floorplan check |
 | signoff/ | sign-off configurations, locked limits and the pending list |
-| doc/ | specification, interface, design review |
+| doc/ | specification, interface, integration notes, design review |
 | runs/ | run table, run records and layout pictures |
 | tests/ | model tests, unit benches and the four-state check |
