@@ -47,7 +47,8 @@ RUN_GROUPS = (
 SATURATION_SPOTS = (0, 1, 21, 20, 16, 18, 17, 19)
 
 # Every address bit of a bank has two loaded options that differ in that bit alone
-WORK_ADDRESSES = (0, 1, 2, 3, 4, 5, 6, 7, 8, 16, 32, 64, 128, 77, 201, 250)
+# Address 254 is read at the end of a walk, while the next walk's spot terms arrive
+WORK_ADDRESSES = (0, 1, 2, 3, 4, 5, 6, 7, 8, 16, 32, 64, 128, 77, 201, 254)
 
 # Log discount arguments (Q5.19) whose product with log2 e has bits 18 to 7 all set, so
 # that the discounted strike depends on the low bits of the product
