@@ -28,6 +28,7 @@ scan flops in, with ideal clocks.
 | Spot tick to first change, idle block | at most 48 cycles | 43 cycles | bench `test=workload` |
 | Bit-exact against the reference model | every word | every word of nine runs | bench, all runs |
 | Mutants caught (top) | 26 of 30, 14 of 20 in control | 29 of 30, 16 of 20 | signoff mutants (ef42c0f) |
+| Mutants caught (tile, through the top's bench) | 26 of 30, 14 of 20 in control | 29 of 30, 18 of 20 | signoff mutants (d93abc4) |
 | Tile cells at first synthesis | about 28,000 | 28,824, now 25,124 | tile-1, tile-3 |
 | Top's own cells at first synthesis | about 17,000 | 85,796, now 92,117 (missed) | top-1, top-3 |
 | Tile setup WNS at placement | no worse than -50 ps | +113.9 ps | tile-3 |
@@ -54,7 +55,7 @@ so the top's timing is an estimate.
 
 Closed: the specification, interface and review documents, the bit-exact
 reference model and its tests, the full RTL of both levels at full size, the
-self-checking testbench (nine runs, all passing, 29 of 30 mutants caught), the
+self-checking testbench (nine runs, all passing, 29 of 30 mutants caught at each level), the
 four-state reset check, constraints for both modes, and the flow through
 detailed placement at both levels within the setup target.
 
