@@ -16,9 +16,12 @@ FORCE:
 .SECONDARY:
 .SECONDEXPANSION:
 
-# Every run is pinned to six threads so that results repeat exactly
+# Every run is pinned to its thread count so that results repeat exactly: six for the
+# tile and eight for the top, so that both fit the machine side by side
 NUM_CORES := 6
-OPENROAD := timeout 7200 openroad -exit -no_init -threads $(NUM_CORES)
+THREADS_grk_tile := 6
+THREADS_grk_top := 8
+OPENROAD = timeout 7200 openroad -exit -no_init -threads $(or $(THREADS_$*),$(NUM_CORES))
 OPENROAD_PYTHON := timeout 600 openroad -python -exit -no_init -threads $(NUM_CORES)
 
 RTL_FIRST := rtl/grk_pkg.sv rtl/grk_coeff_pkg.sv
@@ -36,7 +39,7 @@ DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 ORFS_RESULTS = $(BUILD)/$(1)/orfs/results/asap7/$(1)/base
 ORFS_REPORTS = $(BUILD)/$(1)/orfs/reports/asap7/$(1)/base
 
-stage_env = LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) NUM_CORES=$(NUM_CORES)
+stage_env = LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) NUM_CORES=$(THREADS_$(1))
 
 synth-tile: $(BUILD)/grk_tile/1_synth.v
 place-tile: $(BUILD)/grk_tile/6_dplace.odb
@@ -65,6 +68,7 @@ LEVEL_INPUTS_grk_tile :=
 TILE_VIEWS := $(foreach corner,slow typical fast,$(BUILD)/grk_tile/abstract/grk_tile_$(corner).lib)
 LEVEL_INPUTS_grk_top := $(BUILD)/grk_tile/abstract/grk_tile.lef $(TILE_VIEWS)
 STAGE_COMMON := flow/common.tcl flow/$$*/config.mk constraints/$$*.func.sdc constraints/$$*.sdc
+CLOCKED_COMMON := $(STAGE_COMMON) flow/clocked.tcl flow/$$*/route.mk
 
 $(BUILD)/%/stamps/2_floorplan: $(BUILD)/%/1_synth.v flow/$$*/floorplan.tcl $(STAGE_COMMON) $$(LEVEL_INPUTS_$$*) FORCE
 	@$(PYTHON) scripts/stamp.py $@ $(filter-out FORCE,$^)
@@ -96,8 +100,63 @@ $(BUILD)/%/5_gplace.odb: $(BUILD)/%/stamps/5_gplace
 $(BUILD)/%/6_dplace.odb: $(BUILD)/%/stamps/6_dplace
 	$(call stage_env,$*) $(OPENROAD) flow/detail_place.tcl 2>&1 | tee $(BUILD)/$*/6_dplace.log
 
-# Tile abstract for the top: LEF, and one Liberty view a corner, each in its own session
-$(BUILD)/grk_tile/stamps/abstract: $(BUILD)/grk_tile/6_dplace.odb flow/abstract.tcl flow/common.tcl FORCE
+# Clock tree, global route, detailed route and fill
+$(BUILD)/%/stamps/7_cts: $(BUILD)/%/6_dplace.odb flow/cts.tcl $(CLOCKED_COMMON) FORCE
+	@$(PYTHON) scripts/stamp.py $@ $(filter-out FORCE,$^)
+
+$(BUILD)/%/stamps/8_groute: $(BUILD)/%/7_cts.odb flow/global_route.tcl $(CLOCKED_COMMON) FORCE
+	@$(PYTHON) scripts/stamp.py $@ $(filter-out FORCE,$^)
+
+$(BUILD)/%/stamps/9_droute: $(BUILD)/%/8_groute.odb flow/detail_route.tcl $(CLOCKED_COMMON) FORCE
+	@$(PYTHON) scripts/stamp.py $@ $(filter-out FORCE,$^)
+
+$(BUILD)/%/stamps/final: $(BUILD)/%/9_droute.odb flow/finish.tcl $(CLOCKED_COMMON) FORCE
+	@$(PYTHON) scripts/stamp.py $@ $(filter-out FORCE,$^)
+
+$(BUILD)/%/7_cts.odb: $(BUILD)/%/stamps/7_cts
+	$(call stage_env,$*) $(OPENROAD) flow/cts.tcl 2>&1 | tee $(BUILD)/$*/7_cts.log
+
+$(BUILD)/%/8_groute.odb: $(BUILD)/%/stamps/8_groute
+	$(call stage_env,$*) $(OPENROAD) flow/global_route.tcl 2>&1 | tee $(BUILD)/$*/8_groute.log
+
+$(BUILD)/%/9_droute.odb: $(BUILD)/%/stamps/9_droute
+	$(call stage_env,$*) timeout 14400 openroad -exit -no_init -threads $(THREADS_$*) flow/detail_route.tcl 2>&1 | tee $(BUILD)/$*/9_droute.log
+
+$(BUILD)/%/final.odb: $(BUILD)/%/stamps/final
+	$(call stage_env,$*) $(OPENROAD) flow/finish.tcl 2>&1 | tee $(BUILD)/$*/final.log
+
+# GDS: KLayout streams the final DEF with the cells' GDS (and at the top the tile's).
+# The SRAM models have no layout, so their cells may stay empty.
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+CELL_LEFS := $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+CELL_GDS := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
+MACRO_LEFS_grk_tile :=
+MACRO_LEFS_grk_top := $(PLATFORM_DIR)/lef/fakeram7_256x256.lef $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(abspath $(BUILD)/grk_tile/abstract/grk_tile.lef)
+MACRO_GDS_grk_tile :=
+MACRO_GDS_grk_top := $(abspath $(BUILD)/grk_tile/final.gds)
+
+$(BUILD)/%/final.gds: $(BUILD)/%/final.odb $$(MACRO_GDS_$$*)
+	mkdir -p $(BUILD)/$*/gds
+	cp $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(BUILD)/$*/gds/klayout_tech.lef
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  --output $(BUILD)/$*/gds/klayout.lyt --lef-files $(BUILD)/$*/gds/klayout_tech.lef $(CELL_LEFS) $(MACRO_LEFS_$*) \
+	  --reference-dir $(BUILD)/$* --map-files $(wildcard $(PLATFORM_DIR)/*map)
+	GDS_ALLOW_EMPTY='fakeram.*' timeout 3600 klayout -zz -rd design_name=$* -rd in_def=$(BUILD)/$*/final.def \
+	  -rd in_files="$(CELL_GDS) $(MACRO_GDS_$*)" -rd seal_file="" -rd out_file=$(BUILD)/$*/final.tmp.gds \
+	  -rd tech_file=$(BUILD)/$*/gds/klayout.lyt -rd layer_map= \
+	  -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(BUILD)/$*/gds.log
+	! grep -q "ERROR\|\[WARNING\].*not found" $(BUILD)/$*/gds.log
+	mv $(BUILD)/$*/final.tmp.gds $@
+
+.PHONY: route-tile gds-tile route-top gds-top
+route-tile: $(BUILD)/grk_tile/final.odb
+gds-tile: $(BUILD)/grk_tile/final.gds
+route-top: $(BUILD)/grk_top/final.odb
+gds-top: $(BUILD)/grk_top/final.gds
+
+# Abstract of a routed level: LEF, and one Liberty view a corner, each in its own session.
+# The top floorplan reads the tile's.
+$(BUILD)/%/stamps/abstract: $(BUILD)/%/final.odb flow/abstract.tcl flow/common.tcl FORCE
 	@$(PYTHON) scripts/stamp.py $@ $(filter-out FORCE,$^)
 
 $(BUILD)/grk_tile/abstract/grk_tile.lef: $(BUILD)/grk_tile/stamps/abstract
@@ -106,7 +165,32 @@ $(BUILD)/grk_tile/abstract/grk_tile.lef: $(BUILD)/grk_tile/stamps/abstract
 	  $(call stage_env,grk_tile) ABSTRACT_VIEW=$$view $(OPENROAD) flow/abstract.tcl 2>&1 | tee $(@D)/$$view.log; \
 	done
 
+$(BUILD)/grk_top/abstract/grk_top.lef: $(BUILD)/grk_top/stamps/abstract
+	mkdir -p $(@D)
+	for view in lef slow typical fast; do \
+	  $(call stage_env,grk_top) ABSTRACT_VIEW=$$view $(OPENROAD) flow/abstract.tcl 2>&1 | tee $(@D)/$$view.log; \
+	done
+
 $(TILE_VIEWS): $(BUILD)/grk_tile/abstract/grk_tile.lef
+
+# Hand-off views of a routed level: GDS, LEF, netlist, SPEF, SDC by mode with the budgets
+# resolved on the built tree, and Liberty at SS and FF
+.PHONY: views-tile views-top
+views-tile: $(BUILD)/grk_tile/views/done
+views-top: $(BUILD)/grk_top/views/done
+
+$(BUILD)/%/views/done: $(BUILD)/%/final.gds $(BUILD)/%/abstract/$$*.lef flow/write_sdc.tcl
+	mkdir -p $(@D)
+	cp $(BUILD)/$*/final.gds $(@D)/$*.gds
+	cp $(BUILD)/$*/abstract/$*.lef $(@D)/$*.lef
+	cp $(BUILD)/$*/final.v $(@D)/$*.v
+	cp $(BUILD)/$*/final.spef $(@D)/$*.spef
+	cp $(BUILD)/$*/abstract/$*_slow.lib $(@D)/$*_ss.lib
+	cp $(BUILD)/$*/abstract/$*_fast.lib $(@D)/$*_ff.lib
+	for mode in func shift; do \
+	  $(call stage_env,$*) SDC_MODE=$$mode SDC_OUT=$(@D)/$*.$$mode.sdc $(OPENROAD) flow/write_sdc.tcl 2>&1 | tee $(@D)/sdc_$$mode.log; \
+	done
+	touch $@
 
 # Early sign-off of constraints and taps on the placed databases
 early: $(BUILD)/grk_tile/6_dplace.odb $(BUILD)/grk_top/6_dplace.odb
@@ -121,6 +205,45 @@ check-floorplan: $(BUILD)/grk_tile/6_dplace.odb $(BUILD)/grk_top/6_dplace.odb
 	if $(OPENROAD_PYTHON) scripts/check_floorplan.py grk_tile tests/cases/bad_floorplan/grk_tile.def \
 	  --config tests/cases/bad_floorplan/config.mk | tee $(BUILD)/bad_floorplan.log; then false; fi
 	grep -q "FLOORPLAN FAIL .* findings in tests/cases/bad_floorplan" $(BUILD)/bad_floorplan.log
+	grep -q "FLOORPLAN FAIL vt: " $(BUILD)/bad_floorplan.log
+	if $(OPENROAD_PYTHON) scripts/check_floorplan.py grk_top tests/cases/bad_channels/grk_top.def \
+	  --config tests/cases/bad_floorplan/config.mk --lef tests/cases/bad_channels/grk_tile.lef | tee $(BUILD)/bad_channels.log; then false; fi
+	grep -q "FLOORPLAN FAIL channels: 20.0 um north" $(BUILD)/bad_channels.log
+
+# Sign-off of both routed levels, the tile first, since the top's check of levels reads
+# the tile's run. RECORD=--record renews runs/signoff.csv.
+.PHONY: signoff signoff-tile signoff-top flat-timing bumps
+SIGNOFF_FULL := timeout 14400 signoff run -j 8
+
+signoff-tile: $(BUILD)/grk_tile/final.gds $(BUILD)/grk_tile/views/done
+	$(SIGNOFF_FULL) signoff/grk_tile.toml $(RECORD) --out $(BUILD)/signoff/grk_tile
+
+signoff-top: $(BUILD)/grk_top/final.gds $(BUILD)/grk_top/views/done
+	$(SIGNOFF_FULL) signoff/grk_top.toml $(RECORD) --out $(BUILD)/signoff/grk_top
+
+# Flat timing of the whole block from both runs' netlists and parasitics
+FLAT_CASES := func.slow func.fast shift.slow shift.fast
+flat-timing:
+	mkdir -p $(BUILD)/flat
+	for case in $(FLAT_CASES); do \
+	  FLAT_MODE=$${case%.*} FLAT_CORNER=$${case#*.} FLAT_TOP=$(BUILD)/signoff/grk_top FLAT_TILE=$(BUILD)/signoff/grk_tile \
+	  FLAT_OUT=$(BUILD)/flat/$$case.figures timeout 3600 sta -no_init -exit scripts/flat_timing.tcl 2>&1 | tee $(BUILD)/flat/$$case.log; \
+	  grep -q "^FLAT " $(BUILD)/flat/$$case.log; \
+	done
+	$(PYTHON) scripts/compare_flat.py $(BUILD)/flat $(BUILD)/signoff/grk_top/report.json
+
+# The top's supply feed points, from the routed grid
+bumps: $(BUILD)/grk_top/final.odb
+	$(OPENROAD_PYTHON) scripts/bump_sources.py $< signoff/grk_top.bumps.toml
+
+# Every level from a clean checkout to GDS, both sign-off runs and the project's own checks
+signoff: signoff-tile signoff-top check-final scan-shift-tile scan-shift-top scan-shift-bad flat-timing
+
+# The same targets on both routed levels, with SLVT share, channels and routing layers
+.PHONY: check-final
+check-final: $(BUILD)/grk_tile/final.odb $(BUILD)/grk_top/final.odb
+	$(OPENROAD_PYTHON) scripts/check_floorplan.py grk_tile $(BUILD)/grk_tile/final.odb --chains $(BUILD)/grk_tile/scan_chains.txt
+	$(OPENROAD_PYTHON) scripts/check_floorplan.py grk_top $(BUILD)/grk_top/final.odb --chains $(BUILD)/grk_top/scan_chains.txt
 
 # CI: the tile through global placement, held to its constraints, macros and supplies
 ci-flow: $(BUILD)/grk_tile/5_gplace.odb
@@ -173,7 +296,14 @@ check-floorplan-ci: $(BUILD)/grk_tile/5_gplace.odb
 	if $(OPENROAD_PYTHON) scripts/check_floorplan.py grk_tile tests/cases/bad_floorplan/grk_tile.def \
 	  --config tests/cases/bad_floorplan/config.mk | tee $(BUILD)/bad_floorplan.log; then false; fi
 	grep -q "FLOORPLAN FAIL .* findings in tests/cases/bad_floorplan" $(BUILD)/bad_floorplan.log
+	grep -q "FLOORPLAN FAIL vt: " $(BUILD)/bad_floorplan.log
+	if $(OPENROAD_PYTHON) scripts/check_floorplan.py grk_top tests/cases/bad_channels/grk_top.def \
+	  --config tests/cases/bad_floorplan/config.mk --lef tests/cases/bad_channels/grk_tile.lef | tee $(BUILD)/bad_channels.log; then false; fi
+	grep -q "FLOORPLAN FAIL channels: 20.0 um north" $(BUILD)/bad_channels.log
 
 # The README's small picture of the placed top
 runs/grk_top_placed_small.png: runs/grk_top_placed.png
 	convert $< -resize 400x400 $@
+
+# Own checks kept in files of their own
+-include $(sort $(wildcard mk/*.mk))

@@ -23,6 +23,7 @@ TARGETS = {
     "grk_tile": {"max_layer": "M5", "chains": 2, "height": 84.0, "aspect": 1.25,
                  "utilization": 58.0, "clocks": {"clk_core"}},
     "grk_top": {"max_layer": "M7", "chains": 17, "die": (360.0, 384.0), "keepout": 30.0,
+                "channel": 12.0,
                 "clocks": {"clk_core", "pclk"}},
 }
 
@@ -47,7 +48,7 @@ def read_settings(path):
     return settings
 
 
-def load(path):
+def load(path, extra_lefs=()):
     db = odb.dbDatabase.create()
     if path.endswith(".odb"):
         odb.read_db(db, path)
@@ -55,6 +56,8 @@ def load(path):
         odb.read_lef(db, os.path.join(PLATFORM, "lef", "asap7_tech_1x_201209.lef"))
         for vt in ("L", "SL"):
             odb.read_lef(db, os.path.join(PLATFORM, "lef", f"asap7sc7p5t_28_{vt}_1x_220121a.lef"))
+        for lef in extra_lefs:
+            odb.read_lef(db, lef)
         odb.read_def(db.getTech(), path)
     chip = db.getChip()
     if chip is None or chip.getBlock() is None:
@@ -126,6 +129,41 @@ def check_utilization(level, block):
         fail(f"utilization: {utilization:.1f}% is outside 55 to 80% for a tile sized at 58%")
     if free > 80.0:
         fail(f"utilization: cells fill {free:.1f}% of the free area")
+
+
+def check_threshold_voltages(block):
+    cells = 0
+    slvt = 0
+    for inst in block.getInsts():
+        master = inst.getMaster()
+        if master.isBlock() or master.getName().startswith(("FILLER", "DECAP", "TAPCELL")):
+            continue
+        cells += 1
+        if master.getName().endswith("_SL"):
+            slvt += 1
+    share = 100.0 * slvt / max(cells, 1)
+    print(f"threshold voltages: {slvt} of {cells} cells SLVT, {share:.1f}%")
+    if share > 35.0:
+        fail(f"vt: {share:.1f}% of cells are SLVT, above 35%")
+
+
+# Tiles stand in rows and columns, so each tile's nearest neighbour to the east and to
+# the north sets the width of the channel between them
+def check_channels(block, widest):
+    dbu = block.getDbUnitsPerMicron()
+    tiles = [inst.getBBox() for inst in block.getInsts() if inst.getMaster().getName() == "grk_tile"]
+    for box in tiles:
+        east = [other.xMin() - box.xMax() for other in tiles
+                if other.xMin() >= box.xMax() and other.yMin() < box.yMax() and other.yMax() > box.yMin()]
+        north = [other.yMin() - box.yMax() for other in tiles
+                 if other.yMin() >= box.yMax() and other.xMin() < box.xMax() and other.xMax() > box.xMin()]
+        for gap in [min(east)] if east else []:
+            if gap / dbu > widest:
+                fail(f"channels: {gap / dbu:.1f} um east of the tile at ({box.xMin() / dbu:.1f}, {box.yMin() / dbu:.1f}), above {widest:.0f}")
+        for gap in [min(north)] if north else []:
+            if gap / dbu > widest:
+                fail(f"channels: {gap / dbu:.1f} um north of the tile at ({box.xMin() / dbu:.1f}, {box.yMin() / dbu:.1f}), above {widest:.0f}")
+    print(f"channels: {len(tiles)} tiles")
 
 
 def side_of(block, bterm):
@@ -337,20 +375,23 @@ def main():
     parser.add_argument("database", help="placed .odb, or a .def")
     parser.add_argument("--config", help="flow settings; default flow/LEVEL/config.mk")
     parser.add_argument("--chains", help="chain file; default scan_chains.txt beside the database")
+    parser.add_argument("--lef", action="append", default=[], help="macro LEF for a .def")
     args = parser.parse_args()
 
     settings = read_settings(args.config or f"flow/{args.level}/config.mk")
     chain_path = args.chains or os.path.join(os.path.dirname(args.database), "scan_chains.txt")
-    _, block = load(args.database)
+    _, block = load(args.database, args.lef)
     max_layer = TARGETS[args.level]["max_layer"]
 
     check_settings(args.level, settings)
     check_outline(args.level, block)
     check_utilization(args.level, block)
     check_pins(args.level, block, max_layer)
+    check_threshold_voltages(block)
     if args.level == "grk_top":
         check_keepout(block)
         check_macros(block)
+        check_channels(block, TARGETS["grk_top"]["channel"])
     check_scan(args.level, block, chain_path)
     check_wires(block, max_layer)
 

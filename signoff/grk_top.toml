@@ -1,4 +1,4 @@
-include = "signoff/grk_top.limits.toml"
+include = ["signoff/grk_top.limits.toml", "signoff/grk_top.bumps.toml"]
 design = "design.json"
 patience = 4
 

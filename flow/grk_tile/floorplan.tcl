@@ -35,9 +35,10 @@ foreach {cell port} {TIELOx1_ASAP7_75t_L L TIEHIx1_ASAP7_75t_L H} {
   repair_tie_fanout -separation 0 $library/$cell/$port
 }
 
-# Clock pin at the middle of the south edge, where the top's trunk ends
+# Clock pin at the middle of the south edge, where the top's trunk ends. The location
+# is the pin's centre, so it sits half its length above the edge.
 set middle [expr {round(($width / 2 - 0.012) / 0.048) * 0.048 + 0.012}]
-place_pin -pin_name clk_core -layer M5 -location "$middle 0" -pin_size {0.024 0.192}
+place_pin -pin_name clk_core -layer M5 -location "$middle 0.096" -pin_size {0.024 0.192}
 
 # Taps
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L

@@ -6,8 +6,8 @@ UNITS DISTANCE MICRONS 1000 ;
 DIEAREA ( 0 0 ) ( 200016 84000 ) ;
 ROW ROW_0 asap7sc7p5t 0 540 FS DO 3704 BY 1 STEP 54 0 ;
 COMPONENTS 2 ;
-    - first_reg DFFHQNx1_ASAP7_75t_L + PLACED ( 10044 540 ) FS ;
-    - second_reg DFFHQNx1_ASAP7_75t_L + PLACED ( 20034 540 ) FS ;
+    - first_reg DFFHQNx1_ASAP7_75t_SL + PLACED ( 10044 540 ) FS ;
+    - second_reg DFFHQNx1_ASAP7_75t_SL + PLACED ( 20034 540 ) FS ;
 END COMPONENTS
 PINS 3 ;
     - clk_core + NET clk_core + DIRECTION INPUT + USE SIGNAL

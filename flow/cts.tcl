@@ -1,0 +1,99 @@
+# Clock tree, then setup and hold repair against the built tree
+#
+# The tree runs on M5 with BUFx12 at the root, and its leaf clusters stay under the
+# fanout limit of 24. At the top the SRAM clock pins are taken off the net while the
+# tree is built, since the builder puts them on a macro tree of their own that arrives
+# long before the registers; they are hung back on the register tree's nearest leaf
+# buffers afterwards.
+#
+# Scan enable is held at 0 by the functional SDC. We lift it for hold repair, so that
+# the shift paths from each flop to the next get their hold buffers too.
+
+source flow/clocked.tcl
+read_timing_views slow
+read_db $build/6_dplace.odb
+read_sdc constraints/$level.func.sdc
+source $platform/setRC.tcl
+set_clock_wires
+bar_cells
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# SRAM clock pins, taken off while the tree is built
+set sram_clock_pins {}
+foreach inst [$block getInsts] {
+  if {[string match fakeram* [[$inst getMaster] getName]]} {
+    set iterm [$inst findITerm clk]
+    lappend sram_clock_pins [list $iterm [[$iterm getNet] getName]]
+    $iterm disconnect
+  }
+}
+puts "Clock tree: [llength $sram_clock_pins] SRAM clock pins held off the tree"
+
+set cluster_size $::env(CTS_CLUSTER_SIZE)
+set cluster_diameter $::env(CTS_CLUSTER_DIAMETER)
+set_routing_layers -clock M4-M5 -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L \
+  -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
+  -sink_clustering_enable -sink_clustering_size $cluster_size \
+  -sink_clustering_max_diameter $cluster_diameter \
+  -repair_clock_nets
+
+# Each SRAM clock pin joins the nearest leaf net of its own clock's register tree, and the
+# long leaf wires that this leaves get their buffers
+if {[llength $sram_clock_pins] > 0} {
+  foreach entry $sram_clock_pins {
+    lassign $entry iterm net_name
+    set pin_box [$iterm getBBox]
+    set px [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+    set py [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+    set best ""
+    set best_distance 1e18
+    foreach inst [$block getInsts] {
+      set name [$inst getName]
+      if {![string match clkbuf_leaf_* $name] || ![regexp {^clkbuf_leaf_\d+_(.*)$} $name -> root] || $root ne $net_name} continue
+      lassign [$inst getLocation] lx ly
+      set distance [expr {abs($lx - $px) + abs($ly - $py)}]
+      if {$distance < $best_distance} {
+        set best $inst
+        set best_distance $distance
+      }
+    }
+    if {$best eq ""} {
+      error "clock tree: no leaf buffer of $net_name for [[$iterm getInst] getName]"
+    }
+    $iterm connect [[$best findITerm Y] getNet]
+    puts [format "Clock tree: %s clk on %s, %.1f um away" [[$iterm getInst] getName] [[[$best findITerm Y] getNet] getName] [expr {$best_distance / double($dbu)}]]
+  }
+  estimate_parasitics -placement
+  repair_clock_nets
+}
+
+# The port budgets follow the built tree
+set ::clock_tree_built 1
+read_sdc constraints/$level.func.sdc
+set_propagated_clock [all_clocks]
+set_clock_wires
+estimate_parasitics -placement
+detailed_placement
+
+report_clock_skew
+report_checks -path_delay max -format end -group_path_count 10
+report_checks -path_delay min -format end -group_path_count 10
+
+# Setup, then hold with the scan enable free
+repair_timing -setup -repair_tns 100 -setup_margin $::env(SETUP_MARGIN_PS) -verbose
+unset_case_analysis [get_ports scan_en]
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -verbose
+set_case_analysis 0 [get_ports scan_en]
+detailed_placement
+check_placement -verbose
+global_connect
+
+estimate_parasitics -placement
+report_clock_skew
+report_checks -path_delay max -fields {slew cap fanout} -digits 1
+report_checks -path_delay min -digits 1
+report_figures 7_cts
+save_stage 7_cts

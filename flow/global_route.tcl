@@ -1,0 +1,47 @@
+# Global route, with design and timing repair on its parasitics and antenna repair
+#
+# Each repair moves cells, so the moved nets are routed again incrementally after each
+# legalisation.
+
+source flow/clocked.tcl
+load_clocked_stage 7_cts
+bar_cells
+
+set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) $::env(ROUTE_ADJUSTMENT)
+if {[info exists ::env(ROUTE_ADJUSTMENT_UPPER)]} {
+  set_global_routing_layer_adjustment M6-$::env(MAX_ROUTING_LAYER) $::env(ROUTE_ADJUSTMENT_UPPER)
+}
+set_routing_layers -clock M4-$::env(MAX_ROUTING_LAYER) -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+
+pin_access
+global_route -congestion_iterations $::env(ROUTE_ITERATIONS) -congestion_report_file $build/8_groute_congestion.rpt -verbose
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
+
+# Repair on global-route parasitics, each followed by an incremental route
+repair_design
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $build/8_groute_congestion_design.rpt
+
+estimate_parasitics -global_routing
+repair_timing -setup -repair_tns 100 -setup_margin $::env(SETUP_MARGIN_PS) -verbose
+unset_case_analysis [get_ports scan_en]
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -verbose
+set_case_analysis 0 [get_ports scan_en]
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $build/8_groute_congestion_timing.rpt
+
+# Antennas
+repair_antennas -iterations 5 -ratio_margin 30
+check_placement -verbose
+check_antennas -report_file $build/8_groute_antennas.rpt
+
+global_connect
+estimate_parasitics -global_routing
+report_checks -path_delay max -fields {slew cap fanout} -digits 1
+report_checks -path_delay min -digits 1
+report_figures 8_groute
+save_stage 8_groute

@@ -1,0 +1,14 @@
+# grk_tile, settings of the stages from the clock tree on
+
+# Leaf clusters stay under the fanout limit of 24
+export CTS_CLUSTER_SIZE = 20
+export CTS_CLUSTER_DIAMETER = 40
+
+# Timing repair after the tree: setup to 10 ps, hold to 15 ps, since hold inside a
+# block reads a few ps worse in flat timing than alone
+export SETUP_MARGIN_PS = 10
+export HOLD_MARGIN_PS = 15
+
+# Global route capacity kept back on every layer for the detailed router
+export ROUTE_ADJUSTMENT = 0.25
+export ROUTE_ITERATIONS = 30

@@ -1,0 +1,17 @@
+# grk_top, settings of the stages from the clock tree on
+
+# Leaf clusters stay under the fanout limit of 24
+export CTS_CLUSTER_SIZE = 20
+export CTS_CLUSTER_DIAMETER = 40
+
+# Timing repair after the tree
+export SETUP_MARGIN_PS = 0
+export HOLD_MARGIN_PS = 10
+
+# Global route capacity kept back on every layer for the detailed router
+export ROUTE_ADJUSTMENT = 0.25
+
+# Over the tiles and SRAMs M6 is the only horizontal layer, and the detailed router
+# needs little slack on M6 and M7, which carry no cell pins
+export ROUTE_ADJUSTMENT_UPPER = 0.10
+export ROUTE_ITERATIONS = 15

@@ -1,0 +1,108 @@
+# Flat timing of the whole block: the top's and the tiles' routed netlists, each copy with
+# its own extracted parasitics, at one corner in one mode
+#
+# sta scripts/flat_timing.tcl with FLAT_CORNER (slow or fast), FLAT_MODE (func or shift),
+# FLAT_TOP and FLAT_TILE (the sign-off output folders of each level) and FLAT_OUT.
+
+set corner $::env(FLAT_CORNER)
+set mode $::env(FLAT_MODE)
+set top_run $::env(FLAT_TOP)
+set tile_run $::env(FLAT_TILE)
+set out $::env(FLAT_OUT)
+set platform $::env(FLOW_HOME)/platforms/asap7
+set kit_corner [dict get {slow SS fast FF} $corner]
+
+# Cells, then the SRAMs' typical view
+source $platform/liberty_suppressions.tcl
+foreach vt {LVT SLVT} {
+  foreach path [lsort [glob $platform/lib/NLDM/asap7sc7p5t_*_${vt}_${kit_corner}_nldm_2*.lib*]] {
+    read_liberty $path
+  }
+}
+read_liberty $platform/lib/NLDM/fakeram7_256x256.lib
+read_liberty $platform/lib/NLDM/fakeram_256x128.lib
+
+read_verilog $tile_run/layout/final.v
+read_verilog $top_run/layout/final.v
+link_design grk_top
+
+proc spef_of {run corner} {
+  set found [glob -nocomplain $run/parasitics/*$corner*.spef]
+  if {[llength $found] != 1} {
+    error "flat_timing: expected one $corner SPEF in $run/parasitics, found [llength $found]"
+  }
+  return [lindex $found 0]
+}
+read_spef [spef_of $top_run $corner]
+for {set tile 0} {$tile < 8} {incr tile} {
+  read_spef -path u_tile$tile [spef_of $tile_run $corner]
+}
+
+set ::clock_tree_built 1
+read_sdc constraints/grk_top.$mode.sdc
+set_propagated_clock [all_clocks]
+
+set setup [sta::worst_slack_cmd max]
+set hold [sta::worst_slack_cmd min]
+set handle [open $out w]
+puts $handle "corner $corner"
+puts $handle "mode $mode"
+puts $handle [format "setup_slack_ns %.4f" [expr {$setup * 1e9}]]
+puts $handle [format "hold_slack_ns %.4f" [expr {$hold * 1e9}]]
+close $handle
+puts [format "FLAT %s %s setup %.1f ps hold %.1f ps" $mode $corner [expr {$setup * 1e12}] [expr {$hold * 1e12}]]
+
+# Clock arrival at the registers on each side of the ports and of the tile boundary
+set latencies [dict get [::clock_arrival::latencies] clk_core]
+proc clock_pins_of {pins} {
+  global latencies
+  set found {}
+  foreach pin $pins {
+    set inst [get_full_name [get_cells -of_objects $pin]]
+    foreach candidate [list $inst/CLK $inst/clk] {
+      foreach key [dict keys $latencies] {
+        if {[get_full_name $key] eq $candidate} {
+          dict set found $candidate [dict get $latencies $key]
+        }
+      }
+    }
+  }
+  return $found
+}
+proc arrival_summary {label pins} {
+  set times {}
+  dict for {pin corners} [clock_pins_of $pins] {
+    dict for {corner time} $corners { lappend times [expr {$time * 1e12}] }
+  }
+  if {![llength $times]} {
+    error "flat_timing: no clocked register for $label"
+  }
+  set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+  puts [format "ARRIVAL %-28s registers %5d  mean %6.1f  min %6.1f  max %6.1f ps" $label [llength $times] \
+    $mean [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]]
+  return $mean
+}
+set handle [open $out a]
+arrival_summary "top tick inputs" [all_fanout -from [get_ports tick_*] -endpoints_only -flat]
+arrival_summary "top greek outputs" [all_fanin -to [get_ports greek*] -startpoints_only -flat]
+set widest 0.0
+for {set tile 0} {$tile < 8} {incr tile} {
+  set inputs [get_pins u_tile$tile/rec_data* u_tile$tile/spot_data*]
+  set outputs [get_pins u_tile$tile/res_data*]
+  set inside_in [arrival_summary "u_tile$tile input registers" [all_fanout -from $inputs -endpoints_only -flat]]
+  set outside_in [arrival_summary "top registers into u_tile$tile" [all_fanin -to $inputs -startpoints_only -flat]]
+  set inside_out [arrival_summary "u_tile$tile output registers" [all_fanin -to $outputs -startpoints_only -flat]]
+  set outside_out [arrival_summary "top registers from u_tile$tile" [all_fanout -from $outputs -endpoints_only -flat]]
+  set skew_in [expr {$inside_in - $outside_in}]
+  set skew_out [expr {$inside_out - $outside_out}]
+  puts [format "BOUNDARY u_tile%d inputs %+6.1f ps, outputs %+6.1f ps (tile side minus top side)" $tile $skew_in $skew_out]
+  set widest [expr {max($widest, abs($skew_in), abs($skew_out))}]
+}
+puts $handle [format "boundary_skew_ps %.1f" $widest]
+close $handle
+
+report_checks -path_delay max -group_path_count 10 -format end
+report_checks -path_delay min -group_path_count 10 -format end
+report_checks -path_delay max -digits 1
+report_checks -path_delay min -digits 1
+report_tns
