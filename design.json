@@ -81,7 +81,8 @@
       "+test=table",
       "+test=saturation",
       "+test=contract",
-      "+test=races"
+      "+test=races",
+      "+test=test_mode"
     ]
   },
   "spec": "doc/spec.rst",

@@ -11,7 +11,7 @@ HERE = os.path.dirname(os.path.abspath(__file__))
 sys.path.insert(0, os.path.join(HERE, "..", "model"))
 import grk_model as m  # noqa: E402
 
-SLOTS = 225
+SLOTS = 226
 VERSIONS = 8
 SPOTS = 24
 
@@ -27,11 +27,11 @@ GROUPS = (
     ("reset", 128, 16),
     ("reload", 144, 16),
     ("inflight", 160, 16),
-    ("saturate", 176, 12),
-    ("table", 188, 8),
-    ("clear", 196, 24),
-    ("sweep", 220, 2),
-    ("exponent", 222, 3),
+    ("saturate", 176, 13),
+    ("table", 189, 8),
+    ("clear", 197, 24),
+    ("sweep", 221, 2),
+    ("exponent", 223, 3),
 )
 
 # Groups that one run loads together
@@ -235,6 +235,10 @@ def build_saturation():
     add_slot("saturate", 1310, [(EVENT_LOAD, staged(1.0, 16.0, 4.0, 0.25, True))])
     add_slot("saturate", 1311, [(EVENT_LOAD, staged(60.0, 0.25, 0.25, 0.01, True))])
 
+    # strike below the supported range, so x = ln S - ln K saturates at the top spots.
+    # Vol 2 over four years keeps d1 near 4, where the saturated x still shows in delta and vega.
+    add_slot("saturate", 1312, [(EVENT_LOAD, staged(0.5, 4.0, 2.0, 0.0, False))])
+
 
 def spot_values():
     values = [q(100.0, 12), q(100.01, 12)]
@@ -290,9 +294,14 @@ def check_layout():
     assert m.pack_tick(2, 5, -1) == (2 << 62) | (5 << 32) | 0xFFFFFF
 
 
+def x_saturates(spot, record):
+    _, ln_s, _ = m.spot_terms(spot)
+    return m.add(ln_s, 20, -field(record, "log_strike"), 20, 20)[1]
+
+
 def check_saturation(spots, records):
-    """The saturation run must set the reachable flags, and the small move
-    must show in delta."""
+    """The saturation run must set the reachable flags, saturate x at least
+    once, and show the small move in delta."""
     group = [i for i, s in enumerate(slots) if s[0] == "saturate"]
     seen_greek = [False] * 5
     seen_change = [False] * 5
@@ -308,6 +317,7 @@ def check_saturation(spots, records):
                 seen_change[g] |= change_sat
             priors[i] = greeks
     assert seen_greek[2] and seen_greek[3] and seen_change[3], (seen_greek, seen_change)
+    assert any(x_saturates(spots[spot_id], records[i][0]) for spot_id in SATURATION_SPOTS for i in group)
     small = records[group[0]][0]
     before, _ = m.tile_greeks(m.spot_terms(spots[0]), small)
     after, _ = m.tile_greeks(m.spot_terms(spots[1]), small)

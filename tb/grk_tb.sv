@@ -48,6 +48,7 @@ module grk_tb;
   // Design
   logic rst_core_n;
   logic presetn;
+  logic test_mode;
   logic tick_valid;
   logic [63:0] tick_data;
   logic apb_psel;
@@ -86,7 +87,7 @@ module grk_tb;
     .apb_pready(apb_pready),
     .apb_pslverr(apb_pslverr),
     .scan_en(1'b0),
-    .test_mode(1'b0),
+    .test_mode(test_mode),
     .scan_in(17'd0),
     .scan_out(scan_out)
   );
@@ -2319,6 +2320,61 @@ module grk_tb;
     expect_walk_count("races, WALK_COUNT");
   endtask
 
+  // Scan test mode with scan_en low, where both reset pins bypass their synchronisers
+
+  task automatic test_test_mode();
+    bit error;
+    bit aborted;
+    int p;
+
+    bring_up();
+    random_idle_data = 1'b1;
+    track_and_load(GROUP_TABLE, 0, GROUP_COUNT[GROUP_TABLE]);
+    for (int i = 0; i < GROUP_COUNT[GROUP_TABLE]; i++) begin
+      p = GROUP_BASE[GROUP_TABLE] + i;
+      check_record(option_of(p), record_of(p, 0), "load in test mode");
+    end
+    set_walk_enable(1'b1);
+    probe(SPOT_WALK_FIRST, 0);
+
+    // Vol ticks through the refresh
+    for (int i = 0; i < GROUP_COUNT[GROUP_TABLE]; i++) begin
+      push_version(GROUP_BASE[GROUP_TABLE] + i, cyc + 4 * i);
+    end
+    final_walk(SPOT_WALK_FIRST + 1);
+
+    // Core reset at its minimum length, with a read-back refused during it
+    @(posedge clk_core);
+    #(core_period_ns * 0.3);
+    core_reset_assert();
+    wait_pclk(4);
+    apb_expect(REG_STATUS, 32'h2, 32'h2, "in core reset in test mode, STATUS");
+    apb_write(REG_INDEX, option_of(GROUP_BASE[GROUP_TABLE]));
+    command(CMD_READ_BACK, error, aborted);
+    if (!error) begin
+      fail("read-back in core reset ended without PSLVERR in test mode");
+    end
+    while (cyc - reset_assert_cyc < 80) begin
+      @(negedge clk_core);
+    end
+    @(posedge clk_core);
+    #(core_period_ns * 0.3);
+    core_reset_release();
+    expect_reset_values(1'b0, 32'h1, "after a core reset in test mode");
+    probe(SPOT_WALK_FIRST + 2, 0);
+
+    // APB reset at its minimum length
+    apb_reset(8);
+    apb_expect(REG_CTRL, 32'hFFFF_FFFF, 32'h0, "after presetn in test mode, CTRL");
+    set_walk_enable(1'b1);
+    apb_expect(REG_CTRL, 32'hFFFF_FFFF, 32'h1, "CTRL written after presetn in test mode");
+    for (int i = 0; i < GROUP_COUNT[GROUP_TABLE]; i++) begin
+      push_version(GROUP_BASE[GROUP_TABLE] + i, cyc + 4 * i);
+    end
+    final_walk(SPOT_WALK_FIRST + 3);
+    expect_walk_count("test mode, WALK_COUNT");
+  endtask
+
   // Run
 
   initial begin
@@ -2352,6 +2408,7 @@ module grk_tb;
     // Power-up state of the bench
     rst_core_n = 1'b0;
     presetn = 1'b0;
+    test_mode = test_name == "test_mode";
     tick_valid = 1'b0;
     tick_data = '0;
     apb_psel = 1'b0;
@@ -2421,7 +2478,7 @@ module grk_tb;
     traffic_cap = 0;
 
     if (!(test_name inside {"workload", "reset_core", "reset_apb", "reset_both", "reset_command", "table",
-                            "saturation", "contract", "races"})) begin
+                            "saturation", "contract", "races", "test_mode"})) begin
       fail($sformatf("unknown test %s", test_name));
       finish_run();
     end
@@ -2532,6 +2589,14 @@ module grk_tb;
     #(1.0);
     if (test_name == "races") begin
       test_races();
+      end_run();
+    end
+  end
+
+  initial begin
+    #(1.0);
+    if (test_name == "test_mode") begin
+      test_test_mode();
       end_run();
     end
   end

@@ -2,7 +2,7 @@
 package grk_tb_pkg;
 
   localparam int OPTIONS = 2048;
-  localparam int SLOTS = 225;
+  localparam int SLOTS = 226;
   localparam int VERSIONS = 8;
   localparam int SPOTS = 24;
 
@@ -18,8 +18,8 @@ package grk_tb_pkg;
   localparam int GROUP_EXPONENT = 8;
   localparam int GROUPS = 9;
 
-  localparam int GROUP_BASE [GROUPS] = '{0, 128, 144, 160, 176, 188, 196, 220, 222};
-  localparam int GROUP_COUNT [GROUPS] = '{128, 16, 16, 16, 12, 8, 24, 2, 3};
+  localparam int GROUP_BASE [GROUPS] = '{0, 128, 144, 160, 176, 189, 197, 221, 223};
+  localparam int GROUP_COUNT [GROUPS] = '{128, 16, 16, 16, 13, 8, 24, 2, 3};
 
   // Spot list
   localparam int SPOT_100_00 = 0;

@@ -1,0 +1,158 @@
+Erbachel-GRK verification
+=========================
+
+The top-level testbench (tb/grk_tb.sv and tb/grk_tb_pkg.sv) drives `grk_top`
+only through its ports. Every output word is compared bit for bit against words
+that tb/gen_vectors.py computes from the reference model in model/ and writes to
+tb/vectors/. A run is chosen with `+test=NAME`, and tb/run.sh builds the bench
+once and runs each of them. The tile has no bench of its own. Sign-off tests it
+as `dut.u_tile0` inside the top's bench with the runs workload, saturation and
+races (designs/grk_tile.json).
+
+Runs
+----
+
+Times are Verilator wall-clock seconds from the sign-off bench run of this
+revision. All ten runs take 23.6 s together, against the bench's budget of 40 s.
+
+=============  ==============================================================  =====
+Run            Stimulus                                                        Time
+=============  ==============================================================  =====
+workload       latency probes in every frame slot, then 14 back-to-back walks  3.5 s
+               under feed traffic
+reset_core     core reset in mid-walk and at minimum length, a load refused    1.4 s
+               in reset, no walk before a spot tick
+reset_apb      presetn in mid-walk and at minimum length, first accesses       1.2 s
+               after it
+reset_both     both resets together and in either order                        1.7 s
+reset_command  presetn and core reset swept across a load handshake, presetn   1.7 s
+               during a clear
+table          register map, loads, read-backs, unknown codes, a clear with    2.3 s
+               refreshes in flight, clear status
+saturation     clamps, saturation flags, spot 100.00 to 100.01, x saturated    2.1 s
+               by a strike below the supported range
+contract       feed contract at its limits, floods and overflow                4.5 s
+races          reloads around the option's own read, ticks and loads of one    4.0 s
+               option, spot ticks in the last cycles of a walk
+test_mode      `test_mode` high with `scan_en` low, so both reset pins act     1.2 s
+               directly, with loads, refreshes, walks and both resets
+=============  ==============================================================  =====
+
+The test_mode run was added because the other nine tie `test_mode` low, and a
+fault in the reset bypass went unseen (mutant 90 below). It stays out of the
+tile's list, since the tile has no `test_mode` and sees the same reset and
+record timing as in the other runs.
+
+
+Coverage
+--------
+
+Coverage is measured by `signoff run CONFIG --only coverage` over all runs of
+the level. Every module has a procedure or a branch, so none is held to toggles
+and no toggle figure is reported.
+
+=====  ==========  ======================  ==================
+Level  Runs        Lines                   Branches
+=====  ==========  ======================  ==================
+tile   3, before   222 of 228 (97.4%)      60 of 63 (95.2%)
+tile   3, after    222 of 228 (97.4%)      60 of 63 (95.2%)
+top    9, before   1,158 of 1,180 (98.1%)  400 of 413 (96.9%)
+top    10, after   1,158 of 1,180 (98.1%)  401 of 413 (97.1%)
+=====  ==========  ======================  ==================
+
+Both levels were above the bar of 90% of lines and of branches before any
+change, so no stimulus was added for coverage alone. The test_mode run reaches
+the bypass branch of `grk_reset_sync`. The points still not reached include the
+saturating branches of the evaluator (`grk_poly_eval`, `grk_mul`), the default
+arms of the state machines, and the APB states in which a table command waits
+for the previous acknowledge or sees the core enter reset before its request
+rises. The last case is specified (it ends with PSLVERR), but no run lands a
+core reset in those few `pclk` cycles. Sign-off lists every point in
+coverage/uncovered.txt of its output folder.
+
+
+Mutants
+-------
+
+Sign-off draws 30 mutants over all modules and 20 more in control logic, and a
+mutant is caught when some run fails or hangs. The numbers are sign-off's and
+stay the same while the RTL does.
+
+=====  ======  ========  ========
+Level  Bench   All       Control
+=====  ======  ========  ========
+tile   before  29 of 30  18 of 20
+tile   after   30 of 30  18 of 20
+top    before  29 of 30  16 of 20
+top    after   29 of 30  17 of 20
+=====  ======  ========  ========
+
+Survivors
+~~~~~~~~~
+
+========  ==============================================  ======================
+Mutant    Change                                          Disposition
+========  ==============================================  ======================
+tile 13   grk_tile.sv:59, bit 18 of the positive          caught by saturation
+          saturation value of x stuck at 0
+tile 91   grk_tile.sv:146, spot_valid_q reset to 1        equivalent at the
+                                                          top's ports
+tile 100  grk_tile.sv:79, phase reset to 1                equivalent at the
+                                                          top's ports
+top 22    grk_func_log.sv:25, bit 0 of                    equivalent
+          exponent_term[2:0] - 3'd1 stuck at 1
+top 90    grk_reset_sync.sv:23, rst_in_n stuck at 0 in    caught by test_mode
+          the test-mode bypass of u_apb_reset_sync
+top 99    grk_command.sv:202, read gate enabled for the   equivalent at the
+          whole READ state                                ports
+top 106   grk_refresh_queue.sv:485, entry 47 loads        refresh latency, which
+          HOLD_FRAMES as 7                                the spec leaves open
+top 107   grk_command.sv:82, bit 5 of clear_address       clear order, which the
+          inverted at its output                          spec leaves open
+========  ==============================================  ======================
+
+Tile 13. The spec saturates x = ln S - ln K like every other step, but no
+record inside the supported ranges reaches it. The saturation run now loads
+option 1,312 with a strike of 0.5 (ln K = -0.69), vol 2 and four years. At the
+top spots of the saturation walks x saturates to 8, d1 stays near 4, and a
+wrong saturated x changes delta and vega in the output word.
+
+Tile 91. The mutant writes the spot register into the spot bank of the last
+tag on every cycle of a tile reset. After a core reset the first walk carries
+tag 1 and the second tag 0, and each walk start writes its own tag's bank
+before the tile reads it, so the value written in reset is never read. Only the
+tile's `res_data` between valid strobes can differ, and the interface leaves
+those cycles undefined.
+
+Tile 100. Phase restarts at 1 on every record, and the top's frame counter and
+the tile's phase leave reset together, so the mutant only moves which frame
+registers load before the first record. Each of them is loaded again by that
+record's own frame edges before it is used, and `res_valid` does not depend on
+phase. As for 91, only `res_data` between valid strobes differs.
+
+Top 22. LN2 (2,907,270) is even, so `exponent_term` = (p - 12) LN2 + 1 is
+always odd and bit 0 of `exponent_term - 1` is always 0. Forcing it to 1 adds 1
+to the three-bit sum whose bit 2 is the rounding carry. That bit changes only
+when the low two bits of the sum are 11, and then the sum rounds up either
+way, so ln S is the same for every input.
+
+Top 90. In test mode the APB side stays in reset for good, so the first APB
+transfer of the test_mode run times out.
+
+Top 99. The mutant reloads `cmd_read_data` in every cycle of a read-back
+rather than only in its last one. The extra loads take zeros, and the last one
+takes the record as before. READBACK0 to READBACK7 load only on the
+acknowledge, which rises after the last load and falls before the next
+read-back can start, so the registers see the same value.
+
+Top 106. Entry 47 of the refresh queue holds a refresh of an option with one
+in flight for seven frames rather than six, so that refresh lands one frame
+later. The queue allocates its lowest free entry, so entry 47 is used only when
+the other 47 are full. The spec gives no bound on refresh latency, and beyond
+the feed contract the number of dropped ticks depends on issue timing as well.
+No check at the ports can tell the two apart without a latency requirement, so
+we list this as an open point of the spec rather than of the bench.
+
+Top 107. The clear still writes all 256 addresses of each bank once, in 256
+frames, in a different order (0, 33, 2, 35 and so on). Only a walk that runs
+during the clear could see the order, and the spec does not give one.
