@@ -11,9 +11,29 @@ proc set_clock_wires {} {
   set_wire_rc -clock -layer M5
 }
 
+# Slow and fast corners in one session, so that hold is repaired where it is tightest
+proc read_timing_corners {} {
+  global platform level
+  define_corners slow fast
+  source $platform/liberty_suppressions.tcl
+  foreach corner {slow fast} {
+    set kit_corner [dict get {slow SS fast FF} $corner]
+    foreach vt {LVT SLVT} {
+      foreach path [lsort [glob $platform/lib/NLDM/asap7sc7p5t_*_${vt}_${kit_corner}_nldm_2*.lib*]] {
+        read_liberty -corner $corner $path
+      }
+    }
+    if {$level eq "grk_top"} {
+      read_liberty -corner $corner $platform/lib/NLDM/fakeram7_256x256.lib
+      read_liberty -corner $corner $platform/lib/NLDM/fakeram_256x128.lib
+      read_liberty -corner $corner build/grk_tile/abstract/grk_tile_$corner.lib
+    }
+  }
+}
+
 proc load_clocked_stage {name} {
   global build level platform
-  read_timing_views slow
+  read_timing_corners
   read_db $build/$name.odb
   set ::clock_tree_built 1
   read_sdc constraints/$level.func.sdc

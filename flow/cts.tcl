@@ -10,7 +10,7 @@
 # the shift paths from each flop to the next get their hold buffers too.
 
 source flow/clocked.tcl
-read_timing_views slow
+read_timing_corners
 read_db $build/6_dplace.odb
 read_sdc constraints/$level.func.sdc
 source $platform/setRC.tcl
@@ -68,6 +68,36 @@ if {[llength $sram_clock_pins] > 0} {
   }
   estimate_parasitics -placement
   repair_clock_nets
+}
+
+# The builder's branch buffers can drive one or two loads over the fanout limit. Such a
+# buffer gets a twin on the same input, which takes half of its loads.
+set fanout_limit 24
+foreach net [$block getNets] {
+  set driver ""
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    } elseif {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  if {$driver eq "" || [llength $loads] <= $fanout_limit || ![string match clkbuf* [[$driver getInst] getName]]} continue
+  set inst [$driver getInst]
+  set twin_net [odb::dbNet_create $block [$net getName]_twin]
+  $twin_net setSigType CLOCK
+  set twin [odb::dbInst_create $block [$inst getMaster] [$inst getName]_twin]
+  [$twin findITerm A] connect [[$inst findITerm A] getNet]
+  [$twin findITerm Y] connect $twin_net
+  lassign [$inst getLocation] x y
+  $twin setLocation $x $y
+  $twin setPlacementStatus PLACED
+  foreach load [lrange [lsort -command {apply {{a b} {expr {[lindex [$a getAvgXY] 1] - [lindex [$b getAvgXY] 1]}}}} $loads] [expr {[llength $loads] / 2}] end] {
+    $load disconnect
+    $load connect $twin_net
+  }
+  puts "Clock tree: [$inst getName] drove [llength $loads] loads; half moved to [$twin getName]"
 }
 
 # The port budgets follow the built tree

@@ -2406,6 +2406,11 @@ module grk_tb;
     end
 
     // Power-up state of the bench
+    // Both resets fall just after time 0, so that the synchronisers' asynchronous reset
+    // sees an edge even where every register starts from a random value.
+    rst_core_n = 1'b1;
+    presetn = 1'b1;
+    #0.001;
     rst_core_n = 1'b0;
     presetn = 1'b0;
     test_mode = test_name == "test_mode";

@@ -4,10 +4,10 @@
 export CTS_CLUSTER_SIZE = 20
 export CTS_CLUSTER_DIAMETER = 40
 
-# Timing repair after the tree: setup to 10 ps, hold to 15 ps, since hold inside a
-# block reads a few ps worse in flat timing than alone
+# Timing repair after the tree, at the slow and fast corners: setup and hold to
+# 10 ps, since hold inside a block reads a few ps worse in flat timing than alone
 export SETUP_MARGIN_PS = 10
-export HOLD_MARGIN_PS = 15
+export HOLD_MARGIN_PS = 10
 
 # Global route capacity kept back on every layer for the detailed router
 export ROUTE_ADJUSTMENT = 0.25
