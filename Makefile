@@ -230,6 +230,9 @@ flat-timing:
 	  FLAT_OUT=$(BUILD)/flat/$$case.figures timeout 3600 sta -no_init -exit scripts/flat_timing.tcl 2>&1 | tee $(BUILD)/flat/$$case.log; \
 	  grep -q "^FLAT " $(BUILD)/flat/$$case.log; \
 	done
+	if $(PYTHON) scripts/compare_flat.py tests/cases/flat_timing tests/cases/flat_timing/report.json \
+	  | tee $(BUILD)/flat/bad_case.log; then false; fi
+	grep -q "FLAT TIMING FAIL func.fast hold -3.1 ps" $(BUILD)/flat/bad_case.log
 	$(PYTHON) scripts/compare_flat.py $(BUILD)/flat $(BUILD)/signoff/grk_top/report.json
 
 # The top's supply feed points, from the routed grid

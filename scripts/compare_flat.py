@@ -5,10 +5,10 @@ python3 scripts/compare_flat.py FLAT_FOLDER TOP_REPORT_JSON
 
 import json
 import os
-import re
 import sys
 
 CASES = ["func.slow", "func.fast", "shift.slow", "shift.fast"]
+KIT_CORNERS = {"slow": "SS", "fast": "FF"}
 
 
 def read_figures(path):
@@ -21,12 +21,11 @@ def read_figures(path):
 
 
 def top_figure(report, kind, mode, corner):
-    pattern = re.compile(rf"^{kind}_slack_{mode}_(\w+)_ns$")
-    matches = [(key, value) for key, value in report["figures"].items()
-               if pattern.match(key) and corner in pattern.match(key).group(1).lower()]
-    if len(matches) != 1:
-        sys.exit(f"compare_flat: {len(matches)} figures {kind}_slack_{mode}_*{corner}*_ns in the top's report")
-    return float(matches[0][1])
+    key = f"{kind}_slack_{mode}_{KIT_CORNERS[corner]}_ns"
+    figures = report["checks"].get("slack", {}).get("figures", {})
+    if key not in figures:
+        sys.exit(f"compare_flat: no figure {key} in the top's report")
+    return float(figures[key]["value"])
 
 
 def main():

@@ -33,9 +33,9 @@ proc spef_of {run corner} {
   }
   return [lindex $found 0]
 }
-read_spef [spef_of $top_run $corner]
+read_spef [spef_of $top_run $kit_corner]
 for {set tile 0} {$tile < 8} {incr tile} {
-  read_spef -path u_tile$tile [spef_of $tile_run $corner]
+  read_spef -path u_tile$tile [spef_of $tile_run $kit_corner]
 }
 
 set ::clock_tree_built 1
