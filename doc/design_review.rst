@@ -185,11 +185,16 @@ Later findings
        figure stands in signoff/pending.
      - runs top-1 and top-3
    * - L3
-     - Over the tiles and SRAMs, M6 is the top's only horizontal layer, and
-       each row carries the banks' 256-bit refresh words west and the
-       write-back word east beside the results and spot terms. The route
-       estimate overflows by 2,302 on M6.
+     - Over the tiles and SRAMs, M6 is the top's only horizontal layer. The
+       route estimate of run top-3 overflows by 2,302 on M6, nearly all of it
+       over tile 2s + 1 and the channel west of it. Sorted by net, the
+       overflowing cells there carry the tiles' results (tile 2s + 1 is
+       mirrored, so its result pins face west and its results cross the tile
+       itself), the record and read data of bank 2s + 1, and the spot terms.
+       The refresh write-back word is a small share.
      - high
-     - Open. Each bank should keep the record fields that a refresh does not
-       change, so that only the changed fields cross the row.
-     - run top-3
+     - Partly. The top's M6 straps now stand 21.6 um apart instead of 10.8, and
+       global routing keeps back 10% of M6 and M7 instead of 25%. Narrowing the
+       write-back word would remove little of the overflow, so it was not done.
+       A floorplan that keeps every tile's results off the next tile is open.
+     - runs top-3 and top-4

@@ -6,8 +6,9 @@
 # long before the registers; they are hung back on the register tree's nearest leaf
 # buffers afterwards.
 #
-# Scan enable is held at 0 by the functional SDC. We lift it for hold repair, so that
-# the shift paths from each flop to the next get their hold buffers too.
+# Scan enable is held at 0 by the functional SDC. Where HOLD_REPAIR_SHIFT is set we lift
+# it for hold repair, so that the shift paths from each flop to the next get their hold
+# buffers too.
 
 source flow/clocked.tcl
 read_timing_corners
@@ -114,7 +115,9 @@ report_checks -path_delay min -format end -group_path_count 10
 
 # Setup, then hold with the scan enable free
 repair_timing -setup -repair_tns 100 -setup_margin $::env(SETUP_MARGIN_PS) -verbose
-unset_case_analysis [get_ports scan_en]
+if {$::env(HOLD_REPAIR_SHIFT)} {
+  unset_case_analysis [get_ports scan_en]
+}
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -verbose
 set_case_analysis 0 [get_ports scan_en]
 detailed_placement

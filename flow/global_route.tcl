@@ -27,7 +27,9 @@ global_route -end_incremental -congestion_report_file $build/8_groute_congestion
 
 estimate_parasitics -global_routing
 repair_timing -setup -repair_tns 100 -setup_margin $::env(SETUP_MARGIN_PS) -verbose
-unset_case_analysis [get_ports scan_en]
+if {$::env(HOLD_REPAIR_SHIFT)} {
+  unset_case_analysis [get_ports scan_en]
+}
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -verbose
 set_case_analysis 0 [get_ports scan_en]
 global_route -start_incremental

@@ -12,3 +12,6 @@ export HOLD_MARGIN_PS = 10
 # Global route capacity kept back on every layer for the detailed router
 export ROUTE_ADJUSTMENT = 0.25
 export ROUTE_ITERATIONS = 30
+
+# Hold repair covers the scan shift paths too
+export HOLD_REPAIR_SHIFT = 1

@@ -15,3 +15,8 @@ export ROUTE_ADJUSTMENT = 0.25
 # needs little slack on M6 and M7, which carry no cell pins
 export ROUTE_ADJUSTMENT_UPPER = 0.10
 export ROUTE_ITERATIONS = 15
+
+# Hold repair covers the functional paths only. With the scan enable free, the top's
+# tree left 14,183 endpoints short of hold, most of them shift hops between gated and
+# free registers, and the repair had not ended after 20 minutes (run top-4).
+export HOLD_REPAIR_SHIFT = 0
