@@ -120,10 +120,20 @@ module grk_bank
     .gated_clk   (write_clk)
   );
 
+  // Checks start once a reset has reached this block, since the registers power up
+  // at random
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // A bank gets one result per landing, and the bus timing makes each one
   // arrive after the previous one was written.
   always_ff @(posedge clk) begin
-    if (rst_n && arrival && write_full) begin
+    if (rst_n && reset_seen && arrival && write_full) begin
       assert (refresh_write_access);
     end
   end

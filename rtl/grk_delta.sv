@@ -48,6 +48,16 @@ module grk_delta
   logic [1:0][119:0]   held_change;
   logic [1:0][4:0]     held_change_sat;
 
+  // Checks start once a reset has reached this block, since the registers power up
+  // at random
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   for (genvar t = 0; t < 2; t++) begin : g_tile
     logic         result_clk;
     logic         prior_clk;
@@ -91,7 +101,7 @@ module grk_delta
 
     // The tile's result arrives in the cycle that the record's flags do.
     always_ff @(posedge clk) begin
-      if (rst_n && capture[t]) begin
+      if (rst_n && reset_seen && capture[t]) begin
         assert (res_valid[t]);
       end
     end

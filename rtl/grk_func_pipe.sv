@@ -59,9 +59,19 @@ module grk_func_pipe
   assign spot_done = spot_valid[SPOT_LAST];
   assign refresh_done = refresh_valid[REFRESH_LAST];
 
+  // Checks start once a reset has reached this block, since the registers power up
+  // at random
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // Spot spacing and the latencies the stage numbers are built for
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && reset_seen) begin
       assert (FUNC_SPOT_LATENCY == 10 && FUNC_REFRESH_LATENCY == 16);
       assert (!spot_in || spot_valid[2:0] == '0);
     end

@@ -109,8 +109,18 @@ module grk_sequencer
   assign walk_step = step_count;
   assign walk_tag = walk_active ? tag_q : !tag_q;
 
+  // Checks start once a reset has reached this block, since the registers power up
+  // at random
+  logic reset_seen = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && reset_seen) begin
       assert (walk_active || step_count == 8'd0);
     end
   end

@@ -296,9 +296,19 @@ module grk_top_issue
     stage_address <= buffer_address[issue_bank];
   end
 
+  // Checks start once a reset has reached this block, since the registers power up
+  // at random
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // The spot slot and the withdrawn slot-3 grant keep these apart.
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && reset_seen) begin
       assert (!(spot_taken && stage_valid));
     end
   end
@@ -423,7 +433,7 @@ module grk_top_issue
 
   // A cancelled refresh still leaves the pipeline, so only this direction holds.
   always_ff @(posedge clk) begin
-    if (rst_n && side_valid[LAST]) begin
+    if (rst_n && reset_seen && side_valid[LAST]) begin
       assert (refresh_done);
     end
   end

@@ -5,3 +5,5 @@ top-1,grk_top,6_dplace,-136.0,-40576.3,13.1,stopped,not run,94195,14705.5,71.2,t
 top-2,grk_top,6_dplace,-280.6,-108221.8,8.9,3426,not run,97673,15370.0,71.2,top-2.rst
 tile-3,grk_tile,6_dplace,113.9,0.0,8.7,0,not run,24907,3441.8,60.8,
 top-3,grk_top,6_dplace,-44.4,-60.5,12.0,3487,not run,99132,15641.8,71.1,top-3.rst
+tile-4,grk_tile,final,93.3,0.0,-6.1,0,0,26247,3540.8,63.1,tile-4.rst
+tile-5,grk_tile,final,89.6,0.0,4.0,0,0,27501,3632.0,64.7,tile-5.rst

@@ -61,3 +61,16 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched by location after synthesis"
+
+# Committed hand-off views, each equal to the one just built
+[[rebuilt]]
+committed = "handoff/grk_tile/grk_tile.lef"
+built = "build/grk_tile/views/grk_tile.lef"
+
+[[rebuilt]]
+committed = "handoff/grk_tile/grk_tile_*.lib"
+built = "build/grk_tile/views/grk_tile_*.lib"
+
+[[rebuilt]]
+committed = "handoff/grk_tile/grk_tile.*.sdc"
+built = "build/grk_tile/views/grk_tile.*.sdc"
