@@ -21,6 +21,8 @@ FORCE:
 NUM_CORES := 6
 THREADS_grk_tile := 6
 THREADS_grk_top := 8
+# The top's detailed route runs alone at the end, so it takes twelve
+DROUTE_THREADS_grk_top := 12
 OPENROAD = timeout 7200 openroad -exit -no_init -threads $(or $(THREADS_$*),$(NUM_CORES))
 OPENROAD_PYTHON := timeout 600 openroad -python -exit -no_init -threads $(NUM_CORES)
 
@@ -120,7 +122,7 @@ $(BUILD)/%/8_groute.odb: $(BUILD)/%/stamps/8_groute
 	$(call stage_env,$*) $(OPENROAD) flow/global_route.tcl 2>&1 | tee $(BUILD)/$*/8_groute.log
 
 $(BUILD)/%/9_droute.odb: $(BUILD)/%/stamps/9_droute
-	$(call stage_env,$*) timeout 14400 openroad -exit -no_init -threads $(THREADS_$*) flow/detail_route.tcl 2>&1 | tee $(BUILD)/$*/9_droute.log
+	$(call stage_env,$*) NUM_CORES=$(or $(DROUTE_THREADS_$*),$(THREADS_$*)) timeout 14400 openroad -exit -no_init -threads $(or $(DROUTE_THREADS_$*),$(THREADS_$*)) flow/detail_route.tcl 2>&1 | tee $(BUILD)/$*/9_droute.log
 
 $(BUILD)/%/final.odb: $(BUILD)/%/stamps/final
 	$(call stage_env,$*) $(OPENROAD) flow/finish.tcl 2>&1 | tee $(BUILD)/$*/final.log

@@ -545,10 +545,14 @@ stages and the APB registers sit behind `grk_clock_gate` (an ICG cell) with
 scan_en on its test enable. A gate in front of registers that take a reset has
 the reset ORed into its enable.
 
-The tile's clock pin is at the middle of its south edge. The top's tree is to
-drive the eight tile pins from a trunk launched earlier than the top's own
-registers by the tile's insertion delay, with the SRAM clock pins on the
-register tree. Clock trees are not built yet.
+The tile's clock pin is at the middle of its south edge. Inside the tile the
+tree runs on M5 from a BUFx12 root, with leaf clusters of at most 20 flops, so
+no clock buffer drives more than 24 loads. Its insertion delay is 180 ps at SS
+(run tile-5). The top's tree builder takes that delay from the tile's Liberty
+view and reaches the eight tile pins earlier than the top's own registers by it.
+The SRAM clock pins are taken off the clock net while the tree is built and then
+hung on the nearest leaf net of the register tree, since the builder would
+otherwise put them on the tiles' early branch.
 
 Scan uses ASAP7's SDFH flops, which have only an inverting output. Each tile
 has two chains. The top has seventeen: chain k below 16 runs through a share

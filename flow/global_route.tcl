@@ -13,8 +13,11 @@ if {[info exists ::env(ROUTE_ADJUSTMENT_UPPER)]} {
 }
 set_routing_layers -clock M4-$::env(MAX_ROUTING_LAYER) -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
+# Where ROUTE_ALLOW_CONGESTION is set, what overflow is left goes on to the detailed router
+set congestion [expr {[info exists ::env(ROUTE_ALLOW_CONGESTION)] ? "-allow_congestion" : ""}]
+
 pin_access
-global_route -congestion_iterations $::env(ROUTE_ITERATIONS) -congestion_report_file $build/8_groute_congestion.rpt -verbose
+global_route -congestion_iterations $::env(ROUTE_ITERATIONS) -congestion_report_file $build/8_groute_congestion.rpt -verbose {*}$congestion
 estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
@@ -23,18 +26,20 @@ report_worst_slack -min
 repair_design
 global_route -start_incremental
 detailed_placement
-global_route -end_incremental -congestion_report_file $build/8_groute_congestion_design.rpt
+global_route -end_incremental -congestion_report_file $build/8_groute_congestion_design.rpt {*}$congestion
 
 estimate_parasitics -global_routing
-repair_timing -setup -repair_tns 100 -setup_margin $::env(SETUP_MARGIN_PS) -verbose
-if {$::env(HOLD_REPAIR_SHIFT)} {
-  unset_case_analysis [get_ports scan_en]
+if {$::env(ROUTE_REPAIR_TIMING)} {
+  repair_timing -setup -repair_tns 100 -setup_margin $::env(SETUP_MARGIN_PS) -verbose
+  if {$::env(HOLD_REPAIR_SHIFT)} {
+    unset_case_analysis [get_ports scan_en]
+  }
+  repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -verbose
+  set_case_analysis 0 [get_ports scan_en]
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $build/8_groute_congestion_timing.rpt {*}$congestion
 }
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -verbose
-set_case_analysis 0 [get_ports scan_en]
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -congestion_report_file $build/8_groute_congestion_timing.rpt
 
 # Antennas
 repair_antennas -iterations 5 -ratio_margin 30

@@ -15,3 +15,6 @@ export ROUTE_ITERATIONS = 30
 
 # Hold repair covers the scan shift paths too
 export HOLD_REPAIR_SHIFT = 1
+
+# Timing repair runs again on the global route's parasitics
+export ROUTE_REPAIR_TIMING = 1

@@ -14,9 +14,18 @@ export ROUTE_ADJUSTMENT = 0.25
 # Over the tiles and SRAMs M6 is the only horizontal layer, and the detailed router
 # needs little slack on M6 and M7, which carry no cell pins
 export ROUTE_ADJUSTMENT_UPPER = 0.10
-export ROUTE_ITERATIONS = 15
+export ROUTE_ITERATIONS = 3
+
+# Each rip-up round of the top took five minutes, and after five rounds the overflow
+# was still there (run top-4), so the router starts from what three rounds leave
+export ROUTE_ALLOW_CONGESTION = 1
 
 # Hold repair covers the functional paths only. With the scan enable free, the top's
 # tree left 14,183 endpoints short of hold, most of them shift hops between gated and
 # free registers, and the repair had not ended after 20 minutes (run top-4).
 export HOLD_REPAIR_SHIFT = 0
+
+# Timing repair at global route is left out: after the tree, the top's setup repair
+# stopped at -159 ps on clock gate enables and its hold repair at -150 ps on shift
+# hops, after 25 minutes (run top-4), and neither would gain more here
+export ROUTE_REPAIR_TIMING = 0
