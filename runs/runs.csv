@@ -7,3 +7,4 @@ tile-3,grk_tile,6_dplace,113.9,0.0,8.7,0,not run,24907,3441.8,60.8,
 top-3,grk_top,6_dplace,-44.4,-60.5,12.0,3487,not run,99132,15641.8,71.1,top-3.rst
 tile-4,grk_tile,final,93.3,0.0,-6.1,0,0,26247,3540.8,63.1,tile-4.rst
 tile-5,grk_tile,final,89.6,0.0,4.0,0,0,27501,3632.0,64.7,tile-5.rst
+tile-6,grk_tile,final,89.6,0.0,4.0,0,0,27501,3632.0,64.7,tile-6.rst
