@@ -256,16 +256,19 @@ ci-flow: $(BUILD)/grk_tile/5_gplace.odb
 
 # Placed layout pictures for the run records
 .PHONY: layout-pictures
-layout-pictures: runs/grk_tile_placed.png runs/grk_top_placed.png
+layout-pictures: runs/grk_tile_placed.png runs/grk_top_placed.png runs/grk_tile_routed.png runs/grk_top_routed.png
 
 runs/%_placed.png: $(BUILD)/%/6_dplace.odb flow/snapshot.tcl
-	$(call stage_env,$*) SNAPSHOT=$@ QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/snapshot.tcl
+	$(call stage_env,$*) SNAPSHOT=$@ SNAPSHOT_STAGE=6_dplace QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/snapshot.tcl
+
+runs/%_routed.png: $(BUILD)/%/final.odb flow/snapshot.tcl
+	$(call stage_env,$*) SNAPSHOT=$@ SNAPSHOT_STAGE=final QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/snapshot.tcl
 
 # ---------------------------------------------------------------------------
 # Tests and CI
 # ---------------------------------------------------------------------------
 
-.PHONY: ci test-model test-units xcheck bench mutants early-ci check-floorplan-ci
+.PHONY: ci test-model test-units xcheck bench coverage mutants early-ci check-floorplan-ci
 
 SIGNOFF := timeout 5400 signoff run -j 8
 
@@ -285,6 +288,11 @@ bench:
 	$(SIGNOFF) signoff/grk_top.toml --only lock,design,bench --out $(BUILD)/signoff/grk_top.bench
 	$(SIGNOFF) signoff/grk_tile.toml --only lock,design,bench --out $(BUILD)/signoff/grk_tile.bench
 
+# Coverage, from RTL freeze on
+coverage:
+	$(SIGNOFF) signoff/grk_top.toml --only coverage --out $(BUILD)/signoff/grk_top.coverage
+	$(SIGNOFF) signoff/grk_tile.toml --only coverage --out $(BUILD)/signoff/grk_tile.coverage
+
 mutants:
 	$(SIGNOFF) signoff/grk_top.toml --only mutants --out $(BUILD)/signoff/grk_top.mutants
 	$(SIGNOFF) signoff/grk_tile.toml --only mutants --out $(BUILD)/signoff/grk_tile.mutants
@@ -294,7 +302,7 @@ early-ci: $(BUILD)/grk_tile/5_gplace.odb $(BUILD)/grk_top/1_synth.v
 	$(SIGNOFF) signoff/grk_tile.toml --early $(BUILD)/grk_tile/5_gplace.odb --out $(BUILD)/signoff/grk_tile.early
 	$(SIGNOFF) signoff/grk_top.toml --early $(BUILD)/grk_top/1_synth.v --out $(BUILD)/signoff/grk_top.early
 
-ci: test-model test-units xcheck bench mutants ci-flow early-ci check-floorplan-ci
+ci: test-model test-units xcheck bench coverage mutants ci-flow early-ci check-floorplan-ci
 
 check-floorplan-ci: $(BUILD)/grk_tile/5_gplace.odb
 	$(OPENROAD_PYTHON) scripts/check_floorplan.py grk_tile $(BUILD)/grk_tile/5_gplace.odb
@@ -308,6 +316,9 @@ check-floorplan-ci: $(BUILD)/grk_tile/5_gplace.odb
 
 # The README's small picture of the placed top
 runs/grk_top_placed_small.png: runs/grk_top_placed.png
+	convert $< -resize 400x400 $@
+
+runs/grk_top_routed_small.png: runs/grk_top_routed.png
 	convert $< -resize 400x400 $@
 
 # Own checks kept in files of their own

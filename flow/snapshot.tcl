@@ -1,7 +1,8 @@
-# Picture of a placed level, without the supply nets so that the cells show
+# Picture of a placed or routed level, without the supply nets so that the cells and
+# signal wires show
 
 source flow/common.tcl
-read_db $build/6_dplace.odb
+read_db $build/$::env(SNAPSHOT_STAGE).odb
 
 # Cells drop out of the picture above about 0.2 um a pixel, and below 0.1 the file grows
 # past a megabyte for the tile, so we stay between the two
