@@ -208,6 +208,7 @@ check-floorplan: $(BUILD)/grk_tile/6_dplace.odb $(BUILD)/grk_top/6_dplace.odb
 	  --config tests/cases/bad_floorplan/config.mk | tee $(BUILD)/bad_floorplan.log; then false; fi
 	grep -q "FLOORPLAN FAIL .* findings in tests/cases/bad_floorplan" $(BUILD)/bad_floorplan.log
 	grep -q "FLOORPLAN FAIL vt: " $(BUILD)/bad_floorplan.log
+	grep -q "FLOORPLAN FAIL routing: stage uses M6" $(BUILD)/bad_floorplan.log
 	if $(OPENROAD_PYTHON) scripts/check_floorplan.py grk_top tests/cases/bad_channels/grk_top.def \
 	  --config tests/cases/bad_floorplan/config.mk --lef tests/cases/bad_channels/grk_tile.lef | tee $(BUILD)/bad_channels.log; then false; fi
 	grep -q "FLOORPLAN FAIL channels: 20.0 um north" $(BUILD)/bad_channels.log
@@ -310,6 +311,7 @@ check-floorplan-ci: $(BUILD)/grk_tile/5_gplace.odb
 	  --config tests/cases/bad_floorplan/config.mk | tee $(BUILD)/bad_floorplan.log; then false; fi
 	grep -q "FLOORPLAN FAIL .* findings in tests/cases/bad_floorplan" $(BUILD)/bad_floorplan.log
 	grep -q "FLOORPLAN FAIL vt: " $(BUILD)/bad_floorplan.log
+	grep -q "FLOORPLAN FAIL routing: stage uses M6" $(BUILD)/bad_floorplan.log
 	if $(OPENROAD_PYTHON) scripts/check_floorplan.py grk_top tests/cases/bad_channels/grk_top.def \
 	  --config tests/cases/bad_floorplan/config.mk --lef tests/cases/bad_channels/grk_tile.lef | tee $(BUILD)/bad_channels.log; then false; fi
 	grep -q "FLOORPLAN FAIL channels: 20.0 um north" $(BUILD)/bad_channels.log

@@ -198,3 +198,17 @@ Later findings
        write-back word would remove little of the overflow, so it was not done.
        A floorplan that keeps every tile's results off the next tile is open.
      - runs top-3 and top-4
+   * - L4
+     - At the top the tree builder balances the clock gates' subtrees against
+       the free registers by clocking each gate early. The top's gates feed
+       registers spread over the die, so a gate's clock pin arrives 300 to 400 ps
+       before the registers that drive its enable. After the tree, setup repair
+       stopped at -159 ps on gate enables (tick input and refresh queue), and
+       scan hops between gated and free registers missed hold by up to 150 ps.
+     - high
+     - Open. Splitting each gate into copies of at most 20 registers at their
+       centre made it worse (-376 ps), since every copy still gets its own
+       balanced subtree. The next steps are an enable register a cycle earlier
+       for the gates whose enable comes from a long decode, and chains stitched
+       within one gate's registers.
+     - run top-4

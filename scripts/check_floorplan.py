@@ -362,8 +362,21 @@ def check_wires(block, max_layer):
         wire = net.getWire()
         if wire is None or net.getSigType() in ("POWER", "GROUND"):
             continue
-        for box in wire.getGeometry():
-            layer = box.getTechLayer()
+        decoder = odb.dbWireDecoder()
+        decoder.begin(wire)
+        while True:
+            opcode = decoder.next()
+            if opcode == odb.dbWireDecoder.END_DECODE:
+                break
+            if opcode in (odb.dbWireDecoder.PATH, odb.dbWireDecoder.JUNCTION, odb.dbWireDecoder.SHORT,
+                          odb.dbWireDecoder.VWIRE):
+                layer = decoder.getLayer()
+            elif opcode == odb.dbWireDecoder.TECH_VIA:
+                layer = decoder.getTechVia().getTopLayer()
+            elif opcode == odb.dbWireDecoder.VIA:
+                layer = decoder.getVia().getTopLayer()
+            else:
+                continue
             if layer is not None and layer.getName() in tech_layers and tech_layers.index(layer.getName()) > highest:
                 fail(f"routing: {net.getName()} uses {layer.getName()}, above {max_layer}")
                 break

@@ -26,7 +26,8 @@ END PINS
 NETS 4 ;
     - clk_core ( PIN clk_core ) ( first_reg CLK ) ( second_reg CLK ) + USE SIGNAL ;
     - rec_data[0] ( PIN rec_data[0] ) ( first_reg D ) + USE SIGNAL ;
-    - stage ( first_reg QN ) ( second_reg D ) + USE SIGNAL ;
+    - stage ( first_reg QN ) ( second_reg D ) + USE SIGNAL
+      + ROUTED M6 ( 10000 20000 ) ( 20000 * ) ;
     - res_data[0] ( PIN res_data[0] ) ( second_reg QN ) + USE SIGNAL ;
 END NETS
 END DESIGN
