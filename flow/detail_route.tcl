@@ -4,7 +4,7 @@ source flow/clocked.tcl
 load_clocked_stage 8_groute
 set_routing_layers -clock M4-$::env(MAX_ROUTING_LAYER) -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
-set route_args [list -output_drc $build/9_droute_drc.rpt -or_seed 42 -droute_end_iter 64 -verbose 1 -drc_report_iter_step 10]
+set route_args [list -output_drc $build/9_droute_drc.rpt -or_seed 42 -droute_end_iter $::env(DROUTE_END_ITER) -verbose 1 -drc_report_iter_step 10]
 detailed_route {*}$route_args
 
 set rounds 0

@@ -18,3 +18,6 @@ export HOLD_REPAIR_SHIFT = 1
 
 # Timing repair runs again on the global route's parasitics
 export ROUTE_REPAIR_TIMING = 1
+
+# Detailed route rounds
+export DROUTE_END_ITER = 64

@@ -29,3 +29,7 @@ export HOLD_REPAIR_SHIFT = 0
 # stopped at -159 ps on clock gate enables and its hold repair at -150 ps on shift
 # hops, after 25 minutes (run top-4), and neither would gain more here
 export ROUTE_REPAIR_TIMING = 0
+
+# Detailed route rounds: the top starts from an overflowing global route, so it stops
+# after 30 rounds with what is left listed, rather than searching on
+export DROUTE_END_ITER = 30
