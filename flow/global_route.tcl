@@ -46,8 +46,13 @@ repair_antennas -iterations 5 -ratio_margin 30
 check_placement -verbose
 check_antennas -report_file $build/8_groute_antennas.rpt
 
+# After an incremental route that ends with overflow, the router no longer offers its
+# routes to the estimator, so the figures fall back to placement parasitics
 global_connect
-estimate_parasitics -global_routing
+if {[catch {estimate_parasitics -global_routing}]} {
+  puts "Parasitics from placement: the incremental route left no routes to estimate from"
+  estimate_parasitics -placement
+}
 report_checks -path_delay max -fields {slew cap fanout} -digits 1
 report_checks -path_delay min -digits 1
 report_figures 8_groute
