@@ -12,3 +12,8 @@ is the random comparison with the RTL (signoff/pending, grk_tile:rtl): the proof
 covers the outputs and 2,456 of 2,477 registers, and 85 multiplier registers differ
 in the first cycle of runs from random states. The top's check of levels takes this
 run, so it leaves the top open, not failed.
+
+Later edits to the clocked stages added settings for the top (routing with overflow
+left, no timing repair at global route, fewer detailed route rounds, hold repair off
+the shift paths). flow/grk_tile/route.mk keeps each at the value that made this
+layout, so a clean build of the tile repeats it.
