@@ -66,3 +66,14 @@ antenna check, so no database was saved::
 After an incremental route that ends with overflow, the router no longer offers its
 routes to the estimator. The stage now falls back to placement parasitics for its
 closing report, and the global route was run again from the clock tree's database.
+
+The second run of the stage ended and saved its database. Slew repair added 535
+buffers, and the closing figures come from placement parasitics::
+
+    Figure setup_wns_ps -166.8
+    Figure setup_tns_ps -410.3
+    Figure hold_wns_ps -143.5
+    Figure cells 120236
+
+Detailed routing of this database was started at the end of the session and had
+not finished when the work landed.
