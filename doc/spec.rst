@@ -529,7 +529,11 @@ corner is a placement and routing blockage. Placement rows stop at its edge, so
 no tap cell falls inside it.
 
 The top routes on M1 to M7 and crosses the tiles on M6 and M7 and the SRAMs on
-M5 to M7. M8 and M9 carry the power straps over the whole die.
+M5 to M7. M8 and M9 carry the power straps over the whole die. M6 is the only
+horizontal layer over the tiles, so its straps stand 21.6 um apart, four pairs to
+a row. The supply is fed at bump sites on a 50 um pitch for each rail, each a
+16 um pad over one of its rail's M9 straps (signoff/grk_top.bumps.toml, written
+by scripts/bump_sources.py).
 
 
 Clocking
