@@ -320,7 +320,7 @@ check-floorplan-ci: $(BUILD)/grk_tile/5_gplace.odb
 runs/grk_top_placed_small.png: runs/grk_top_placed.png
 	convert $< -resize 400x400 $@
 
-runs/grk_top_routed_small.png: runs/grk_top_routed.png
+runs/grk_%_routed_small.png: runs/grk_%_routed.png
 	convert $< -resize 400x400 $@
 
 # Own checks kept in files of their own

@@ -9,7 +9,7 @@ Greeks, and the top (`grk_top`) holds 16 SRAMs, the shared function pipeline,
 the refresh queue, the sequencer and the four output streams on the east edge.
 Control is APB on its own 100 MHz clock.
 
-![Placed top level](runs/grk_top_placed_small.png)
+![Placed top level (run top-3)](runs/grk_top_placed_small.png) ![Routed tile (run tile-5)](runs/grk_tile_routed_small.png)
 
 The design is not signed off. The tile is routed, and its whole sign-off run
 passes every check but one, which stays open: the random comparison of its
