@@ -12,7 +12,11 @@ set out $::env(FLAT_OUT)
 set platform $::env(FLOW_HOME)/platforms/asap7
 set kit_corner [dict get {slow SS fast FF} $corner]
 
-# Cells, then the SRAMs' typical view
+# Cells, then the SRAMs' typical view. The platform's list of muted Liberty warnings
+# is written for openroad, which sta lacks the command for.
+if {[info commands suppress_message] eq ""} {
+  proc suppress_message {args} {}
+}
 source $platform/liberty_suppressions.tcl
 foreach vt {LVT SLVT} {
   foreach path [lsort [glob $platform/lib/NLDM/asap7sc7p5t_*_${vt}_${kit_corner}_nldm_2*.lib*]] {
@@ -83,16 +87,16 @@ proc arrival_summary {label pins} {
   return $mean
 }
 set handle [open $out a]
-arrival_summary "top tick inputs" [all_fanout -from [get_ports tick_*] -endpoints_only -flat]
-arrival_summary "top greek outputs" [all_fanin -to [get_ports greek*] -startpoints_only -flat]
+arrival_summary "top tick inputs" [get_fanout -from [get_ports tick_*] -endpoints_only -flat]
+arrival_summary "top greek outputs" [get_fanin -to [get_ports greek*] -startpoints_only -flat]
 set widest 0.0
 for {set tile 0} {$tile < 8} {incr tile} {
-  set inputs [get_pins u_tile$tile/rec_data* u_tile$tile/spot_data*]
+  set inputs [get_pins [list u_tile$tile/rec_data* u_tile$tile/spot_data*]]
   set outputs [get_pins u_tile$tile/res_data*]
-  set inside_in [arrival_summary "u_tile$tile input registers" [all_fanout -from $inputs -endpoints_only -flat]]
-  set outside_in [arrival_summary "top registers into u_tile$tile" [all_fanin -to $inputs -startpoints_only -flat]]
-  set inside_out [arrival_summary "u_tile$tile output registers" [all_fanin -to $outputs -startpoints_only -flat]]
-  set outside_out [arrival_summary "top registers from u_tile$tile" [all_fanout -from $outputs -endpoints_only -flat]]
+  set inside_in [arrival_summary "u_tile$tile input registers" [get_fanout -from $inputs -endpoints_only -flat]]
+  set outside_in [arrival_summary "top registers into u_tile$tile" [get_fanin -to $inputs -startpoints_only -flat]]
+  set inside_out [arrival_summary "u_tile$tile output registers" [get_fanin -to $outputs -startpoints_only -flat]]
+  set outside_out [arrival_summary "top registers from u_tile$tile" [get_fanout -from $outputs -endpoints_only -flat]]
   set skew_in [expr {$inside_in - $outside_in}]
   set skew_out [expr {$inside_out - $outside_out}]
   puts [format "BOUNDARY u_tile%d inputs %+6.1f ps, outputs %+6.1f ps (tile side minus top side)" $tile $skew_in $skew_out]

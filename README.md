@@ -76,7 +76,10 @@ Open:
 
 - The top's detailed route, fill, GDS, hand-off views and whole sign-off run,
   and with them flat timing (`make flat-timing`), the scan shift of the top's
-  final netlist and the floorplan check of the routed top.
+  final netlist and the floorplan check of the routed top. The flat timing
+  script has run once on a stand-in (the top's clock tree netlist without
+  parasitics and the final tiles), which took about 2.5 minutes a tile for the
+  boundary report, so it is known to run but gives no figure yet.
 - The top's clock gates are clocked 300 ps and more ahead of the registers that
   drive their enables, and scan hops between gated and free registers miss
   hold (review finding L4, run top-4).
