@@ -1,4 +1,4 @@
-# Detailed route, then antenna repair rounds until none is left or three rounds are spent
+# Detailed route, then antenna repair rounds until none is left or ANTENNA_ROUNDS are spent
 
 source flow/clocked.tcl
 load_clocked_stage 8_groute
@@ -8,7 +8,7 @@ set route_args [list -output_drc $build/9_droute_drc.rpt -or_seed 42 -droute_end
 detailed_route {*}$route_args
 
 set rounds 0
-while {[check_antennas] && $rounds < 3} {
+while {[check_antennas] && $rounds < $::env(ANTENNA_ROUNDS)} {
   repair_antennas
   detailed_route {*}$route_args
   incr rounds

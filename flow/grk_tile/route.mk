@@ -21,3 +21,4 @@ export ROUTE_REPAIR_TIMING = 1
 
 # Detailed route rounds
 export DROUTE_END_ITER = 64
+export ANTENNA_ROUNDS = 3

@@ -30,6 +30,8 @@ export HOLD_REPAIR_SHIFT = 0
 # hops, after 25 minutes (run top-4), and neither would gain more here
 export ROUTE_REPAIR_TIMING = 0
 
-# Detailed route rounds: the top starts from an overflowing global route, so it stops
-# after 30 rounds with what is left listed, rather than searching on
-export DROUTE_END_ITER = 30
+# Detailed route rounds: the top starts from an overflowing global route, and its first
+# round alone took 50 minutes on 12 threads (run top-5), so it stops after three rounds
+# with what is left listed. Each antenna round would cost another full round.
+export DROUTE_END_ITER = 3
+export ANTENNA_ROUNDS = 0
