@@ -199,16 +199,24 @@ Later findings
        A floorplan that keeps every tile's results off the next tile is open.
      - runs top-3 and top-4
    * - L4
-     - At the top the tree builder balances the clock gates' subtrees against
-       the free registers by clocking each gate early. The top's gates feed
-       registers spread over the die, so a gate's clock pin arrives 300 to 400 ps
-       before the registers that drive its enable. After the tree, setup repair
-       stopped at -159 ps on gate enables (tick input and refresh queue), and
-       scan hops between gated and free registers missed hold by up to 150 ps.
+     - At the top the tree builder clocks each gate ahead of its registers by
+       the depth of the gate's own subtree, and the subtrees are deep because
+       many gates feed registers spread over the die: a sequencer row gate
+       drives 73 registers over 420 um and is clocked 236 ps before them, a
+       bank's read gate 146 registers over 250 um, 170 to 180 ps. The builder
+       also moves and clones gates to the middle of their registers, away from
+       the logic that drives the enables. After the tree, register arrivals at
+       SS run from 606 to 837 ps, scan hops between neighbours on different
+       branches miss hold by up to 144 ps, and two gate enables miss setup by
+       166 ps at global route: the read-back gate, whose enable came from the
+       eight banks' ready flags, and the tick gate's clone, 100 um from
+       tick_valid.
      - high
-     - Open. Splitting each gate into copies of at most 20 registers at their
-       centre made it worse (-376 ps), since every copy still gets its own
-       balanced subtree. The next steps are an enable register a cycle earlier
-       for the gates whose enable comes from a long decode, and chains stitched
-       within one gate's registers.
-     - run top-4
+     - Partly. The read-back gate now opens for the whole read and its data
+       registers load on the ready flags. Splitting each gate into copies of at
+       most 20 registers made setup worse (-376 ps). Hold repair with setup
+       misses allowed met hold at both corners with 13,197 buffers but left
+       setup at -974 ps, so it was not adopted. Open: one gate for each physical
+       group of registers (a tile's row, a bank), each with its own copy of the
+       enable register beside it, and the tick gate kept at the west edge.
+     - runs top-4 and top-5

@@ -17,8 +17,9 @@ export ROUTE_ADJUSTMENT_UPPER = 0.10
 export ROUTE_ITERATIONS = 3
 
 # Each rip-up round of the top took five minutes, and after five rounds the overflow
-# was still there (run top-4), so the router starts from what three rounds leave
-export ROUTE_ALLOW_CONGESTION = 1
+# was still there (run top-4), so the router stops after three. An overflowing global
+# route stops the flow: run top-5 took one to detailed routing, whose first round ran
+# 68 minutes on 12 threads and left 36,463 violations.
 
 # Hold repair covers the functional paths only. With the scan enable free, the top's
 # tree left 14,183 endpoints short of hold, most of them shift hops between gated and
@@ -30,8 +31,6 @@ export HOLD_REPAIR_SHIFT = 0
 # hops, after 25 minutes (run top-4), and neither would gain more here
 export ROUTE_REPAIR_TIMING = 0
 
-# Detailed route rounds: the top starts from an overflowing global route, and its first
-# round alone took 50 minutes on 12 threads (run top-5), so it stops after three rounds
-# with what is left listed. Each antenna round would cost another full round.
-export DROUTE_END_ITER = 3
-export ANTENNA_ROUNDS = 0
+# Detailed route rounds
+export DROUTE_END_ITER = 64
+export ANTENNA_ROUNDS = 3
