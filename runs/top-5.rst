@@ -64,6 +64,35 @@ buffers and met hold with 10 ps to spare at both corners, but setup then stood a
 -974 ps. That is not a fix. Shallower gate subtrees are: one gate for each physical
 group of registers, with its own copy of the enable register beside it.
 
+Logic checks on the global route's netlist
+------------------------------------------
+
+With no routed top, the logic checks of `signoff run` were run on the global
+route's database through a scratch copy of signoff/grk_top.toml (files.odb set to
+8_groute.odb, `--only design,size,structure,equiv,rtl,crossings,gatesim`, eight
+jobs, 23 minutes)::
+
+    OPEN  size         1 of 2 items passed, 57 s
+    PASS  design       14 of 14 items passed, 70 s
+    OPEN  structure    5 of 6 items passed, 144 s
+    FAIL  crossings    9 of 10 items passed, 168 s
+            fail pending/*: nothing fails under the pending row grk_top:crossings: remove the row
+    OPEN  equiv        5 of 6 items passed, 509 s
+    FAIL  gatesim      20 of 21 items passed, 641 s
+            fail pending/*: nothing fails under the pending row grk_top:gatesim: remove the row
+    OPEN  rtl          4 of 6 items passed, 1048 s
+
+The gate-level runs of the top's netlist with the tiles pass, and so does the
+crossing check: each failed only on its pending row, which stays while the top has
+no routed database. Structure listed 29 unread inputs, the tick word's unused bits
+and the two low APB address bits, which signoff/grk_top.toml now lists with their
+reasons. Equivalence with the synthesized netlist failed only on the tiles' scan
+inputs, which the stitching wires after synthesis; with them held at 0, as scan_en
+is, the check passed. The comparison with the RTL is still open: 7,861 of 19,547
+registers' next states differ, and 117 netlist and 138 RTL registers have no
+partner, among them the command state machine, which synthesis recoded from three
+bits to five.
+
 ==========================  ==============  ===============
 Figure                      top-4 (groute)  top-5
 ==========================  ==============  ===============

@@ -63,6 +63,22 @@ name = "scan_out*"
 output_ns = [0.0, 0.55]
 load_ff = 4.0
 
+# Unread inputs
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]"]
+reason = "APB addresses are word aligned"
+
+[[allow]]
+what = "unread_input"
+names = [
+  "tick_data[24]", "tick_data[25]", "tick_data[26]", "tick_data[27]", "tick_data[28]", "tick_data[29]", "tick_data[30]", "tick_data[31]",
+  "tick_data[43]", "tick_data[44]", "tick_data[45]", "tick_data[46]", "tick_data[47]", "tick_data[48]", "tick_data[49]", "tick_data[50]",
+  "tick_data[51]", "tick_data[52]", "tick_data[53]", "tick_data[54]", "tick_data[55]", "tick_data[56]", "tick_data[57]", "tick_data[58]",
+  "tick_data[59]", "tick_data[60]", "tick_data[61]",
+]
+reason = "bits 61:43 and 31:24 of the tick word carry no field and are ignored"
+
 # Clock domain crossings
 [[crossing]]
 scheme = "reset"
@@ -102,7 +118,7 @@ from = ["u_command.cmd_read_data"]
 reason = "read-back data stays stable from the command's completion until the acknowledge is seen low"
 
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, "u_tile*/scan_in" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops are swapped in and stitched by location after synthesis"
+reason = "scan flops are swapped in and stitched by location after synthesis, and the stitching wires each tile's scan inputs to the top's chains"
