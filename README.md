@@ -9,20 +9,22 @@ Greeks, and the top (`grk_top`) holds 16 SRAMs, the shared function pipeline,
 the refresh queue, the sequencer and the four output streams on the east edge.
 Control is APB on its own 100 MHz clock.
 
-![Placed top level (run top-3)](runs/grk_top_placed_small.png) ![Routed tile (run tile-5)](runs/grk_tile_routed_small.png)
+![Placed top level (run top-6)](runs/grk_top_placed_small.png) ![Routed tile (run tile-7)](runs/grk_tile_routed_small.png)
 
-The design is not signed off. The tile is routed, and its whole sign-off run
-passes every check but one, which stays open: the random comparison of its
-netlist with the RTL (run tile-6). The top has its clock tree and a global route
-that still overflows on M6 (run top-4). Its detailed route, GDS and whole
-sign-off run are not done yet, and after the tree it misses setup on clock gate
-enables and hold on scan hops between gated and free registers (review findings
-L3 and L4).
+The design is not signed off. The tile is: its whole sign-off run ends SIGNOFF
+PASS (run tile-7). The top is not routed. Its global route overflowed on M6 over
+the mirrored tile of each row (review finding L3), and a detailed route started
+from that overflow was stopped after its first round left 36,463 violations (run
+top-5). Both tiles of a row now stand unmirrored behind their own banks, so that
+their results leave eastwards (run top-6, placed only). After the top's clock tree
+(run top-4) two clock gate enables missed setup and scan hops between branches of
+the tree missed hold by up to 144 ps (review finding L4).
 
-RTL freeze is not declared yet. The top's clock tree (run top-4) calls for one
-more RTL change: clock gates whose enable comes from a long decode need it
-registered a cycle earlier (review finding L4). The last RTL change, at commit
-594cb06, let the assertions wait for a reset and left the netlists as they were.
+RTL freeze is not declared yet. Finding L4 calls for one more RTL change at the
+top: a clock gate for each physical group of registers, with its own copy of the
+enable register beside it. The last RTL changes made the read-back gate open for
+the whole read (finding L4) and passed the tile's constant fraction bits as
+constants, which completed the tile's RTL comparison (run tile-7).
 
 ## Targets and results
 
@@ -33,28 +35,33 @@ rests on them is an estimate.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Full-chain walk under back-to-back walks | 1,024 cycles | 1,024 cycles | bench `test=workload` (tile-6) |
-| Spot tick to first change, idle block | at most 48 cycles | 43 cycles | bench `test=workload` (tile-6) |
+| Full-chain walk under back-to-back walks | 1,024 cycles | 1,024 cycles | bench `test=workload` (tile-7) |
+| Spot tick to first change, idle block | at most 48 cycles | 43 cycles | bench `test=workload` (tile-7) |
 | Bit-exact against the reference model | every word | every word of ten runs | bench, all runs |
-| Coverage, lines and branches | 90% | tile 97.4% and 95.2%, top 98.1% and 97.1% | tile-6, verification notes |
+| Coverage, lines and branches | 90% | tile 97.4% and 95.1%, top 98.1% and 97.1% | tile-7, verification notes |
 | Mutants caught (top) | 26 of 30, 14 of 20 in control | 29 of 30, 17 of 20 | doc/verification.rst |
-| Mutants caught (tile, through the top's bench) | 26 of 30, 14 of 20 in control | 30 of 30, 18 of 20 | tile-6 |
-| Tile cells | about 28,000 | 25,124 synthesized, 27,501 placed after repair | tile-6 |
-| Top's own cells | about 17,000 | 92,117 synthesized (missed) | top-3 |
-| Tile setup and hold, SS and FF, both modes | met | setup +89.6 ps (SS), hold +4.0 ps (FF) | tile-6 |
-| Tile clock skew, slew, latency | within sign-off's limits | 34.4 ps, 32.9 ps, 179.6 ps | tile-6 |
-| Tile IR drop | 0.5% | 0.17% | tile-6 |
-| Tile DRC, LVS trace, routing | clean | clean | tile-6 |
-| Tile power, workload | none set | 4.25 mW | tile-6 |
+| Mutants caught (tile, through the top's bench) | 26 of 30, 14 of 20 in control | 30 of 30, 18 of 20 | tile-7 |
+| Tile cells | about 28,000 | 25,098 synthesized, 27,610 placed after repair | tile-7 |
+| Top's own cells | about 17,000 | 92,046 synthesized (missed) | top-6 |
+| Tile sign-off, every check | SIGNOFF PASS | SIGNOFF PASS | tile-7 |
+| Tile setup and hold, SS and FF, both modes | met | setup +82.4 ps (SS), hold +3.4 ps (FF) | tile-7 |
+| Tile clock skew, slew, latency | within sign-off's limits | 31.6 ps, 34.4 ps, 183.7 ps | tile-7 |
+| Tile IR drop | 0.5% | 0.23% | tile-7 |
+| Tile DRC, LVS trace, routing | clean | clean | tile-7 |
+| Tile power, workload | none set | 4.27 mW | tile-7 |
 | Top setup WNS after the clock tree, SS, flow's estimate | met | -159.0 ps (missed) | top-4 |
 | Top hold WNS after the clock tree, SS and FF, flow's estimate | met | -143.6 ps (missed) | top-4 |
 | Top global route | no overflow | 2,424, of it 2,163 on M6 (missed) | top-4 |
+| Top congestion estimate at placement | no overflow | 999, of it 690 on M6, after the tiles were unmirrored (missed) | top-6 |
 | Top constraints and taps, early sign-off on the clock tree's database | pass | pass | top-4 |
+| Top detailed route | no violation | stopped after one round with 36,463 violations, from the overflowing global route | top-5 |
+| Top gate-level runs and crossings, on the global route's netlist | pass | pass | top-5 |
+| Top netlist against the RTL, on the global route's netlist | proved | 7,861 of 19,547 registers differ (open) | top-5 |
 | Top routing, DRC, LVS, IR drop (2.5%), power, sign-off timing | met | not run | |
-| SLVT share | at most 35% | tile 19.4%, top 11.8% | tile-5, top-4 |
-| Tile outline at 58% | near square | 68.3 x 84 um, 64.7% after routing | tile-6 |
+| SLVT share | at most 35% | tile 18.3%, top 11.8% | tile-7, top-4 |
+| Tile outline at 58% | near square | 67.8 x 84 um, 65.1% after routing | tile-7 |
 | Keep-out, pin sides, macro orientation, chains, channels | as planned | floorplan check passes | tile-5, top-3 |
-| Scan shift through every chain | no broken or inverted bit | tile 2 of 2 chains on the final netlist, top 17 of 17 on the clock tree's netlist with the final tile | `make scan-shift-tile` |
+| Scan shift through every chain | no broken or inverted bit | tile 2 of 2 chains on the final netlist (tile-7), top 17 of 17 on the clock tree's netlist with the tile of tile-5 (top-4) | `make scan-shift-tile`, `make scan-shift-top` |
 
 The top's own logic is five times the plan's estimate. The function pipeline
 alone is about 28,000 cells, since its four piecewise-quadratic evaluators and
@@ -69,27 +76,32 @@ specification's figures, and that is listed too.
 Closed: the specification, interface, integration and review documents, the
 bit-exact reference model and its tests, the RTL of both levels at full size,
 the self-checking testbench (ten runs), the four-state reset check,
-constraints for both modes, the tile from RTL to GDS with its hand-off views,
-and the flow stages from clock tree to GDS, which have run in full on the tile.
+constraints for both modes, the tile from RTL to GDS with its hand-off views
+and a whole sign-off run that passes (run tile-7), and the flow stages from
+clock tree to GDS, which have run in full on the tile.
 
 Open:
 
-- The top's detailed route, fill, GDS, hand-off views and whole sign-off run,
-  and with them flat timing (`make flat-timing`), the scan shift of the top's
-  final netlist and the floorplan check of the routed top. The flat timing
-  script has run once on a stand-in (the top's clock tree netlist without
-  parasitics and the final tiles), which took about 2.5 minutes a tile for the
-  boundary report, so it is known to run but gives no figure yet.
-- The top's clock gates are clocked 300 ps and more ahead of the registers that
-  drive their enables, and scan hops between gated and free registers miss
-  hold (review finding L4, run top-4).
-- The top's global route overflows on M6 over the mirrored tile of each row,
-  mostly with the tiles' results, bank 2s+1's data and the spot terms (review
-  finding L3, run top-4).
-- The random comparison of the tile's netlist with the RTL (signoff/pending).
+- The top's placement, clock tree and routing on the current tile and floorplan,
+  and with them its fill, GDS, hand-off views, whole sign-off run, flat timing
+  (`make flat-timing`), the scan shift of its final netlist and the floorplan
+  check of the routed top. The flat timing script has run once on a stand-in (the
+  top's clock tree netlist without parasitics and the final tiles), so it is
+  known to run but gives no figure yet.
+- The top's global route overflowed on M6 over the mirrored tile of each row
+  (review finding L3, runs top-4 and top-5). The floorplan now keeps both tiles
+  of a row unmirrored (run top-6), which has been judged at placement only.
+- The top's clock gates are clocked ahead of their registers by the depth of
+  their own subtrees, which spread over the die, so scan hops between branches
+  miss hold and two gate enables missed setup (review finding L4, runs top-4 and
+  top-5). The read-back gate is fixed; one gate for each physical group of
+  registers is the next RTL change.
+- The comparison of the top's netlist with the RTL differs in 7,861 registers on
+  the global route's netlist (run top-5), with recoded state machines among the
+  unmatched registers. The cause is not found yet.
 - The top's own logic is far over its cell estimate (see above).
-- CI took 29 minutes at the last landing, against an aim of 20, mostly in the
-  two mutant runs.
+- CI took 31 minutes at the last landing, against an aim of 20, mostly in the
+  two mutant runs and coverage.
 
 ## Tools
 
