@@ -56,11 +56,13 @@ Level  Runs        Lines                   Branches
 =====  ==========  ======================  ==================
 tile   3, before   222 of 228 (97.4%)      60 of 63 (95.2%)
 tile   3, after    222 of 228 (97.4%)      60 of 63 (95.2%)
+tile   3, tile-7   221 of 227 (97.4%)      58 of 61 (95.1%)
 top    9, before   1,158 of 1,180 (98.1%)  400 of 413 (96.9%)
 top    10, after   1,158 of 1,180 (98.1%)  401 of 413 (97.1%)
 =====  ==========  ======================  ==================
 
-Both levels were above the bar of 90% of lines and of branches before any
+The last row is the whole sign-off run of tile-7, after the fraction's constant
+low bits left the tile's RTL. Both levels were above the bar of 90% of lines and of branches before any
 change, so no stimulus was added for coverage alone. The test_mode run reaches
 the bypass branch of `grk_reset_sync`. The points still not reached include the
 saturating branches of the evaluator (`grk_poly_eval`, `grk_mul`), the default
