@@ -197,9 +197,12 @@ module grk_command
     end
   end
 
+  // The gate stays open for the whole read, and the data loads only in the cycle a
+  // bank is ready. The ready flags come from registers across the die, too late
+  // for a clock gate's enable.
   grk_clock_gate u_read_gate (
     .clk         (clk),
-    .enable      ((state == READ) & (readback_ready != '0)),
+    .enable      (state == READ),
     .test_enable (scan_en),
     .gated_clk   (read_clk)
   );
@@ -214,7 +217,9 @@ module grk_command
   end
 
   always_ff @(posedge read_clk) begin
-    cmd_read_data <= read_select;
+    if (readback_ready != '0) begin
+      cmd_read_data <= read_select;
+    end
   end
 
 endmodule
