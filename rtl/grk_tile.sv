@@ -309,7 +309,12 @@ module grk_tile
 
   assign cdf_beyond = phase == 2'd2 ? d2_beyond : d1_beyond;
   assign cdf_index = phase == 2'd2 ? d2_index : d1_index;
-  assign cdf_fraction = phase == 2'd2 ? d2_fraction : d1_fraction;
+  // The index takes the top SEGMENT_BITS of |d|, so the low FRACTION_ZEROS bits of
+  // every fraction are zero. They go on as constants, because their registers load
+  // nothing in reset and keep power-up values until the first frame.
+  localparam int FRACTION_ZEROS = SEGMENT_BITS - 3;
+
+  assign cdf_fraction = {phase == 2'd2 ? d2_fraction[15:FRACTION_ZEROS] : d1_fraction[15:FRACTION_ZEROS], FRACTION_ZEROS'(0)};
   assign cdf_coeffs = cdf_beyond ? {48'd0, ONE} : coeff_ncdf(cdf_index);
   assign pdf_coeffs = d1_beyond ? '0 : coeff_npdf(d1_index);
 
