@@ -9,3 +9,4 @@ tile-4,grk_tile,final,93.3,0.0,-6.1,0,0,26247,3540.8,63.1,tile-4.rst
 tile-5,grk_tile,final,89.6,0.0,4.0,0,0,27501,3632.0,64.7,tile-5.rst
 tile-6,grk_tile,final,89.6,0.0,4.0,0,0,27501,3632.0,64.7,tile-6.rst
 top-4,grk_top,8_groute,-166.8,-410.3,-143.5,2424,not run,120236,17764.7,72.6,top-4.rst
+tile-7,grk_tile,final,82.4,0.0,3.4,0,0,27610,3633.9,65.1,tile-7.rst
