@@ -194,10 +194,14 @@ Later findings
        The refresh write-back word is a small share.
      - high
      - Partly. The top's M6 straps now stand 21.6 um apart instead of 10.8, and
-       global routing keeps back 10% of M6 and M7 instead of 25%. Narrowing the
-       write-back word would remove little of the overflow, so it was not done.
-       A floorplan that keeps every tile's results off the next tile is open.
-     - runs top-3 and top-4
+       global routing keeps back 10% of M6 and M7 instead of 25%. Both tiles of
+       a row now stand unmirrored, each behind its own bank, which cut the
+       overflow estimated at placement from 2,526 to 999 (M6 from 1,700 to 690).
+       What is left sits in the 8 um gaps west of each tile, where the bank's
+       data, the tile's record inputs and the read-back select meet. Wider gaps
+       there, or a read-back that takes the refresh read's bank select instead
+       of its own, are the next steps.
+     - runs top-3 to top-6
    * - L4
      - At the top the tree builder balances the clock gates' subtrees against
        the free registers by clocking each gate early. The top's gates feed

@@ -512,18 +512,26 @@ record bank 2s      mirrored (MY), pins facing the tile
 8 um gap            hold buffers for the SRAM inputs
 tile 2s             R0
 12 um channel       repeaters and power straps only
-tile 2s + 1         mirrored (MY), record pins facing its bank
-8 um gap
-record bank 2s + 1  R0
+record bank 2s + 1  mirrored (MY), pins facing its tile
+8 um gap            hold buffers for the SRAM inputs
+tile 2s + 1         R0
+8 um gap            repeaters only
 east column         prior bank 2s (MY), delta strip of row s, prior bank
                     2s + 1 (R0)
 ==================  ======================================================
 
+Both tiles stand unmirrored, so that each tile's results leave on its east edge
+towards the delta strip. Tile 2s's results cross bank 2s + 1 and tile 2s + 1 on
+M6, and tile 2s + 1's only the prior bank. An earlier floorplan mirrored tile
+2s + 1 beside its bank in the east, and both tiles' results then met in the
+channel between them and crossed tile 2s + 1, where the global route overflowed
+(review finding L3).
+
 Rows are 84 um high with 12 um channels between them, so the core is
 4 x 84 + 3 x 12 = 372 um high plus margins. The strips are sized so that their
 logic, with 15% added for scan flops and repair buffers, fills 65% of them.
-With the top's own logic at 12,439 um2 this gives a west strip of 50.8 um
-(the plan had 20 um for 4,500 um2) and a die of 345.2 x 384.5 um. The east
+With the top's own logic at 12,931 um2 this gives a west strip of 53.2 um
+(the plan had 20 um for 4,500 um2) and a die of 355.1 x 384.5 um (run top-6). The east
 column is packed from the south, and the 30 x 30 um keep-out at the north-east
 corner is a placement and routing blockage. Placement rows stop at its edge, so
 no tap cell falls inside it.

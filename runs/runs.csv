@@ -10,3 +10,4 @@ tile-5,grk_tile,final,89.6,0.0,4.0,0,0,27501,3632.0,64.7,tile-5.rst
 tile-6,grk_tile,final,89.6,0.0,4.0,0,0,27501,3632.0,64.7,tile-6.rst
 top-4,grk_top,8_groute,-166.8,-410.3,-143.5,2424,not run,120236,17764.7,72.6,top-4.rst
 tile-7,grk_tile,final,82.4,0.0,3.4,0,0,27610,3633.9,65.1,tile-7.rst
+top-6,grk_top,6_dplace,-9.1,-12.1,14.8,999,not run,98663,15588.2,69.6,top-6.rst

@@ -28,7 +28,7 @@ TARGETS = {
 }
 
 # Macro orientations at the top: even index, odd index
-ORIENTATIONS = {"grk_tile": ("R0", "MY"), "fakeram7_256x256": ("MY", "R0"),
+ORIENTATIONS = {"grk_tile": ("R0", "R0"), "fakeram7_256x256": ("MY", "MY"),
                 "fakeram_256x128": ("MY", "R0")}
 
 findings = []
@@ -147,15 +147,16 @@ def check_threshold_voltages(block):
         fail(f"vt: {share:.1f}% of cells are SLVT, above 35%")
 
 
-# Tiles stand in rows and columns, so each tile's nearest neighbour to the east and to
-# the north sets the width of the channel between them
+# Tiles stand in rows with their banks, so the nearest macro east and north of each
+# tile sets the width of the channel beside it
 def check_channels(block, widest):
     dbu = block.getDbUnitsPerMicron()
+    macros = [inst.getBBox() for inst in block.getInsts() if inst.getMaster().isBlock()]
     tiles = [inst.getBBox() for inst in block.getInsts() if inst.getMaster().getName() == "grk_tile"]
     for box in tiles:
-        east = [other.xMin() - box.xMax() for other in tiles
+        east = [other.xMin() - box.xMax() for other in macros
                 if other.xMin() >= box.xMax() and other.yMin() < box.yMax() and other.yMax() > box.yMin()]
-        north = [other.yMin() - box.yMax() for other in tiles
+        north = [other.yMin() - box.yMax() for other in macros
                  if other.yMin() >= box.yMax() and other.xMin() < box.xMax() and other.xMax() > box.xMin()]
         for gap in [min(east)] if east else []:
             if gap / dbu > widest:

@@ -61,7 +61,10 @@ set fill [expr {0.65 / 1.15}]
 
 # Columns, west to east
 # Each SRAM's pin edge faces its tile or the delta strip across an 8 um gap, which is
-# kept for the hold buffers that the SRAMs' 50 ps hold time needs.
+# kept for the hold buffers that the SRAMs' 50 ps hold time needs. Both tiles of a row
+# stand unmirrored, each behind its own bank, so that their results leave eastwards.
+# With tile 2s+1 mirrored, both tiles' results met in the channel between them and
+# crossed tile 2s+1 and its bank on M6 (review finding L3).
 set hold_gap 8.0
 set channel 12.0
 set margin 6.0
@@ -70,9 +73,9 @@ set west_strip [expr {max(20.0, $west_area / $fill / $span)}]
 set delta_strip [expr {max(25.0, $delta_area / 4 / $fill / $macro_height + 2 * $hold_gap)}]
 set x_record_even $west_strip
 set x_tile_even [expr {$x_record_even + $record_width + $hold_gap}]
-set x_tile_odd [expr {$x_tile_even + $tile_width + $channel}]
-set x_record_odd [expr {$x_tile_odd + $tile_width + $hold_gap}]
-set x_prior_even [expr {$x_record_odd + $record_width + 1.0}]
+set x_record_odd [expr {$x_tile_even + $tile_width + $channel}]
+set x_tile_odd [expr {$x_record_odd + $record_width + $hold_gap}]
+set x_prior_even [expr {$x_tile_odd + $tile_width + $hold_gap}]
 set x_prior_odd [expr {$x_prior_even + $prior_width + $delta_strip}]
 set die_width [expr {ceil(($x_prior_odd + $prior_width + 5.0) / 0.432) * 0.432}]
 puts [format "Floorplan: %.0f um2 of west logic, %.0f um2 of delta logic, west strip %.1f um, delta strip %.1f um" \
@@ -113,8 +116,8 @@ for {set row 0} {$row < 4} {incr row} {
   set y_east [expr {$margin + $row * ($macro_height + $east_gap)}]
   place [lindex $record_banks $even] $x_record_even $y_row MY
   place [lindex $tiles $even] $x_tile_even $y_row R0
-  place [lindex $tiles $odd] $x_tile_odd $y_row MY
-  place [lindex $record_banks $odd] $x_record_odd $y_row R0
+  place [lindex $record_banks $odd] $x_record_odd $y_row MY
+  place [lindex $tiles $odd] $x_tile_odd $y_row R0
   place [lindex $prior_banks $even] $x_prior_even $y_east MY
   place [lindex $prior_banks $odd] $x_prior_odd $y_east R0
 }
@@ -148,17 +151,18 @@ foreach row [$block getRows] {
   odb::dbRow_create $block $name $site $x $y $orientation HORIZONTAL $sites [$site getWidth]
 }
 
-# Channels between the tiles take only repeaters, so the placer keeps logic out of them
+# Channels beside the tiles take only repeaters, so the placer keeps logic out of them
 proc soft_blockage {x0 y0 x1 y1} {
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   set blockage [odb::dbBlockage_create [ord::get_db_block] \
     [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]]
   $blockage setSoft
 }
-soft_blockage [expr {$x_tile_even + $tile_width}] $margin $x_tile_odd [expr {$margin + $span}]
+soft_blockage [expr {$x_tile_even + $tile_width}] $margin $x_record_odd [expr {$margin + $span}]
+soft_blockage [expr {$x_tile_odd + $tile_width}] $margin $x_prior_even [expr {$margin + $span}]
 for {set row 0} {$row < 3} {incr row} {
   set y_channel [expr {$margin + $row * $row_pitch + $macro_height}]
-  soft_blockage $x_record_even $y_channel [expr {$x_record_odd + $record_width}] [expr {$y_channel + $channel}]
+  soft_blockage $x_record_even $y_channel [expr {$x_tile_odd + $tile_width}] [expr {$y_channel + $channel}]
 }
 
 # Rows under the macros go, with a 2 um halo, and taps fill the rest
