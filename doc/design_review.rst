@@ -196,7 +196,7 @@ Later findings
      - Partly. The top's M6 straps now stand 21.6 um apart instead of 10.8, and
        global routing keeps back 10% of M6 and M7 instead of 25%. Both tiles of
        a row now stand unmirrored, each behind its own bank, which cut the
-       overflow estimated at placement from 2,526 to 999 (M6 from 1,700 to 690).
+       global route's overflow from 2,424 to 651 (M6 from 2,163 to 625).
        What is left sits in the 8 um gaps west of each tile, where the bank's
        data, the tile's record inputs and the read-back select meet. Wider gaps
        there, or a read-back that takes the refresh read's bank select instead

@@ -12,3 +12,4 @@ top-4,grk_top,8_groute,-166.8,-410.3,-143.5,2424,not run,120236,17764.7,72.6,top
 tile-7,grk_tile,final,82.4,0.0,3.4,0,0,27610,3633.9,65.1,tile-7.rst
 top-5,grk_top,9_droute (stopped),-166.8,-410.3,-143.5,2424,36463 (router),120236,17764.7,72.6,top-5.rst
 top-6,grk_top,6_dplace,-9.1,-12.1,14.8,999,not run,98663,15588.2,69.6,top-6.rst
+top-6,grk_top,8_groute,-57.2,-201.5,-147.3,651,not run,120304,17673.2,71.1,top-6.rst

@@ -22,8 +22,8 @@ congested region over the mirrored tiles (30,449 violations at 20% after 30 minu
 so the run was stopped. At that rate the rounds alone would have taken the rest of
 the session, with the top's sign-off run still to come. The rounds had been capped at
 one, but the router's cap counts from zero, so it went on to a second. The flow no longer passes overflow on to the detailed
-router (flow/grk_top/route.mk): the top goes on from global routing only once review
-finding L3 is fixed.
+router: the top's settings no longer allow it, and the global route stage stops
+where overflow is left (run top-6).
 
 Clock gates and hold
 --------------------
@@ -92,6 +92,16 @@ is, the check passed. The comparison with the RTL is still open: 7,861 of 19,547
 registers' next states differ, and 117 netlist and 138 RTL registers have no
 partner, among them the command state machine, which synthesis recoded from three
 bits to five.
+
+The cause was in the matching. Yosys recoded three state machines to one-hot (the
+command, APB and issue grant states) and merged some registers into their row
+copies (cancel, clear_write, command_index), and together these left the comparison
+without partners for registers that the others read. Its own co-simulation of the
+netlist from reset, 64 runs of 20,000 cycles, found no difference. Synthesis now
+keeps the RTL's encodings (flow/grk_top/keep_fsm.tcl), and the four constant
+row-number bits of the delta rows' output words are listed as retimed. On a netlist
+synthesized that way every item of the comparison passed, outputs and registers
+proved, with no difference in the random runs.
 
 ==========================  ==============  ===============
 Figure                      top-4 (groute)  top-5

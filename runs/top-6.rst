@@ -44,7 +44,48 @@ and the command block's read-back select meet. By net, the record inputs
 a read-back that takes the refresh read's bank select instead of its own eight-way
 select over all banks' 2,048 read data bits, are the next steps.
 
-The top's clock tree and routing were not run on this placement, so review finding
-L4 and the top's sign-off are still open. The bump feed points in
+Clock tree and global route
+---------------------------
+
+The clock tree and global route stages then ran on this placement with the flow of
+run top-4 (hold repair off the shift paths, no timing repair at global route). The
+global route's overflow fell by three quarters, but it is not gone::
+
+    M6             2501363        626126           25.03%             3 /  0 / 625
+    Total         12326420       3076511           24.96%             5 /  3 / 651
+
+==========================  ===========  ===========
+Figure                      top-4        top-6
+==========================  ===========  ===========
+global route overflow       2,424        651
+overflow on M6              2,163        625
+setup WNS after the tree    -159.0 ps    -57.2 ps
+setup TNS after the tree    -361 ps      -201.5 ps
+hold WNS after the tree     -143.6 ps    -147.3 ps
+hold buffers                2,422        13,907
+cells                       119,701      120,172
+==========================  ===========  ===========
+
+The read-back gate no longer appears among the setup misses. The worst path after
+repair is a skew case of finding L4, from a register clocked at 810 ps to one at
+658 ps::
+
+    Startpoint: u_func_pipe/spot_valid[10]$_SDFF_PN0_
+    Endpoint: g_bank[4].u_bank/record_enable$_SDFF_PN0_
+                             -57.2   slack (VIOLATED)
+
+Before repair, the bank write gates' clones and the refresh queue's rate gates led
+the list (-132 to -110 ps), and scan hops missed hold by up to 195 ps. Hold repair
+placed 13,907 buffers and stopped at -153 ps. These all wait for the clock gate
+change of finding L4.
+
+This run's global route still passed its overflow on, since the top's settings
+then allowed it (ROUTE_ALLOW_CONGESTION). They no longer do, and a second run of the
+stage on this database stopped as it should::
+
+    [ERROR GRT-0116] Global routing finished with congestion. Check the congestion regions in the DRC Viewer.
+
+The top's detailed route and sign-off were not run, so review finding L4 and the
+top's sign-off are still open. The bump feed points in
 signoff/grk_top.bumps.toml belong to the old die and grid, and are written again
 from the next routed top (`make bumps`).

@@ -17,9 +17,9 @@ export ROUTE_ADJUSTMENT_UPPER = 0.10
 export ROUTE_ITERATIONS = 3
 
 # Each rip-up round of the top took five minutes, and after five rounds the overflow
-# was still there (run top-4), so the router stops after three. An overflowing global
-# route stops the flow: run top-5 took one to detailed routing, whose first round ran
-# 68 minutes on 12 threads and left 36,463 violations.
+# was still there (run top-4), so the router stops after three. What overflow is left
+# then stops the flow, since run top-5 took such a route to detailed routing, whose
+# first round ran 68 minutes on 12 threads and left 36,463 violations.
 
 # Hold repair covers the functional paths only. With the scan enable free, the top's
 # tree left 14,183 endpoints short of hold, most of them shift hops between gated and

@@ -16,9 +16,10 @@ PASS (run tile-7). The top is not routed. Its global route overflowed on M6 over
 the mirrored tile of each row (review finding L3), and a detailed route started
 from that overflow was stopped after its first round left 36,463 violations (run
 top-5). Both tiles of a row now stand unmirrored behind their own banks, so that
-their results leave eastwards (run top-6, placed only). After the top's clock tree
-(run top-4) two clock gate enables missed setup and scan hops between branches of
-the tree missed hold by up to 144 ps (review finding L4).
+their results leave eastwards, and the global route's overflow fell from 2,424 to
+651 (run top-6). After the top's clock tree, clock gate enables and registers on
+different branches of the tree miss setup by up to 57 ps and scan hops miss hold
+by up to 147 ps (review finding L4, run top-6).
 
 RTL freeze is not declared yet. Finding L4 calls for one more RTL change at the
 top: a clock gate for each physical group of registers, with its own copy of the
@@ -49,14 +50,14 @@ rests on them is an estimate.
 | Tile IR drop | 0.5% | 0.23% | tile-7 |
 | Tile DRC, LVS trace, routing | clean | clean | tile-7 |
 | Tile power, workload | none set | 4.27 mW | tile-7 |
-| Top setup WNS after the clock tree, SS, flow's estimate | met | -159.0 ps (missed) | top-4 |
-| Top hold WNS after the clock tree, SS and FF, flow's estimate | met | -143.6 ps (missed) | top-4 |
+| Top setup WNS after the clock tree, SS, flow's estimate | met | -57.2 ps (missed) | top-6 |
+| Top hold WNS after the clock tree, SS and FF, flow's estimate | met | -147.3 ps (missed) | top-6 |
 | Top global route | no overflow | 2,424, of it 2,163 on M6 (missed) | top-4 |
-| Top congestion estimate at placement | no overflow | 999, of it 690 on M6, after the tiles were unmirrored (missed) | top-6 |
+| Top global route, tiles unmirrored | no overflow | 651, of it 625 on M6 (missed) | top-6 |
 | Top constraints and taps, early sign-off on the clock tree's database | pass | pass | top-4 |
 | Top detailed route | no violation | stopped after one round with 36,463 violations, from the overflowing global route | top-5 |
 | Top gate-level runs and crossings, on the global route's netlist | pass | pass | top-5 |
-| Top netlist against the RTL, on the global route's netlist | proved | 7,861 of 19,547 registers differ (open) | top-5 |
+| Top netlist against the RTL, on the global route's netlist | proved | 7,861 of 19,547 registers differed, from recoded state machines (fixed in synthesis, not yet rebuilt) | top-5 |
 | Top routing, DRC, LVS, IR drop (2.5%), power, sign-off timing | met | not run | |
 | SLVT share | at most 35% | tile 18.3%, top 11.8% | tile-7, top-4 |
 | Tile outline at 58% | near square | 67.8 x 84 um, 65.1% after routing | tile-7 |
@@ -88,17 +89,18 @@ Open:
   check of the routed top. The flat timing script has run once on a stand-in (the
   top's clock tree netlist without parasitics and the final tiles), so it is
   known to run but gives no figure yet.
-- The top's global route overflowed on M6 over the mirrored tile of each row
-  (review finding L3, runs top-4 and top-5). The floorplan now keeps both tiles
-  of a row unmirrored (run top-6), which has been judged at placement only.
+- The top's global route overflows on M6 (review finding L3). With both tiles of
+  a row unmirrored the overflow fell from 2,424 to 651 (run top-6). What is left
+  sits in the 8 um gaps west of each tile.
 - The top's clock gates are clocked ahead of their registers by the depth of
   their own subtrees, which spread over the die, so scan hops between branches
   miss hold and two gate enables missed setup (review finding L4, runs top-4 and
   top-5). The read-back gate is fixed; one gate for each physical group of
   registers is the next RTL change.
-- The comparison of the top's netlist with the RTL differs in 7,861 registers on
-  the global route's netlist (run top-5), with recoded state machines among the
-  unmatched registers. The cause is not found yet.
+- The comparison of the top's netlist with the RTL differed in 7,861 registers on
+  the global route's netlist (run top-5), because synthesis recoded three state
+  machines. Synthesis now keeps their encodings, and the synthesized netlist is
+  proved, but no placed top has been built from it yet.
 - The top's own logic is far over its cell estimate (see above).
 - CI took 31 minutes at the last landing, against an aim of 20, mostly in the
   two mutant runs and coverage.
