@@ -11,8 +11,8 @@ Control is APB on its own 100 MHz clock.
 
 ![Placed top level (run top-6)](runs/grk_top_placed_small.png) ![Routed tile (run tile-7)](runs/grk_tile_routed_small.png)
 
-The design is not signed off. The tile is: its whole sign-off run ends SIGNOFF
-PASS (run tile-7). The top is not routed. Its global route overflowed on M6 over
+The design is not signed off. The tile is signed off, since its whole sign-off
+run ends SIGNOFF PASS (run tile-7). The top is not routed. Its global route overflowed on M6 over
 the mirrored tile of each row (review finding L3), and a detailed route started
 from that overflow was stopped after its first round left 36,463 violations (run
 top-5). Both tiles of a row now stand unmirrored behind their own banks, so that
@@ -59,9 +59,9 @@ rests on them is an estimate.
 | Top gate-level runs and crossings, on the global route's netlist | pass | pass | top-5 |
 | Top netlist against the RTL, on the global route's netlist | proved | 7,861 of 19,547 registers differed, from recoded state machines (fixed in synthesis, not yet rebuilt) | top-5 |
 | Top routing, DRC, LVS, IR drop (2.5%), power, sign-off timing | met | not run | |
-| SLVT share | at most 35% | tile 18.3%, top 11.8% | tile-7, top-4 |
+| SLVT share | at most 35% | tile 18.3%, top 12.8% | tile-7, top-6 |
 | Tile outline at 58% | near square | 67.8 x 84 um, 65.1% after routing | tile-7 |
-| Keep-out, pin sides, macro orientation, chains, channels | as planned | floorplan check passes | tile-5, top-3 |
+| Keep-out, pin sides, macro orientation, chains, channels | as planned | floorplan check passes | tile-7, top-6 |
 | Scan shift through every chain | no broken or inverted bit | tile 2 of 2 chains on the final netlist (tile-7), top 17 of 17 on the clock tree's netlist with the tile of tile-5 (top-4) | `make scan-shift-tile`, `make scan-shift-top` |
 
 The top's own logic is five times the plan's estimate. The function pipeline
