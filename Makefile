@@ -23,7 +23,9 @@ THREADS_grk_tile := 6
 THREADS_grk_top := 8
 # The top's detailed route runs alone at the end, so it takes fourteen
 DROUTE_THREADS_grk_top := 14
-OPENROAD = timeout 7200 openroad -exit -no_init -threads $(or $(THREADS_$*),$(NUM_CORES))
+# The top's global route, with hold repair of the shift hops, runs past two hours
+STAGE_TIMEOUT_grk_top := 14400
+OPENROAD = timeout $(or $(STAGE_TIMEOUT_$*),7200) openroad -exit -no_init -threads $(or $(THREADS_$*),$(NUM_CORES))
 OPENROAD_PYTHON := timeout 600 openroad -python -exit -no_init -threads $(NUM_CORES)
 
 RTL_FIRST := rtl/grk_pkg.sv rtl/grk_coeff_pkg.sv
