@@ -34,9 +34,7 @@ if {$::env(ROUTE_REPAIR_TIMING)} {
   if {$::env(HOLD_REPAIR_SHIFT)} {
     unset_case_analysis [get_ports scan_en]
   }
-  # In run top-11 the first 1,000 iterations of hold repair here took the misses from
-  # -31.3 ns to -2.8 ns, and 1,500 more gained nothing. What is left goes to the ECO.
-  repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -max_iterations 1000 -verbose
+  repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -verbose
   set_case_analysis 0 [get_ports scan_en]
   global_route -start_incremental
   detailed_placement
