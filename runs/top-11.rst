@@ -73,10 +73,41 @@ its taps, exceptions, constrained endpoints and constraints (5 checks).
 Global route
 ------------
 
-The global route of top-11 ended without overflow after 16 of its 20 rip-up
-rounds (M2 30.3%, M3 35.1%, M6 24.3% of capacity used). On its parasitics,
-before repair, setup stood at -305.6 ps and hold at -136.6 ps. After design
-repair the timing repair started at -202.6 ps, TNS -50,523 ps, on 322 endpoints,
-the worst again at delta row 0's word gate enable. We stopped the stage there,
-in its first minutes of timing repair, so no
-global route database was saved and the detailed route has not run.
+The global route ended without overflow after 16 of its 20 rip-up rounds (M2
+30.3%, M3 35.1%, M6 24.3% of capacity used) in 24 minutes. On its parasitics,
+before repair, setup stood at -305.6 ps and hold at -136.6 ps. Design repair
+then added 352 buffers on 237 nets with slew misses.
+
+The setup repair started at -202.6 ps, TNS -50,523 ps, on 322 endpoints, the
+worst at delta row 0's word gate enable (review finding L4), and ended at
+-117.5 ps on the spot interpolator's multiplier in about 25 minutes::
+
+    final |  17 |  561 |  50 |  2 |  60 | +0.0% | -117.507 | -48702.9 | -3946.8 | 45 | u_func_pipe/u_spot_interp/...
+    [WARNING RSZ-0062] Unable to repair all setup violations.
+    [INFO RSZ-0046] Found 2555 endpoints with hold violations.
+
+The hold repair, shift hops included, took over two hours. Its first 1,000
+iterations brought the hold TNS from -31.3 ns to -2.8 ns, the next 1,500 gained
+almost nothing, and its last pass ended at -63.1 ps and -166 ps TNS on a scan hop
+of the exponential unit's multiplier (u_mul_t/sum_word[1], SI pin). The stage
+ran past the two-hour limit that the Makefile then gave every stage; its
+``timeout`` wrapper was ended by hand so that the stage could finish, and the
+top's stages now have four hours. The database is the one the script saved,
+unchanged.
+
+===========================  ==============  ==============
+Figure                       after the tree  global route
+===========================  ==============  ==============
+setup WNS                    -81.8 ps        -164.3 ps
+setup TNS                    -2,761 ps       -7,251 ps
+hold WNS                     -8.9 ps         -60.3 ps
+cells                        115,949         122,060
+cell area                    17,421.8 um2    17,929.6 um2
+utilization                  66.0%           66.3%
+antenna violations           not run         0
+===========================  ==============  ==============
+
+Setup and hold both read worse on the router's parasitics than on the tree's
+estimates, and the hold misses come from scan hops between registers on
+different branches of the tree. What hold misses remain after the detailed
+route go to the hold ECO (flow/eco.tcl).
