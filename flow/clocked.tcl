@@ -35,6 +35,13 @@ proc load_clocked_stage {name} {
   global build level platform
   read_timing_corners
   read_db $build/$name.odb
+
+  # Every later legalisation keeps the placement's padding. Without it, in run top-11,
+  # the tree's and the repairs' buffers and the cells that they displaced left 26,085
+  # pairs of neighbours abutting at global route, none after detailed placement.
+  if {[info exists ::env(PLACE_PADDING)]} {
+    set_placement_padding -global -left $::env(PLACE_PADDING) -right $::env(PLACE_PADDING)
+  }
   set ::clock_tree_built 1
   read_sdc constraints/$level.func.sdc
   source $platform/setRC.tcl

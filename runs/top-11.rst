@@ -109,5 +109,21 @@ antenna violations           not run         0
 
 Setup and hold both read worse on the router's parasitics than on the tree's
 estimates, and the hold misses come from scan hops between registers on
-different branches of the tree. What hold misses remain after the detailed
+different branches of the tree. The worst hold path is a scan hop between two
+registers of the exponential unit's multiplier (u_mul_t, carry_word[9] to
+sum_word[1]), which at FF on the router's parasitics are clocked at 457.4 and
+749.2 ps, 292 ps apart, with 17 hold buffers already in the hop. Read again on
+this database with placement parasitics, the two clocks stand at 440.1 and
+601.2 ps. The launch register's leaf buffer hangs directly on a level-4 branch,
+while the capture register's leaf (clkbuf_leaf_135) hangs on a level-4 branch
+with a long wire, which the tree builder's net repair cut with two buffers (61.8
+and 33.6 ps)::
+
+    clkbuf_4_13_0_clk_core_regs/Y   1   31.59 fF   19.99 ps   439.53
+    wire27729/Y                     1   18.71 fF   61.78 ps   501.31
+    wire27728/Y                    10   36.21 fF   33.57 ps   534.88
+    clkbuf_leaf_135_clk_core_regs/Y 20  15.81 fF   64.06 ps   598.94
+
+So part of the skew between branches in finding L4 is leaves that the builder
+joined to a distant branch, not the gates. What hold misses remain after the detailed
 route go to the hold ECO (flow/eco.tcl).
