@@ -50,6 +50,7 @@ module grk_bank
 
   input  logic [119:0] result_greeks,
   output logic         result_capture,
+  output logic         result_capture_next,
   output logic         result_loaded,
   output logic         result_put,
   output logic         result_tag,
@@ -283,12 +284,31 @@ module grk_bank
   logic                   line_clk;
   logic [7:0]             step_count;
 
+  // The gate's enable comes from its own register, set in the slot before the
+  // walk data. Reset stays a direct term, because the line registers reset
+  // through the gate and rst_n cannot be seen a cycle ahead.
+  logic line_open;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      line_open <= 1'b0;
+    end else begin
+      line_open <= slot + 2'd1 == SLOT_WALK_DATA;
+    end
+  end
+
   grk_clock_gate u_line_gate (
     .clk         (clk),
-    .enable      ((slot == SLOT_WALK_DATA) | !rst_n),
+    .enable      (line_open | !rst_n),
     .test_enable (scan_en),
     .gated_clk   (line_clk)
   );
+
+  always_ff @(posedge clk) begin
+    if (reset_seen) begin
+      assert (line_open == (slot == SLOT_WALK_DATA));
+    end
+  end
 
   always_ff @(posedge line_clk) begin
     if (!rst_n) begin
@@ -312,8 +332,11 @@ module grk_bank
     end
   end
 
-  // The tile's result and the prior word both arrive in slot 0.
+  // The tile's result and the prior word both arrive in slot 0. The line
+  // registers load only at the end of slot 1, so the delta unit's copy of the
+  // capture is decoded in slot 3 from the same line bit.
   assign result_capture = (slot == 2'd0) & line_valid[LINE_STAGES-1];
+  assign result_capture_next = (slot == 2'd3) & line_valid[LINE_STAGES-1];
   assign result_loaded = line_loaded[LINE_STAGES-1];
   assign result_put = line_put[LINE_STAGES-1];
   assign result_tag = line_tag[LINE_STAGES-1];

@@ -14,6 +14,7 @@ module grk_delta
   input  logic                scan_en,
 
   input  logic [1:0]          capture,
+  input  logic [1:0]          capture_next,
   input  logic [1:0]          loaded,
   input  logic [1:0]          put,
   input  logic [1:0]          tag,
@@ -47,6 +48,7 @@ module grk_delta
 
   logic [1:0][119:0]   held_change;
   logic [1:0][4:0]     held_change_sat;
+  logic [1:0]          emit;
 
   // Checks start once a reset has reached this block, since the registers power up
   // at random
@@ -59,6 +61,10 @@ module grk_delta
   end
 
   for (genvar t = 0; t < 2; t++) begin : g_tile
+    localparam logic [2:0] TILE = 3'(2 * ROW + t);
+
+    logic         result_open;
+    logic         prior_open;
     logic         result_clk;
     logic         prior_clk;
     logic [119:0] result_q;
@@ -71,9 +77,22 @@ module grk_delta
     logic [119:0] change;
     logic [4:0]   change_sat;
 
+    // Gate enables, registered beside the gates
+    // The bank's loaded flag holds from slot 3 into slot 0, so it is taken as it
+    // stands in the cycle before the capture.
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        result_open <= 1'b0;
+        prior_open <= 1'b0;
+      end else begin
+        result_open <= capture_next[t];
+        prior_open <= capture_next[t] & loaded[t];
+      end
+    end
+
     grk_clock_gate u_result_gate (
       .clk         (clk),
-      .enable      (capture[t]),
+      .enable      (result_open),
       .test_enable (scan_en),
       .gated_clk   (result_clk)
     );
@@ -90,7 +109,7 @@ module grk_delta
     // The prior bank is read only for loaded records.
     grk_clock_gate u_prior_gate (
       .clk         (clk),
-      .enable      (capture[t] & loaded[t]),
+      .enable      (prior_open),
       .test_enable (scan_en),
       .gated_clk   (prior_clk)
     );
@@ -105,6 +124,17 @@ module grk_delta
         assert (res_valid[t]);
       end
     end
+
+    always_ff @(posedge clk) begin
+      if (reset_seen) begin
+        assert (result_open == capture[t]);
+        assert (prior_open == (capture[t] & loaded[t]));
+      end
+    end
+
+    // A word is sent for a loaded record and for the chain's first and last steps.
+    assign emit[t] = loaded[t] | ((TILE == 3'd0) & (step[t] == 8'd0)) |
+                     ((TILE == 3'(TILES - 1)) & (step[t] == 8'hFF));
 
     // Subtract and saturate
     for (genvar g = 0; g < 5; g++) begin : g_greek
@@ -156,14 +186,13 @@ module grk_delta
   logic [2:0]   tile_number;
   logic         first;
   logic         last;
-  logic         word_next_valid;
+  logic         word_open;
   logic [143:0] word_next;
   logic         word_clk;
 
   assign tile_number = {2'(ROW), odd};
   assign first = (tile_number == 3'd0) & (row_step == 8'd0);
   assign last = (tile_number == 3'(TILES - 1)) & (row_step == 8'hFF);
-  assign word_next_valid = any_valid & (row_loaded | first | last);
 
   always_comb begin
     word_next = '0;
@@ -179,17 +208,28 @@ module grk_delta
     end
   end
 
+  // The word gate's enable is decoded from the flags at capture, a cycle before
+  // the holding registers show them. The two tiles of a row capture two cycles
+  // apart, so one bit of capture at most is set.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      word_open <= 1'b0;
       word_valid <= 1'b0;
     end else begin
-      word_valid <= word_next_valid;
+      word_open <= |(capture & emit);
+      word_valid <= word_open;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset_seen) begin
+      assert (word_open == (any_valid & (row_loaded | first | last)));
     end
   end
 
   grk_clock_gate u_word_gate (
     .clk         (clk),
-    .enable      (word_next_valid),
+    .enable      (word_open),
     .test_enable (scan_en),
     .gated_clk   (word_clk)
   );
