@@ -304,6 +304,7 @@ module grk_bank
     .gated_clk   (line_clk)
   );
 
+  // Enable register against the slot decode
   always_ff @(posedge clk) begin
     if (reset_seen) begin
       assert (line_open == (slot == SLOT_WALK_DATA));

@@ -125,6 +125,7 @@ module grk_delta
       end
     end
 
+    // Enable registers against the decodes they stand for
     always_ff @(posedge clk) begin
       if (reset_seen) begin
         assert (result_open == capture[t]);
