@@ -233,4 +233,11 @@ Later findings
        where setup after detailed placement is -15.2 ps, the worst setup path
        after the tree, before repair, is the enable of a delta row's word gate
        at -220.3 ps.
-     - runs top-4 to top-11
+       The delta rows' result, prior and word gates and each bank's line gate
+       now take their enables from registers of their own beside them, loaded
+       a cycle ahead, and only the line gate's enable passes a gate (an OR with
+       reset). The banks' read gates and the refresh queue's entry gates still
+       decode theirs, because a spot tick withdraws an issue grant in the same
+       cycle, so no register can hold those enables a cycle ahead. The top has
+       not been placed with this change yet.
+     - runs top-4 to top-11; the enable assertions in grk_delta and grk_bank

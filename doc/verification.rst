@@ -44,6 +44,31 @@ tile's list, since the tile has no `test_mode` and sees the same reset and
 record timing as in the other runs.
 
 
+Assertions
+----------
+
+Some modules carry immediate assertions, and a run fails on any of them. Each
+module starts its checks once a reset has reached it, since its registers power
+up at random. The delta rows' result, prior and word gates and each bank's line
+gate take their enables from registers loaded a cycle ahead (review finding
+L4). Beside each of these registers an assertion compares it with the decode
+that it replaces, in every cycle from the first reset edge on, reset cycles
+included.
+
+Each of these assertions fails in the workload run when its register is given
+a wrong input, as below, and passes with the input restored.
+
+============  ======================================  ========================
+Register      Wrong input                             First failure
+============  ======================================  ========================
+prior_open    capture_next[t], without loaded[t]      row 0, tile 0, 34,042 ns
+result_open   capture[t], so one cycle late           row 0, tile 0, 34,006 ns
+word_open     loaded[t] ANDed with the first-step     row 1, 34,007 ns
+              term instead of ORed
+line_open     slot + 2 == SLOT_WALK_DATA              bank 0, 127 ns
+============  ======================================  ========================
+
+
 Coverage
 --------
 
@@ -51,18 +76,24 @@ Coverage is measured by `signoff run CONFIG --only coverage` over all runs of
 the level. Every module has a procedure or a branch, so none is held to toggles
 and no toggle figure is reported.
 
-=====  ==========  ======================  ==================
-Level  Runs        Lines                   Branches
-=====  ==========  ======================  ==================
-tile   3, before   222 of 228 (97.4%)      60 of 63 (95.2%)
-tile   3, after    222 of 228 (97.4%)      60 of 63 (95.2%)
-tile   3, tile-7   221 of 227 (97.4%)      58 of 61 (95.1%)
-top    9, before   1,158 of 1,180 (98.1%)  400 of 413 (96.9%)
-top    10, after   1,158 of 1,180 (98.1%)  401 of 413 (97.1%)
-=====  ==========  ======================  ==================
+=====  ===============  ======================  ==================
+Level  Runs             Lines                   Branches
+=====  ===============  ======================  ==================
+tile   3, before        222 of 228 (97.4%)      60 of 63 (95.2%)
+tile   3, after         222 of 228 (97.4%)      60 of 63 (95.2%)
+tile   3, tile-7        221 of 227 (97.4%)      58 of 61 (95.1%)
+tile   3, L4 enables    221 of 227 (97.4%)      58 of 61 (95.1%)
+top    9, before        1,158 of 1,180 (98.1%)  400 of 413 (96.9%)
+top    10, after        1,158 of 1,180 (98.1%)  401 of 413 (97.1%)
+top    10, L4 before    1,178 of 1,200 (98.2%)  411 of 423 (97.2%)
+top    10, L4 enables   1,202 of 1,224 (98.2%)  421 of 433 (97.2%)
+=====  ===============  ======================  ==================
 
-The last row is the whole sign-off run of tile-7, after the fraction's constant
-low bits left the tile's RTL. Both levels were above the bar of 90% of lines and of branches before any
+The tile-7 row is the whole sign-off run of tile-7, after the fraction's constant
+low bits left the tile's RTL. The last two rows are the top just before and
+after its clock gates took enable registers of their own (review finding L4).
+The points that the change adds are all reached, and the unreached points are
+the same as before it. Both levels were above the bar of 90% of lines and of branches before any
 change, so no stimulus was added for coverage alone. The test_mode run reaches
 the bypass branch of `grk_reset_sync`. The points still not reached include the
 saturating branches of the evaluator (`grk_poly_eval`, `grk_mul`), the default
@@ -80,14 +111,20 @@ Sign-off draws 30 mutants over all modules and 20 more in control logic, and a
 mutant is caught when some run fails or hangs. The numbers are sign-off's and
 stay the same while the RTL does.
 
-=====  ======  ========  ========
-Level  Bench   All       Control
-=====  ======  ========  ========
-tile   before  29 of 30  18 of 20
-tile   after   30 of 30  18 of 20
-top    before  29 of 30  16 of 20
-top    after   29 of 30  17 of 20
-=====  ======  ========  ========
+=====  ==========  ========  ========
+Level  Bench       All       Control
+=====  ==========  ========  ========
+tile   before      29 of 30  18 of 20
+tile   after       30 of 30  18 of 20
+tile   L4 enables  30 of 30  18 of 20
+top    before      29 of 30  16 of 20
+top    after       29 of 30  17 of 20
+top    L4 enables  29 of 30  18 of 20
+=====  ==========  ========  ========
+
+The enable registers of finding L4 changed the top's draw, since their
+expressions joined the control logic, so the top's mutants below are numbered
+as in that draw. The tile's RTL did not change, and its survivors are the same.
 
 Survivors
 ~~~~~~~~~
@@ -105,11 +142,13 @@ top 22    grk_func_log.sv:25, bit 0 of                    equivalent
           exponent_term[2:0] - 3'd1 stuck at 1
 top 90    grk_reset_sync.sv:23, rst_in_n stuck at 0 in    caught by test_mode
           the test-mode bypass of u_apb_reset_sync
-top 99    grk_command.sv:202, read gate enabled for the   equivalent at the
-          whole READ state                                ports
-top 106   grk_refresh_queue.sv:485, entry 47 loads        refresh latency, which
+top 92    grk_bank.sv, slot == 2'd3 stuck at 1 in         set aside by sign-off,
+          result_capture_next                             redrawn
+top 99    grk_delta.sv, capture_next stuck at 1 in        set aside by sign-off,
+          prior_open                                      redrawn
+top 109   grk_refresh_queue.sv:485, entry 47 loads        refresh latency, which
           HOLD_FRAMES as 7                                the spec leaves open
-top 107   grk_command.sv:82, bit 5 of clear_address       clear order, which the
+top 110   grk_command.sv:82, bit 5 of clear_address       clear order, which the
           inverted at its output                          spec leaves open
 ========  ==============================================  ======================
 
@@ -141,13 +180,19 @@ way, so ln S is the same for every input.
 Top 90. In test mode the APB side stays in reset for good, so the first APB
 transfer of the test_mode run times out.
 
-Top 99. The mutant reloads `cmd_read_data` in every cycle of a read-back
-rather than only in its last one. The extra loads take zeros, and the last one
-takes the record as before. READBACK0 to READBACK7 load only on the
-acknowledge, which rises after the last load and falls before the next
-read-back can start, so the registers see the same value.
+Top 92. The bank's copy of the capture follows its last line bit alone, so the
+delta tile's result gate opens in every cycle of a walk record's frame rather
+than only at its capture. The extra load before the capture is overwritten by
+it, and the word register and the prior write-back take the holding registers
+in the cycle after the capture, before the next extra load. Only the prior
+bank's write data pins change, and only while the bank is idle, so sign-off
+sets the mutant aside by its rule for RAM pins.
 
-Top 106. Entry 47 of the refresh queue holds a refresh of an option with one
+Top 99. The delta tile's prior gate opens whenever the record is loaded rather
+than only at its capture. The extra loads take prior bank reads that no output
+uses, for the same reason as in 92, and sign-off sets the mutant aside.
+
+Top 109. Entry 47 of the refresh queue holds a refresh of an option with one
 in flight for seven frames rather than six, so that refresh lands one frame
 later. The queue allocates its lowest free entry, so entry 47 is used only when
 the other 47 are full. The spec gives no bound on refresh latency, and beyond
@@ -155,6 +200,6 @@ the feed contract the number of dropped ticks depends on issue timing as well.
 No check at the ports can tell the two apart without a latency requirement, so
 we list this as an open point of the spec rather than of the bench.
 
-Top 107. The clear still writes all 256 addresses of each bank once, in 256
+Top 110. The clear still writes all 256 addresses of each bank once, in 256
 frames, in a different order (0, 33, 2, 35 and so on). Only a walk that runs
 during the clear could see the order, and the spec does not give one.

@@ -29,11 +29,12 @@ database (flow/eco.tcl) worked on a routed copy of the tile but its detailed
 route stopped on a pin without access, so it is not in the chain yet
 (runs/eco-1.rst).
 
-RTL freeze is not declared yet. Finding L4 still calls for one more RTL change at
-the top: a clock gate for each physical group of registers, with its own copy of
-the enable register beside it. The last RTL changes made the read-back gate open
-for the whole read (finding L4) and passed the tile's constant fraction bits as
-constants, which completed the tile's RTL comparison (run tile-7).
+RTL freeze is not declared yet. The last RTL change gave the delta rows' clock
+gates and the banks' line gates enable registers of their own, loaded a cycle
+ahead beside each gate (finding L4). The top has not been placed with it yet.
+The changes before it made the read-back gate open for the whole read (finding
+L4) and passed the tile's constant fraction bits as constants, which completed
+the tile's RTL comparison (run tile-7).
 
 ## Targets and results
 
@@ -47,8 +48,8 @@ rests on them is an estimate.
 | Full-chain walk under back-to-back walks | 1,024 cycles | 1,024 cycles | bench `test=workload` (tile-7) |
 | Spot tick to first change, idle block | at most 48 cycles | 43 cycles | bench `test=workload` (tile-7) |
 | Bit-exact against the reference model | every word | every word of ten runs | bench, all runs |
-| Coverage, lines and branches | 90% | tile 97.4% and 95.1%, top 98.1% and 97.1% | tile-7, verification notes |
-| Mutants caught (top) | 26 of 30, 14 of 20 in control | 29 of 30, 17 of 20 | doc/verification.rst |
+| Coverage, lines and branches | 90% | tile 97.4% and 95.1%, top 98.2% and 97.2% | tile-7, verification notes |
+| Mutants caught (top) | 26 of 30, 14 of 20 in control | 29 of 30, 18 of 20 | doc/verification.rst |
 | Mutants caught (tile, through the top's bench) | 26 of 30, 14 of 20 in control | 30 of 30, 18 of 20 | tile-7 |
 | Tile cells | about 28,000 | 25,098 synthesized, 27,610 placed after repair | tile-7 |
 | Top's own cells | about 17,000 | 91,913 synthesized (missed) | top-7 |
@@ -112,8 +113,11 @@ Open:
 - The top's clock gates are clocked ahead of their registers by the depth of
   their own subtrees, which spread over the die, so gate enables and paths
   between branches miss setup (review finding L4, runs top-4 to top-11). The
-  read-back gate is fixed, and the scan chains walk one gate after another. One
-  gate for each physical group of registers is the next RTL change. In run top-7
+  read-back gate is fixed, the delta rows' gates and the banks' line gates take
+  their enables from registers beside them, and the scan chains walk one gate
+  after another. The banks' read gates and the refresh queue's entry gates still
+  decode their enables, since a spot tick withdraws an issue grant in the same
+  cycle. One gate for each physical group of registers is still open. In run top-7
   the prior banks' address pins missed hold by 59 ps after the tree, since their
   clock pins hang on late leaves of the register tree.
 - The hold ECO on the routed database (flow/eco.tcl) is not in the chain to fill:
