@@ -33,7 +33,9 @@ foreach path [find_timing_paths -path_delay min -slack_max $margin -group_path_c
 }
 puts "ECO: [llength $misses] endpoints under $margin ps of hold slack"
 
-# Buffer chains in front of each endpoint, at its pin
+# Buffer chains in front of each endpoint, at its pin. The incremental global route
+# gives the new nets their guides, without which the detailed router leaves them open.
+global_route -start_incremental
 set eco_nets {}
 set buffers 0
 foreach miss $misses {
@@ -64,12 +66,49 @@ foreach name [dict keys $eco_nets] {
     odb::dbWire_destroy $wire
   }
 }
+global_route -end_incremental -allow_congestion
 puts "ECO: [dict size $eco_nets] nets to route again"
 
-# The detailed router keeps the routed nets
-detailed_route -output_drc $build/10_eco_drc.rpt -or_seed 42 -droute_end_iter $::env(DROUTE_END_ITER) -verbose 1
-if {![design_is_routed]} {
+# Read back from a database, the clock nets' non-default rule made the router flag
+# 76 spacing violations on an untouched routed tile. Without the rule it finds none,
+# and the clock wires keep the spacing they were routed with.
+foreach net [$block getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    $net setNonDefaultRule NULL
+  }
+}
+
+# The detailed router keeps the routed nets. In a new session it can find no access
+# point on a pin whose net it rips up (DRT-1231, a scan enable pin of the tile). That
+# net then loses its wires too, and the route runs again.
+for {set attempt 1} {1} {incr attempt} {
+  utl::teeStringBegin
+  set failed [catch {detailed_route -output_drc $build/10_eco_drc.rpt -or_seed 42 \
+    -droute_end_iter $::env(DROUTE_END_ITER) -verbose 1} message]
+  set route_log [utl::teeStringEnd]
+  if {!$failed} {
+    break
+  }
+  if {$attempt >= 4 || ![regexp {Pin (\S+) does not have access point} $route_log -> pin_name]} {
+    error "eco: detailed route failed: $message"
+  }
+  set net [[sta::sta_to_db_pin [get_pins $pin_name]] getNet]
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+  puts "ECO: route again without the wires of [$net getName]"
+}
+if {![design_is_routed -verbose]} {
+  write_db $build/10_eco_unrouted.odb
   error "eco: nets are left unrouted"
+}
+set report [open $build/10_eco_drc.rpt]
+set violations [regexp -all {violation type} [read $report]]
+close $report
+if {$violations > 0} {
+  write_db $build/10_eco_dirty.odb
+  error "eco: the detailed route left $violations violations"
 }
 check_antennas -report_file $build/10_eco_antennas.rpt
 report_figures 10_eco
