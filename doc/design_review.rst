@@ -238,6 +238,10 @@ Later findings
        a cycle ahead, and only the line gate's enable passes a gate (an OR with
        reset). The banks' read gates and the refresh queue's entry gates still
        decode theirs, because a spot tick withdraws an issue grant in the same
-       cycle, so no register can hold those enables a cycle ahead. The top has
-       not been placed with this change yet.
-     - runs top-4 to top-11; the enable assertions in grk_delta and grk_bank
+       cycle, so no register can hold those enables a cycle ahead. After the
+       tree of run top-12 every changed gate's enable has over 200 ps of slack
+       (-69.5 ps in top-11). The skew between branches stays: in top-11 some
+       leaves of the register tree hang on a distant branch through a long
+       wire, and a scan hop inside one multiplier sees its two clocks 292 ps
+       apart at FF on the global route's parasitics.
+     - runs top-4 to top-12; the enable assertions in grk_delta and grk_bank

@@ -538,7 +538,8 @@ row met on M6 over bank 2s and overflowed in the gaps west of the tiles.
 Rows are 84 um high with 12 um channels between them, so the core is
 4 x 84 + 3 x 12 = 372 um high plus margins. Placement keeps one empty site on
 each side of every top cell, to leave the router room to reach the pins, and
-the strips are sized for the cells with that padding. A strip holds its logic at
+every later stage keeps it when it legalises its buffers. The strips are sized
+for the cells with that padding. A strip holds its logic at
 the placement density of 60%, with 15% added for scan flops and repair buffers
 and 10% for the buffers that timing-driven placement inserts. The spot
 interpolator counts with the delta logic, since the placer puts it in the east

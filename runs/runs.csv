@@ -26,5 +26,6 @@ top-11,grk_top,6_dplace,-15.2,-22.3,9.2,389,not run,99047,15697.3,64.8,top-11.rs
 top-11,grk_top,7_cts,-81.8,-2760.7,-8.9,not run,not run,115949,17421.8,66.0,top-11.rst
 top-11,grk_top,8_groute (stopped in timing repair),-202.6,-50522.7,-136.6,0,not run,not reported,not reported,66.0,top-11.rst
 top-11,grk_top,8_groute,-164.3,-7251.3,-60.3,0,not run,122060,17929.6,66.3,top-11.rst
+top-11,grk_top,9_droute (stopped after round 1),not reported,not reported,not reported,not run,47177 router violations,not reported,not reported,not reported,top-11.rst
 top-12,grk_top,6_dplace,-263.0,-966.9,9.1,306,not run,98616,15557.3,64.5,top-12.rst
 top-12,grk_top,7_cts,-166.0,-6825.4,-96.9,not run,not run,114768,17215.1,65.7,top-12.rst

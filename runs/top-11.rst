@@ -127,3 +127,42 @@ and 33.6 ps)::
 So part of the skew between branches in finding L4 is leaves that the builder
 joined to a distant branch, not the gates. What hold misses remain after the detailed
 route go to the hold ECO (flow/eco.tcl).
+
+Detailed route
+--------------
+
+The detailed route ran on 14 threads. Pin access took 3.7 minutes (top-7: 8.5),
+and the first round took 67 minutes (top-7: 75) and ended with 47,177
+violations, more than top-7's 38,372. As in top-7 they sit mostly on M2 and M3,
+the cells' pin layers::
+
+    Viol/Layer      M1     M2     M3     M4     M5
+    EOL              0   1725    867    495     98
+    Metal Spacing  218   1090   3629   1001    448
+    Recheck         29   5843   3985   1365    457
+    Short            0   4205   2024   1024    549
+    eolKeepOut       0   9176   2863   2538    501
+
+So the padded placement did not reach the router. After detailed placement no
+two cells of top-11 abutted, but the clock tree and global route stages
+legalised their buffers, and the cells that those displaced, without the
+padding. Counting neighbours in each row:
+
+=================  ===========  =================  ======================
+Database           pairs        abutting pairs     with a hold buffer
+=================  ===========  =================  ======================
+detailed place     97,665       0                  0
+clock tree         114,564      20,260 (17.7%)     5,966
+global route       120,650      26,085 (21.6%)     7,958
+=================  ===========  =================  ======================
+
+Legalising the global route database again with the padding, in a scratch
+session, placed every cell (average move 0.6 um, largest 14.6 um, wire length
++5%) and left no pair abutting. Every stage after placement now sets the
+padding when it loads its database (flow/clocked.tcl).
+
+We stopped the detailed route at the start of its second round, since at
+top-7's pace it would have needed many more hours and the database it routes
+still has the abutting cells. Top-11 is not taken further. Its netlist comes
+from the RTL before the enable registers, and the next top run starts from the
+frozen RTL with the padding kept through every stage.

@@ -12,29 +12,30 @@ Control is APB on its own 100 MHz clock.
 ![Placed top level (run top-11)](runs/grk_top_placed_small.png) ![Routed tile (run tile-7)](runs/grk_tile_routed_small.png)
 
 The design is not signed off. The tile is signed off, since its whole sign-off
-run ends SIGNOFF PASS (run tile-7). The top is placed and has its clock tree, but
-it is not routed yet. Run top-7's detailed route had stalled on pin access in a
-west strip whose densest bins held 75% to 93% cell area. The top's placement now
-keeps an empty site beside every cell, its strips are sized for that at the
-placement density, and the margins above and below the macros hold no rows, so
-the function pipeline stays in its strip (runs top-8 to top-11). Setup after
-detailed placement went from -68.9 ps (top-7) to -15.2 ps (top-11).
+run ends SIGNOFF PASS (run tile-7). The top is placed, has its clock tree and is
+routed globally without overflow (run top-11), but its detailed route has not
+finished, so it has no GDS and no whole sign-off run. Run top-11's placement kept
+an empty site beside every cell, which brought setup after detailed placement
+from -68.9 ps (top-7) to -15.2 ps. The clock tree and global route stages then
+legalised their buffers without that padding, so 26,085 pairs of cells abutted
+again at global route, and the detailed route's first round left 47,177
+violations, more than top-7's 38,372. Every stage after placement now keeps the padding.
 
-After the top's clock tree (run top-11), setup misses by 220 ps at the enable
-of a delta row's clock gate before repair, since the tree clocks each gate ahead
-of its registers by the depth of its own subtree (review finding L4). After
-repair, setup misses by 81.8 ps and hold by 8.9 ps. The clock tree's hold repair
-now covers the shift hops too. A hold ECO for the routed
-database (flow/eco.tcl) worked on a routed copy of the tile but its detailed
-route stopped on a pin without access, so it is not in the chain yet
-(runs/eco-1.rst).
+On the global route's parasitics the top misses setup by 164.3 ps and hold by
+60.3 ps after repair (run top-11). Two causes stand out. Clock gates are clocked
+ahead of their registers, so gate enables that are decodes of distant registers
+miss setup (review finding L4). And some leaves of the register tree hang on a
+distant branch through a long wire, so registers of one multiplier are clocked
+up to 292 ps apart at FF. Giving the worst gates an enable register of their own
+beside the gate took every changed gate's enable slack after the tree from
+-69.5 ps to over +200 ps (run top-12).
 
-RTL freeze is not declared yet. The last RTL change gave the delta rows' clock
-gates and the banks' line gates enable registers of their own, loaded a cycle
-ahead beside each gate (finding L4). The top has not been placed with it yet.
-The changes before it made the read-back gate open for the whole read (finding
-L4) and passed the tile's constant fraction bits as constants, which completed
-the tile's RTL comparison (run tile-7).
+RTL freeze is declared at commit d3dfb72, which added those enable registers.
+From there on the RTL changes only for a reason from a report, a review finding
+or a failing test. The changes before it made the read-back gate open for the
+whole read (finding L4) and passed the tile's constant fraction bits as
+constants, which completed the tile's RTL comparison (run tile-7). The top has
+not yet been built from the frozen RTL beyond the clock tree (run top-12).
 
 ## Targets and results
 
@@ -52,7 +53,7 @@ rests on them is an estimate.
 | Mutants caught (top) | 26 of 30, 14 of 20 in control | 29 of 30, 18 of 20 | doc/verification.rst |
 | Mutants caught (tile, through the top's bench) | 26 of 30, 14 of 20 in control | 30 of 30, 18 of 20 | tile-7 |
 | Tile cells | about 28,000 | 25,098 synthesized, 27,610 placed after repair | tile-7 |
-| Top's own cells | about 17,000 | 91,913 synthesized (missed) | top-7 |
+| Top's own cells | about 17,000 | 92,528 synthesized (missed), 91,913 before the enable registers | top-12, top-7 |
 | Tile sign-off, every check | SIGNOFF PASS | SIGNOFF PASS | tile-7 |
 | Tile setup and hold, SS and FF, both modes | met | setup +82.4 ps (SS), hold +3.4 ps (FF) | tile-7 |
 | Tile clock skew, slew, latency | within sign-off's limits | 31.6 ps, 34.4 ps, 183.7 ps | tile-7 |
@@ -70,6 +71,7 @@ rests on them is an estimate.
 | Top global route, padded placement | no overflow | no overflow after 16 rip-up rounds; stage stopped in its timing repair | top-11 |
 | Top constraints and taps, early sign-off on the placed database | pass | pass | top-11 |
 | Top detailed route | no violation | stopped after one round with 36,463 violations, from the overflowing global route | top-5 |
+| Top detailed route, padded placement | no violation | stopped after one round with 47,177 violations (38,372 in top-7); the padding had been lost after placement | top-11 |
 | Top gate-level runs, crossings, structure and equivalence, on the global route's netlist | pass | pass | top-7 |
 | Top netlist against the RTL, on the global route's netlist | proved | all 7 items pass; 89 of 65,160 compare points on random cycles, not proved (7,861 registers differed in top-5, before synthesis kept the state encodings) | top-7 |
 | Top routing, DRC, LVS, IR drop (2.5%), power, sign-off timing | met | not run | |
@@ -89,7 +91,7 @@ specification's figures, and that is listed too.
 ## Status
 
 Closed: the specification, interface, integration and review documents, the
-bit-exact reference model and its tests, the RTL of both levels at full size,
+bit-exact reference model and its tests, the RTL of both levels at full size (frozen at commit d3dfb72),
 the self-checking testbench (ten runs), the four-state reset check,
 constraints for both modes, the tile from RTL to GDS with its hand-off views
 and a whole sign-off run that passes (run tile-7), and the flow stages from
@@ -97,34 +99,35 @@ clock tree to GDS, which have run in full on the tile.
 
 Open:
 
-- The top's routing on the current floorplan (run top-11), and with it its fill,
-  GDS, hand-off views, whole sign-off run, flat timing (`make flat-timing`), the
-  scan shift of its final netlist and the floorplan check of the routed top. The
-  flat timing script has run once on a stand-in (the top's clock tree netlist
-  without parasitics and the final tiles), so it is known to run but gives no
-  figure yet.
-- The top's global and detailed routes on run top-11. Its global route ended
-  without overflow, but on its parasitics setup stood at -305.6 ps before repair
-  and -202.6 ps after design repair, and the stage was stopped in its timing
-  repair, so no database was saved. Run top-7's detailed route was stopped in
-  its second iteration, at a pace that would have taken many hours, in a west
-  strip far denser than today's (runs/top-7.rst). Whether the padded placement
-  routes faster is not known yet.
-- The top's clock gates are clocked ahead of their registers by the depth of
-  their own subtrees, which spread over the die, so gate enables and paths
-  between branches miss setup (review finding L4, runs top-4 to top-11). The
-  read-back gate is fixed, the delta rows' gates and the banks' line gates take
-  their enables from registers beside them, and the scan chains walk one gate
-  after another. The banks' read gates and the refresh queue's entry gates still
-  decode their enables, since a spot tick withdraws an issue grant in the same
-  cycle. One gate for each physical group of registers is still open. In run top-7
-  the prior banks' address pins missed hold by 59 ps after the tree, since their
-  clock pins hang on late leaves of the register tree.
-- The hold ECO on the routed database (flow/eco.tcl) is not in the chain to fill:
-  its trial on a routed copy of the tile stopped in the router's third round on
-  a pin without access (runs/eco-1.rst).
-- The refresh interpolator still reaches from the west strip to the east column
-  through the channel between rows 2 and 3 (run top-11).
+- The top from the frozen RTL. Run top-12 took it to the clock tree with the
+  flow of run top-11. It needs a new placement, since its refresh interpolator
+  split between the west strip and the east column and setup after placement
+  fell to -263.0 ps, and then the padded clock tree and global route, the
+  detailed route, fill, GDS, hand-off views, the whole sign-off run, flat timing
+  (`make flat-timing`), the scan shift of its final netlist and the floorplan
+  check of the routed top. The flat timing script has run once on a stand-in
+  (the top's clock tree netlist without parasitics and the final tiles), so it is
+  known to run but gives no figure yet.
+- The tile has to go through its stages from the clock tree on again, since those
+  stages' common script changed (placement padding, which the tile does not set).
+  Its sign-off run then has to be repeated.
+- The top's detailed route. Run top-11's first round took 67 minutes on 14
+  threads and left 47,177 violations (top-7: 75 minutes, 38,372), because the
+  padding had been lost after placement (see above). It was stopped at the start
+  of its second round. Whether the padded top routes in a few hours is not known
+  yet.
+- The top's global route takes three and a half hours, over two of them in hold
+  repair on the shift hops (run top-11).
+- The top's clock tree. Gates are clocked ahead of their registers by the depth
+  of their own subtrees (review finding L4). The delta rows' gates and the banks'
+  line gates now take their enables from registers beside them, but the banks'
+  read gates and the refresh queue's entry gates still decode theirs, since a
+  spot tick withdraws an issue grant in the same cycle. Some leaves hang on a
+  distant branch through a long wire, so registers of one multiplier are clocked
+  up to 292 ps apart at FF on the global route's parasitics (run top-11).
+- The hold ECO on the routed database (flow/eco.tcl) is not in the chain to
+  fill. On a routed copy of the tile it met hold but left 23 violations, mostly
+  shorts beside the new buffers (runs/eco-2.rst).
 - The top's logic checks have run only on run top-7's global route netlist,
   where they all pass; 89 compare points of the RTL comparison rest on random
   cycles.
