@@ -53,3 +53,16 @@ The hold slack at FF inside the tile is 3.4 ps. Flat timing across the hierarchy
 read hold inside a block a few ps worse than the block alone, so the top's flat run
 may show misses there. The top has not been built on this tile yet: run top-5 used
 the tile of runs tile-5 and tile-6.
+
+Rebuilt after the padding change
+--------------------------------
+
+The stages from the clock tree on share flow/clocked.tcl, which now sets the
+placement padding where a level asks for it (the top only), so make ran the
+tile's clock tree, global and detailed routes and final stage again, on 6
+threads as before. The clock tree database came out byte-identical. The global
+route database did not: two runs of that stage gave files that differ in a few
+bytes, with identical logs and figures. The detailed route and
+final databases were byte-identical to this run's again, so the tile's abstract
+and this run's sign-off stand unchanged.
+

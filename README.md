@@ -108,9 +108,6 @@ Open:
   check of the routed top. The flat timing script has run once on a stand-in
   (the top's clock tree netlist without parasitics and the final tiles), so it is
   known to run but gives no figure yet.
-- The tile has to go through its stages from the clock tree on again, since those
-  stages' common script changed (placement padding, which the tile does not set).
-  Its sign-off run then has to be repeated.
 - The top's detailed route. Run top-11's first round took 67 minutes on 14
   threads and left 47,177 violations (top-7: 75 minutes, 38,372), because the
   padding had been lost after placement (see above). It was stopped at the start
