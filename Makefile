@@ -84,7 +84,7 @@ $(BUILD)/%/stamps/3_pdn: $(BUILD)/%/2_floorplan.odb flow/$$*/pdn.tcl $(STAGE_COM
 $(BUILD)/%/stamps/4_scan: $(BUILD)/%/3_pdn.odb flow/scan_swap.tcl $(STAGE_COMMON) FORCE
 	@$(PYTHON) scripts/stamp.py $@ $(filter-out FORCE,$^)
 
-$(BUILD)/%/stamps/5_gplace: $(BUILD)/%/4_scan.odb flow/global_place.tcl flow/$$*/pins.tcl flow/scan_stitch.tcl $(STAGE_COMMON) FORCE
+$(BUILD)/%/stamps/5_gplace: $(BUILD)/%/4_scan.odb flow/global_place.tcl flow/$$*/pins.tcl $$(wildcard flow/$$*/seed.tcl) flow/scan_stitch.tcl $(STAGE_COMMON) FORCE
 	@$(PYTHON) scripts/stamp.py $@ $(filter-out FORCE,$^)
 
 $(BUILD)/%/stamps/6_dplace: $(BUILD)/%/5_gplace.odb flow/detail_place.tcl $(STAGE_COMMON) FORCE

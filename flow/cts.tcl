@@ -18,6 +18,13 @@ source $platform/setRC.tcl
 set_clock_wires
 bar_cells
 
+# The tree's legalisations keep the placement's padding, as every later stage does
+# (flow/clocked.tcl). Without it, in run top-11, 20,260 pairs of neighbours abutted
+# after the tree, none after detailed placement.
+if {[info exists ::env(PLACE_PADDING)]} {
+  set_placement_padding -global -left $::env(PLACE_PADDING) -right $::env(PLACE_PADDING)
+}
+
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
@@ -34,8 +41,12 @@ puts "Clock tree: [llength $sram_clock_pins] SRAM clock pins held off the tree"
 
 set cluster_size $::env(CTS_CLUSTER_SIZE)
 set cluster_diameter $::env(CTS_CLUSTER_DIAMETER)
+set tree_options {}
+if {[info exists ::env(CTS_UNBALANCE_RATIO)]} {
+  lappend tree_options -clustering_unbalance_ratio $::env(CTS_UNBALANCE_RATIO)
+}
 set_routing_layers -clock M4-M5 -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L \
+clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L {*}$tree_options \
   -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
   -sink_clustering_enable -sink_clustering_size $cluster_size \
   -sink_clustering_max_diameter $cluster_diameter \

@@ -13,8 +13,16 @@ if {[info exists ::env(PLACE_PADDING)]} {
   set_placement_padding -global -left $::env(PLACE_PADDING) -right $::env(PLACE_PADDING)
 }
 
+# Starting points, where the level has them, instead of the placer's quadratic start
+set initial_place {}
+if {[file exists flow/$level/seed.tcl]} {
+  source flow/$level/seed.tcl
+  set seeded [seed_cells]
+  set initial_place {-skip_initial_place}
+}
+
 # Rough placement, then pins and scan chains from it
-global_placement -skip_io -density $::env(PLACE_DENSITY)
+global_placement -skip_io -density $::env(PLACE_DENSITY) {*}$initial_place
 place_pins -hor_layers M4 -ver_layers M5
 source flow/scan_stitch.tcl
 
@@ -42,8 +50,11 @@ foreach port $held_inputs {
 }
 global_connect
 
-# Timing-driven placement and design repair
-global_placement -timing_driven -density $::env(PLACE_DENSITY)
+# Timing-driven placement and design repair, from the same starting points
+if {$initial_place ne {}} {
+  seed_cells $seeded
+}
+global_placement -timing_driven -density $::env(PLACE_DENSITY) {*}$initial_place
 estimate_parasitics -placement
 # repair_design leaves alone the nets that case analysis holds, so we lift it while the
 # scan enable and test mode get their fanout trees

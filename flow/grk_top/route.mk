@@ -4,6 +4,13 @@
 export CTS_CLUSTER_SIZE = 20
 export CTS_CLUSTER_DIAMETER = 40
 
+# Each branch of the register tree takes the leaves nearest to it. With the builder's
+# default of 0.6, which shares the leaves out between branches by count, leaves in the
+# dense west strip hung on branches over the tiles: in a trial on run top-11's placement,
+# ten of them 330 to 360 um from their branch through two wire buffers, and setup
+# before repair was -220.3 ps. With 1.0 the longest was 225 um and setup -169.0 ps.
+export CTS_UNBALANCE_RATIO = 1.0
+
 # Timing repair after the tree
 export SETUP_MARGIN_PS = 0
 export HOLD_MARGIN_PS = 10
