@@ -543,7 +543,10 @@ for the cells with that padding. A strip holds its logic at
 the placement density of 60%, with 15% added for scan flops and repair buffers
 and 10% for the buffers that timing-driven placement inserts. The spot
 interpolator counts with the delta logic, since the placer puts it in the east
-column. With 12,447 um2 of padded logic in the west and 3,155 um2 in the east
+column. Global placement starts every cell in its own strip (the delta logic of a
+row beside that row's prior banks) instead of from the placer's quadratic start,
+which left the loosely connected refresh interpolator between the strips, so that
+spreading split it between west and east (runs top-11 and top-12). With 12,447 um2 of padded logic in the west and 3,155 um2 in the east
 this gives a west strip of 69.7 um, a delta strip of 35.6 um (including two
 8 um gaps for the prior banks' hold buffers) and a die of 381.9 x 384.5 um (run
 top-10), 6% wider than the plan's 360 um. The east column is packed from the

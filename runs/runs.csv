@@ -29,3 +29,6 @@ top-11,grk_top,8_groute,-164.3,-7251.3,-60.3,0,not run,122060,17929.6,66.3,top-1
 top-11,grk_top,9_droute (stopped after round 1),not reported,not reported,not reported,not run,47177 router violations,not reported,not reported,not reported,top-11.rst
 top-12,grk_top,6_dplace,-263.0,-966.9,9.1,306,not run,98616,15557.3,64.5,top-12.rst
 top-12,grk_top,7_cts,-166.0,-6825.4,-96.9,not run,not run,114768,17215.1,65.7,top-12.rst
+top-13,grk_top,5_gplace,-49.1,-147.8,8.8,not run,not run,97976,15562.7,64.5,top-13.rst
+top-13,grk_top,6_dplace,1.5,0.0,9.0,466,not run,97976,15562.7,64.5,top-13.rst
+top-13,grk_top,7_cts,-27.9,-333.0,-10.5,not run,not run,110512,16999.7,65.5,top-13.rst

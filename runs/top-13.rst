@@ -1,0 +1,97 @@
+top-13: the frozen top from strip seeds, a padded tree and nearest-branch leaves
+===============================================================================
+
+Run top-13 builds the top from the frozen RTL (commit d3dfb72) with three flow
+changes (commit 3aa2b11). Global placement starts every cell in its own strip
+(flow/grk_top/seed.tcl), the clock tree stage keeps the placement padding, and
+the register tree hangs each leaf on its nearest branch. The tile is run
+tile-7's, unchanged. Threads: 8 for every stage up to the global route.
+
+Placement
+---------
+
+In runs top-11 and top-12 the refresh interpolator was split between the west
+strip and the east column. The placer starts from a quadratic placement around
+the core's centre, where the interpolator, tied to the rest by a few dozen nets, sat
+between the strips, and spreading then pushed part of it each way. The
+interpolator's worst paths crossed the die, and setup after detailed placement
+was -263.0 ps in top-12.
+
+Now the delta logic of each row starts beside that row's prior banks, the spot
+interpolator in the middle of the east column and every other cell in the
+middle of the west strip, and both global placement calls skip the quadratic
+start. The strips are those of top-12 (west 69.8 um, delta 36.0 um, die 382.8 x
+384.5 um).
+
+==========================  ============  ============  ============
+Figure                      top-11        top-12        top-13
+==========================  ============  ============  ============
+setup WNS, global           -193.5 ps     not kept      -49.1 ps
+setup TNS, global           -5,785 ps     not kept      -148 ps
+setup WNS, detailed         -15.2 ps      -263.0 ps     +1.5 ps
+setup TNS, detailed         -22.3 ps      -966.9 ps     0
+hold WNS, detailed          +9.2 ps       +9.1 ps       +9.0 ps
+cells                       99,047        98,616        97,976
+utilization                 64.8%         64.5%         64.5%
+overflow estimate           389           306           466
+==========================  ============  ============  ============
+
+==========================  ============  ============  ============
+Cells east of x = 75 um     top-11        top-12        top-13
+==========================  ============  ============  ============
+refresh interpolator        2,547/6,226   1,328/6,194   7/5,944
+exponential unit            0/6,561       7/6,544       33/6,555
+spot interpolator           7,558/7,607   7,302/7,311   6,679/6,679
+==========================  ============  ============  ============
+
+The overflow estimate is the route estimate after detailed placement (three
+rip-up rounds), mostly over-by-one cells on M6 (334 of 466). No neighbour pair
+abuts after detailed placement. The early sign-off run on the placed database
+passes its five checks (lock, placement, exceptions, constrained, sdc).
+
+Clock tree
+----------
+
+The clock tree stage took 12 minutes (top-11: about 55). The builder shares a
+net's leaves out between its branches by count, which on this floorplan, with
+its dense west strip and east column and no registers over the tiles, left
+leaves of the west strip on branches over the tiles. In a trial on top-11's
+placement, ten leaves hung 330 to 360 um from their level-4 branch through two
+wire buffers, and the capture clock of a scan hop inside the exponential unit's
+multiplier came 168 ps after its launch clock at FF. With
+-clustering_unbalance_ratio 1.0 each branch takes the leaves nearest to it:
+
+=================================  ===============  ===============
+Trial on top-11's placement        ratio 0.6        ratio 1.0
+=================================  ===============  ===============
+longest branch-to-leaf wire        362 um           225 um
+leaves over 200 um from a branch   16               2
+setup WNS before repair            -220.3 ps        -169.0 ps
+setup TNS before repair            -13,791 ps       -6,656 ps
+hold endpoints before repair       2,906            2,505
+=================================  ===============  ===============
+
+The trial counted hold endpoints with the scan enable free. Two other builder
+options changed nothing (-balance_levels, -sink_clustering_levels 2), and
+-no_obstruction_aware gained 12 ps of setup.
+
+On top-13 itself the longest branch-to-leaf wire is 184 um, and no neighbour
+pair abuts after the tree's legalisations. The tree's figures, at SS for setup
+and FF for hold, on placement parasitics:
+
+==========================  ============  ============  ============
+Figure                      top-11        top-12        top-13
+==========================  ============  ============  ============
+setup skew, clk_core        446.3 ps      not kept      313.8 ps
+setup WNS before repair     -220.3 ps     not kept      -89.8 ps
+setup WNS after repair      -81.8 ps      -166.0 ps     -27.9 ps
+setup TNS after repair      -2,761 ps     -6,825 ps     -333 ps
+hold WNS after repair       -8.9 ps       -96.9 ps      -10.5 ps
+hold buffers                7,129         not kept      5,149
+cells                       115,949       114,768       110,512
+==========================  ============  ============  ============
+
+The worst setup path after repair runs from the spot pipeline's stage 0 to its
+held mantissa (u_func_pipe/spot_mantissa_held). The worst hold path runs from
+tile 6's result pins to delta row 3's result register, whose clock arrives
+178 ps after the tile's clock pin at FF.

@@ -9,33 +9,30 @@ Greeks, and the top (`grk_top`) holds 16 SRAMs, the shared function pipeline,
 the refresh queue, the sequencer and the four output streams on the east edge.
 Control is APB on its own 100 MHz clock.
 
-![Placed top level (run top-11)](runs/grk_top_placed_small.png) ![Routed tile (run tile-7)](runs/grk_tile_routed_small.png)
+![Placed top level (run top-13)](runs/grk_top_placed_small.png) ![Routed tile (run tile-7)](runs/grk_tile_routed_small.png)
 
 The design is not signed off. The tile is signed off, since its whole sign-off
-run ends SIGNOFF PASS (run tile-7). The top is placed, has its clock tree and is
-routed globally without overflow (run top-11), but its detailed route has not
-finished, so it has no GDS and no whole sign-off run. Run top-11's placement kept
-an empty site beside every cell, which brought setup after detailed placement
-from -68.9 ps (top-7) to -15.2 ps. The clock tree and global route stages then
-legalised their buffers without that padding, so 26,085 pairs of cells abutted
-again at global route, and the detailed route's first round left 47,177
-violations, more than top-7's 38,372. Every stage after placement now keeps the padding.
+run ends SIGNOFF PASS (run tile-7). The top has been built from the frozen RTL
+through placement and its clock tree (run top-13), but it has no detailed route
+yet, so it has no GDS and no whole sign-off run.
 
-On the global route's parasitics the top misses setup by 164.3 ps and hold by
-60.3 ps after repair (run top-11). Two causes stand out. Clock gates are clocked
-ahead of their registers, so gate enables that are decodes of distant registers
-miss setup (review finding L4). And some leaves of the register tree hang on a
-distant branch through a long wire, so registers of one multiplier are clocked
-up to 292 ps apart at FF. Giving the worst gates an enable register of their own
-beside the gate took every changed gate's enable slack after the tree from
--69.5 ps to over +200 ps (run top-12).
+Run top-13 starts global placement with every cell in its own strip, which keeps
+the function pipeline in the west strip (the refresh interpolator had been split
+between west and east in runs top-11 and top-12). Setup after detailed placement
+is met (+1.5 ps, against -15.2 ps in top-11 and -263.0 ps in top-12). The clock
+tree now keeps the placement's padding and hangs each leaf of the register tree
+on its nearest branch, which brought setup after the tree to -27.9 ps (top-11:
+-81.8 ps) with 5,149 hold buffers (top-11: 7,129). Clock gates are still clocked
+ahead of their registers (review finding L4), and some leaves still hang up to
+184 um from their branch.
 
-RTL freeze is declared at commit d3dfb72, which added those enable registers.
+RTL freeze is declared at commit d3dfb72, which gave the worst clock gates of
+the delta rows and banks enable registers of their own beside the gate (finding
+L4, run top-12).
 From there on the RTL changes only for a reason from a report, a review finding
 or a failing test. The changes before it made the read-back gate open for the
 whole read (finding L4) and passed the tile's constant fraction bits as
-constants, which completed the tile's RTL comparison (run tile-7). The top has
-not yet been built from the frozen RTL beyond the clock tree (run top-12).
+constants, which completed the tile's RTL comparison (run tile-7).
 
 ## Targets and results
 
@@ -60,24 +57,24 @@ rests on them is an estimate.
 | Tile IR drop | 0.5% | 0.23% | tile-7 |
 | Tile DRC, LVS trace, routing | clean | clean | tile-7 |
 | Tile power, workload | none set | 4.27 mW | tile-7 |
-| Top setup WNS after detailed placement, SS, flow's estimate | met | -15.2 ps (missed), -68.9 ps in top-7 | top-11 |
-| Top outline | about 360 x 384 um | 381.9 x 384.5 um | top-11 |
-| Top setup WNS after the clock tree, SS, flow's estimate | met | -81.8 ps (missed), -120.9 ps in top-7 | top-11 |
-| Top hold WNS after the clock tree, SS and FF, shift hops included, flow's estimate | met | -8.9 ps (missed), -59.4 ps in top-7 without the shift hops | top-11 |
-| Top hold buffers after the clock tree | none set | 7,129 with the shift hops (2,135 without them in top-7) | top-11 |
+| Top setup WNS after detailed placement, SS, flow's estimate | met | +1.5 ps (-15.2 ps in top-11, -263.0 ps in top-12) | top-13 |
+| Top outline | about 360 x 384 um | 382.8 x 384.5 um | top-13 |
+| Top setup WNS after the clock tree, SS, flow's estimate | met | -27.9 ps (missed), -81.8 ps in top-11 | top-13 |
+| Top hold WNS after the clock tree, SS and FF, shift hops included, flow's estimate | met | -10.5 ps (missed), -8.9 ps in top-11 | top-13 |
+| Top hold buffers after the clock tree | none set | 5,149 with the shift hops (7,129 in top-11) | top-13 |
 | Top global route | no overflow | 2,424, of it 2,163 on M6 (missed) | top-4 |
 | Top global route, tiles unmirrored | no overflow | 651, of it 625 on M6 (missed) | top-6 |
 | Top global route, record banks facing west | no overflow | no overflow | top-7 |
 | Top global route, padded placement | no overflow | no overflow after 16 rip-up rounds; stage stopped in its timing repair | top-11 |
-| Top constraints and taps, early sign-off on the placed database | pass | pass | top-11 |
+| Top constraints and taps, early sign-off on the placed database | pass | pass | top-13 |
 | Top detailed route | no violation | stopped after one round with 36,463 violations, from the overflowing global route | top-5 |
 | Top detailed route, padded placement | no violation | stopped after one round with 47,177 violations (38,372 in top-7); the padding had been lost after placement | top-11 |
 | Top gate-level runs, crossings, structure and equivalence, on the global route's netlist | pass | pass | top-7 |
 | Top netlist against the RTL, on the global route's netlist | proved | all 7 items pass; 89 of 65,160 compare points on random cycles, not proved (7,861 registers differed in top-5, before synthesis kept the state encodings) | top-7 |
 | Top routing, DRC, LVS, IR drop (2.5%), power, sign-off timing | met | not run | |
-| SLVT share | at most 35% | tile 18.3%, top 14.0% after the clock tree | tile-7, top-11 |
+| SLVT share | at most 35% | tile 18.3%, top 12.7% after the clock tree | tile-7, top-13 |
 | Tile outline at 58% | near square | 67.8 x 84 um, 65.1% after routing | tile-7 |
-| Keep-out, pin sides, macro orientation, chains, channels | as planned | floorplan check passes | tile-7, top-11 (placed) |
+| Keep-out, pin sides, macro orientation, chains, channels | as planned | floorplan check passes | tile-7, top-13 (placed) |
 | Scan shift through every chain | no broken or inverted bit | tile 2 of 2 chains on the final netlist (tile-7), top 17 of 17 on the global route's netlist with the final tile (top-7) | `make scan-shift-tile`, `make scan-shift-top` |
 
 The top's own logic is five times the plan's estimate. The function pipeline
