@@ -119,7 +119,8 @@ $(BUILD)/%/stamps/final: $(BUILD)/%/9_droute.odb flow/finish.tcl $(CLOCKED_COMMO
 	@$(PYTHON) scripts/stamp.py $@ $(filter-out FORCE,$^)
 
 # Hold ECO on a routed database. It is not in the chain to fill yet: on a routed copy
-# of the tile its detailed route left 23 violations, mostly shorts beside new buffers.
+# of the tile it routes clean only with the one pin that stops the router named in
+# ECO_OPEN_PINS (runs/eco-3.rst), and the top has not tried it.
 $(BUILD)/%/stamps/10_eco: $(BUILD)/%/9_droute.odb flow/extract.tcl flow/eco.tcl $(CLOCKED_COMMON) FORCE
 	@$(PYTHON) scripts/stamp.py $@ $(filter-out FORCE,$^)
 

@@ -78,27 +78,30 @@ foreach net [$block getNets] {
   }
 }
 
-# The detailed router keeps the routed nets. In a new session it can find no access
-# point on a pin whose net it rips up (DRT-1231, a scan enable pin of the tile). That
-# net then loses its wires too, and the route runs again.
-for {set attempt 1} {1} {incr attempt} {
-  utl::teeStringBegin
-  set failed [catch {detailed_route -output_drc $build/10_eco_drc.rpt -or_seed 42 \
-    -droute_end_iter $::env(DROUTE_END_ITER) -verbose 1} message]
-  set route_log [utl::teeStringEnd]
-  if {!$failed} {
-    break
+# The detailed router keeps the routed nets. If it rips up a routed net and then finds
+# no access point on one of its pins, it stops (DRT-1231, the scan enable pin
+# t2_hold[16]$_DFF_P_/SE of the tile). The nets of the pins in ECO_OPEN_PINS therefore
+# lose their wires before the route, so the router routes them from the start.
+if {[info exists ::env(ECO_OPEN_PINS)]} {
+  foreach pin_name [regexp -all -inline {\S+} $::env(ECO_OPEN_PINS)] {
+    set iterm [$block findITerm $pin_name]
+    if {$iterm eq "NULL"} {
+      error "eco: no pin $pin_name"
+    }
+    set net [$iterm getNet]
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+    puts "ECO: [$net getName] of $pin_name to route again"
   }
-  if {$attempt >= 4 || ![regexp {Pin (\S+) does not have access point} $route_log -> pin_name]} {
-    error "eco: detailed route failed: $message"
-  }
-  set net [[sta::sta_to_db_pin [get_pins $pin_name]] getNet]
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-  puts "ECO: route again without the wires of [$net getName]"
 }
+
+# One detailed route, and none again after a failure. A route that stops leaves its
+# routes and violations in the router, and a second detailed_route in the same session
+# starts from them, so it reports violations that the database does not have.
+detailed_route -output_drc $build/10_eco_drc.rpt -or_seed 42 \
+  -droute_end_iter $::env(DROUTE_END_ITER) -verbose 1
 if {![design_is_routed -verbose]} {
   write_db $build/10_eco_unrouted.odb
   error "eco: nets are left unrouted"
