@@ -243,5 +243,10 @@ Later findings
        (-69.5 ps in top-11). The skew between branches stays: in top-11 some
        leaves of the register tree hang on a distant branch through a long
        wire, and a scan hop inside one multiplier sees its two clocks 292 ps
-       apart at FF on the global route's parasitics.
-     - runs top-4 to top-12; the enable assertions in grk_delta and grk_bank
+       apart at FF on the global route's parasitics. The builder had shared the
+       leaves out between branches by count, so leaves of the dense west strip
+       hung on branches over the tiles. The top's register tree now lets each
+       branch take the leaves nearest to it, and in run top-13 the longest
+       branch-to-leaf wire is 184 um (top-11: 362 um) and setup after the tree
+       is -27.9 ps (top-11: -81.8 ps).
+     - runs top-4 to top-13; the enable assertions in grk_delta and grk_bank

@@ -32,3 +32,4 @@ top-12,grk_top,7_cts,-166.0,-6825.4,-96.9,not run,not run,114768,17215.1,65.7,to
 top-13,grk_top,5_gplace,-49.1,-147.8,8.8,not run,not run,97976,15562.7,64.5,top-13.rst
 top-13,grk_top,6_dplace,1.5,0.0,9.0,466,not run,97976,15562.7,64.5,top-13.rst
 top-13,grk_top,7_cts,-27.9,-333.0,-10.5,not run,not run,110512,16999.7,65.5,top-13.rst
+top-13,grk_top,8_groute,-10.6,-66.9,6.6,0,not run,113288,17287.3,65.7,top-13.rst

@@ -95,3 +95,34 @@ The worst setup path after repair runs from the spot pipeline's stage 0 to its
 held mantissa (u_func_pipe/spot_mantissa_held). The worst hold path runs from
 tile 6's result pins to delta row 3's result register, whose clock arrives
 178 ps after the tile's clock pin at FF.
+
+Global route
+------------
+
+The global route ended without overflow after all 20 of its rip-up rounds
+(29 minutes), and the incremental routes after each repair left none either.
+The whole stage took about 1 hour 45 minutes on 8 threads (top-11: 3.5 hours), most
+of it hold repair. On the router's parasitics, before repair, setup was
+-456.7 ps and hold -98.5 ps. Design repair fixed 357 slew violations, and setup
+repair then ended at +0.2 ps from -247.9 ps (u_command's read data). Hold repair
+found 1,416 endpoints (top-11: 2,555) and met its 10 ps margin with 1,674
+buffers. Its last endpoint to clear was a scan hop between two result
+registers of delta row 3. After the tree that register's clock pin sat 54 ps of
+wire (at FF) from its leaf buffer in the gate's subtree.
+
+==========================  ============  ============
+Figure after global route   top-11        top-13
+==========================  ============  ============
+setup WNS                   -164.3 ps     -10.6 ps
+setup TNS                   -7,251 ps     -66.9 ps
+hold WNS                    -60.3 ps      +6.6 ps
+hold endpoints repaired     2,555         1,416
+cells                       122,060       113,288
+utilization                 66.3%         65.7%
+stage time                  3.5 h         1.75 h
+==========================  ============  ============
+
+The stage's closing figures use the estimate after the last incremental route.
+The worst setup path runs from the spot pipeline's stage 0 register to its held
+mantissa, with a 111 ps wire buffer and 110 ps of skew against it (launch clock
+730.0 ps, capture 619.5 ps). No antenna violation is left.
