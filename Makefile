@@ -23,6 +23,8 @@ THREADS_grk_tile := 6
 THREADS_grk_top := 8
 # The top's detailed route runs alone at the end, so it takes fourteen
 DROUTE_THREADS_grk_top := 14
+# Rounds 0 and 1 of the top's route in its first session, about three hours
+DROUTE_FIRST_END_ITER_grk_top := 1
 # The top's global route, with hold repair of the shift hops, runs past two hours
 STAGE_TIMEOUT_grk_top := 14400
 OPENROAD = timeout $(or $(STAGE_TIMEOUT_$*),7200) openroad -exit -no_init -threads $(or $(THREADS_$*),$(NUM_CORES))
@@ -112,7 +114,15 @@ $(BUILD)/%/stamps/7_cts: $(BUILD)/%/6_dplace.odb flow/cts.tcl $(CLOCKED_COMMON) 
 $(BUILD)/%/stamps/8_groute: $(BUILD)/%/7_cts.odb flow/global_route.tcl $(CLOCKED_COMMON) FORCE
 	@$(PYTHON) scripts/stamp.py $@ $(filter-out FORCE,$^)
 
-$(BUILD)/%/stamps/9_droute: $(BUILD)/%/8_groute.odb flow/detail_route.tcl $(CLOCKED_COMMON) FORCE
+# The top's detailed route runs in two sessions: its first rounds from the global
+# route (9_droute_first), then the rest from their routes. Its first round alone took
+# an hour on 14 threads (run top-13), and a stop loses the whole of a session.
+DROUTE_INPUT_grk_tile := 8_groute
+DROUTE_INPUT_grk_top := 9_droute_first
+$(BUILD)/%/stamps/9_droute_first: $(BUILD)/%/8_groute.odb flow/detail_route.tcl $(CLOCKED_COMMON) FORCE
+	@$(PYTHON) scripts/stamp.py $@ $(filter-out FORCE,$^)
+
+$(BUILD)/%/stamps/9_droute: $(BUILD)/%/$$(DROUTE_INPUT_$$*).odb flow/detail_route.tcl $(CLOCKED_COMMON) FORCE
 	@$(PYTHON) scripts/stamp.py $@ $(filter-out FORCE,$^)
 
 $(BUILD)/%/stamps/final: $(BUILD)/%/9_droute.odb flow/finish.tcl $(CLOCKED_COMMON) FORCE
@@ -130,8 +140,11 @@ $(BUILD)/%/7_cts.odb: $(BUILD)/%/stamps/7_cts
 $(BUILD)/%/8_groute.odb: $(BUILD)/%/stamps/8_groute
 	$(call stage_env,$*) $(OPENROAD) flow/global_route.tcl 2>&1 | tee $(BUILD)/$*/8_groute.log
 
+$(BUILD)/%/9_droute_first.odb: $(BUILD)/%/stamps/9_droute_first
+	$(call stage_env,$*) NUM_CORES=$(or $(DROUTE_THREADS_$*),$(THREADS_$*)) DROUTE_OUT=9_droute_first DROUTE_FIRST_END_ITER=$(DROUTE_FIRST_END_ITER_$*) timeout 14400 openroad -exit -no_init -threads $(or $(DROUTE_THREADS_$*),$(THREADS_$*)) flow/detail_route.tcl 2>&1 | tee $(BUILD)/$*/9_droute_first.log
+
 $(BUILD)/%/9_droute.odb: $(BUILD)/%/stamps/9_droute
-	$(call stage_env,$*) NUM_CORES=$(or $(DROUTE_THREADS_$*),$(THREADS_$*)) timeout 14400 openroad -exit -no_init -threads $(or $(DROUTE_THREADS_$*),$(THREADS_$*)) flow/detail_route.tcl 2>&1 | tee $(BUILD)/$*/9_droute.log
+	$(call stage_env,$*) NUM_CORES=$(or $(DROUTE_THREADS_$*),$(THREADS_$*)) DROUTE_IN=$(DROUTE_INPUT_$*) timeout 14400 openroad -exit -no_init -threads $(or $(DROUTE_THREADS_$*),$(THREADS_$*)) flow/detail_route.tcl 2>&1 | tee $(BUILD)/$*/9_droute.log
 
 # Extraction rewrites the wires that it reads, so it runs in a session of its own
 $(BUILD)/%/10_eco.odb: $(BUILD)/%/stamps/10_eco

@@ -126,3 +126,65 @@ The stage's closing figures use the estimate after the last incremental route.
 The worst setup path runs from the spot pipeline's stage 0 register to its held
 mantissa, with a 111 ps wire buffer and 110 ps of skew against it (launch clock
 730.0 ps, capture 619.5 ps). No antenna violation is left.
+
+Detailed route, first round
+---------------------------
+
+The detailed route ran on 14 threads from the global route database. Its first
+round took 59 minutes and left 38,281 violations, two thirds of them on M2 and
+M3, where the cells' pins are reached. The memory peak was 38.1 GB::
+
+    Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5
+    EOL                  0   1434      0    529      0    270      0     62
+    Metal Spacing      203    835      0   2973      0    757      0    431
+    Recheck             38   5741      0   3802      0   1197      0    384
+    Short                0   3402    153   1483     36    576     67    453
+    eolKeepOut           0   7905      0   1768      0   1338      0    301
+
+======================================  ============  ============  ============
+First round of the detailed route       top-7         top-11        top-13
+======================================  ============  ============  ============
+threads                                 14            14            14
+time                                    75 min        67 min        59 min
+violations                              38,372        47,177        38,281
+neighbour pairs abutting before it      not counted   26,085        0
+======================================  ============  ============  ============
+
+Keeping the padding through every stage cut the round's time but not its
+violations below top-7's. The second round had reached 10% after 11.7 minutes
+with no violation cleared yet, the pace of top-7's second round, so the route as
+a whole would take well over the session's remaining time. We stopped it there
+and saved no database. The router writes its violation report only at the end,
+so where on the die the violations sit is not known.
+
+Not run: the rest of the detailed route, fill, GDS, views, sign-off, flat timing,
+scan shift and the floorplan check of the routed top.
+
+Splitting the detailed route over two sessions
+----------------------------------------------
+
+Nothing of a detailed route survives a stop, and the top's route is longer than
+a session. We tried on the tile whether a route can go on from a saved database
+in a new session. A first session ran rounds 0 and 1 from the tile's global
+route (tile-7's, 6 threads) and saved the database with 437 violations. A
+second session loaded it and ran the router again with its usual 64 rounds:
+
+====================================  ===================  ===================
+Second session                        clock rule kept      clock rule cleared
+====================================  ===================  ===================
+violations after rounds 0, 1, 2       405, 405, 405        322, 322, 322
+after rounds 3, 4, 5, 6               17, 4, 4, 0          20, 4, 4, 0
+nets routed                           all                  all
+time (6 threads)                      19.1 min             11.6 min
+====================================  ===================  ===================
+
+The first session took 15.6 minutes and the tile's route in one session 22.8
+minutes. The second session's first three rounds repair nothing, and from its
+fourth on the route converges as in one session. No pin lost its access
+(DRT-1231) in either trial, so unlike the hold ECO the route does not need the
+clock nets' rule taken off, and the flow keeps it.
+
+The Makefile now runs the top's route in two sessions: 9_droute_first with rounds
+0 and 1 from the global route (DROUTE_FIRST_END_ITER_grk_top), then 9_droute
+from that database. The tile's route is unchanged. The split has not yet run on
+the top.

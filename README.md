@@ -13,8 +13,9 @@ Control is APB on its own 100 MHz clock.
 
 The design is not signed off. The tile is signed off, since its whole sign-off
 run ends SIGNOFF PASS (run tile-7). The top has been built from the frozen RTL
-through placement and its clock tree (run top-13), but it has no detailed route
-yet, so it has no GDS and no whole sign-off run.
+through placement, its clock tree and a global route without overflow (run
+top-13), but its detailed route has not finished, so it has no GDS and no whole
+sign-off run.
 
 Run top-13 starts global placement with every cell in its own strip, which keeps
 the function pipeline in the west strip (the refresh interpolator had been split
@@ -22,9 +23,10 @@ between west and east in runs top-11 and top-12). Setup after detailed placement
 is met (+1.5 ps, against -15.2 ps in top-11 and -263.0 ps in top-12). The clock
 tree now keeps the placement's padding and hangs each leaf of the register tree
 on its nearest branch, which brought setup after the tree to -27.9 ps (top-11:
--81.8 ps) with 5,149 hold buffers (top-11: 7,129). Clock gates are still clocked
-ahead of their registers (review finding L4), and some leaves still hang up to
-184 um from their branch.
+-81.8 ps) with 5,149 hold buffers (top-11: 7,129). On the global route's
+parasitics, after repair, setup misses by 10.6 ps and hold is met (top-11:
+-164.3 ps and -60.3 ps). Clock gates are still clocked ahead of their registers
+(review finding L4), and some leaves still hang up to 184 um from their branch.
 
 RTL freeze is declared at commit d3dfb72, which gave the worst clock gates of
 the delta rows and banks enable registers of their own beside the gate (finding
@@ -66,9 +68,11 @@ rests on them is an estimate.
 | Top global route, tiles unmirrored | no overflow | 651, of it 625 on M6 (missed) | top-6 |
 | Top global route, record banks facing west | no overflow | no overflow | top-7 |
 | Top global route, padded placement | no overflow | no overflow after 16 rip-up rounds; stage stopped in its timing repair | top-11 |
+| Top global route, frozen RTL | no overflow | no overflow after 20 rip-up rounds; setup -10.6 ps, hold +6.6 ps after repair on the router's parasitics (top-11: -164.3 ps, -60.3 ps) | top-13 |
 | Top constraints and taps, early sign-off on the placed database | pass | pass | top-13 |
 | Top detailed route | no violation | stopped after one round with 36,463 violations, from the overflowing global route | top-5 |
 | Top detailed route, padded placement | no violation | stopped after one round with 47,177 violations (38,372 in top-7); the padding had been lost after placement | top-11 |
+| Top detailed route, frozen RTL, padding kept | no violation | stopped in its second round; 38,281 violations after the first (59 minutes on 14 threads) | top-13 |
 | Top gate-level runs, crossings, structure and equivalence, on the global route's netlist | pass | pass | top-7 |
 | Top netlist against the RTL, on the global route's netlist | proved | all 7 items pass; 89 of 65,160 compare points on random cycles, not proved (7,861 registers differed in top-5, before synthesis kept the state encodings) | top-7 |
 | Top routing, DRC, LVS, IR drop (2.5%), power, sign-off timing | met | not run | |
@@ -96,35 +100,34 @@ clock tree to GDS, which have run in full on the tile.
 
 Open:
 
-- The top from the frozen RTL. Run top-12 took it to the clock tree with the
-  flow of run top-11. It needs a new placement, since its refresh interpolator
-  split between the west strip and the east column and setup after placement
-  fell to -263.0 ps, and then the padded clock tree and global route, the
-  detailed route, fill, GDS, hand-off views, the whole sign-off run, flat timing
-  (`make flat-timing`), the scan shift of its final netlist and the floorplan
-  check of the routed top. The flat timing script has run once on a stand-in
-  (the top's clock tree netlist without parasitics and the final tiles), so it is
+- The top's detailed route, fill, GDS, hand-off views, the whole sign-off run,
+  flat timing (`make flat-timing`), the scan shift of its final netlist and the
+  floorplan check of the routed top. Run top-13 has a global route database
+  from the frozen RTL. The flat timing script has run once on a stand-in (the
+  top's clock tree netlist without parasitics and the final tiles), so it is
   known to run but gives no figure yet.
-- The top's detailed route. Run top-11's first round took 67 minutes on 14
-  threads and left 47,177 violations (top-7: 75 minutes, 38,372), because the
-  padding had been lost after placement (see above). It was stopped at the start
-  of its second round. Whether the padded top routes in a few hours is not known
-  yet.
-- The top's global route takes three and a half hours, over two of them in hold
-  repair on the shift hops (run top-11).
+- The top's detailed route takes longer than one working session. In run
+  top-13, with the padding kept by every stage, its first round took 59 minutes
+  on 14 threads and left 38,281 violations (top-7: 38,372, top-11: 47,177),
+  mostly on M2 and M3, and the second round went at top-7's pace. It was
+  stopped in that round. Where the violations sit is not known, since the router
+  writes its report only at the end. The top's route now runs in two sessions
+  (rounds 0 and 1, then the rest from their database), which a trial on the tile
+  showed to converge (runs/top-13.rst); the split has not run on the top.
 - The top's clock tree. Gates are clocked ahead of their registers by the depth
   of their own subtrees (review finding L4). The delta rows' gates and the banks'
-  line gates now take their enables from registers beside them, but the banks'
-  read gates and the refresh queue's entry gates still decode theirs, since a
-  spot tick withdraws an issue grant in the same cycle. Some leaves hang on a
-  distant branch through a long wire, so registers of one multiplier are clocked
-  up to 292 ps apart at FF on the global route's parasitics (run top-11).
+  line gates take their enables from registers beside them, but the banks' read
+  gates and the refresh queue's entry gates still decode theirs, since a spot
+  tick withdraws an issue grant in the same cycle. Some leaves still hang up to
+  184 um from their branch, and the worst setup path at global route has 110 ps
+  of skew against it (run top-13).
 - The hold ECO on the routed database (flow/eco.tcl) is not in the chain to
-  fill. On a routed copy of the tile it met hold but left 23 violations, mostly
-  shorts beside the new buffers (runs/eco-2.rst).
+  fill. On a routed copy of the tile it meets hold and routes clean, but only
+  with the pin that stops the detailed router named by hand in ECO_OPEN_PINS
+  (runs/eco-3.rst). It has not run on the top.
 - The top's logic checks have run only on run top-7's global route netlist,
   where they all pass; 89 compare points of the RTL comparison rest on random
-  cycles.
+  cycles. They have not run on a netlist from the frozen RTL.
 - The top's own logic is far over its cell estimate (see above).
 
 ## Tools
