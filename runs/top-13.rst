@@ -188,3 +188,15 @@ The Makefile now runs the top's route in two sessions: 9_droute_first with round
 0 and 1 from the global route (DROUTE_FIRST_END_ITER_grk_top), then 9_droute
 from that database. The tile's route is unchanged. The split has not yet run on
 the top.
+
+A third trial ran the flow's own script on the tile (12 threads) with only round
+0 in the first session, which saved 4,359 violations. The second session stopped
+in its round 0, as the hold ECO's route had in run eco-2::
+
+    [ERROR DRT-1231] Pin u_vn_mul/carry_word\[36\]$_DFF_P_/D does not have access point
+
+So a second session can fail when the first leaves many violations, and the
+top's first session will leave far more than 437. The second session then has to
+be run again with that pin's net opened, as the ECO does with ECO_OPEN_PINS, and
+the route script does not do that yet. The first session's database is kept
+either way.

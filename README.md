@@ -112,8 +112,10 @@ Open:
   mostly on M2 and M3, and the second round went at top-7's pace. It was
   stopped in that round. Where the violations sit is not known, since the router
   writes its report only at the end. The top's route now runs in two sessions
-  (rounds 0 and 1, then the rest from their database), which a trial on the tile
-  showed to converge (runs/top-13.rst); the split has not run on the top.
+  (rounds 0 and 1, then the rest from their database). On the tile the second
+  session converged after a first session of two rounds, but stopped with
+  DRT-1231 (a pin without access point) after a first session of one round
+  (runs/top-13.rst). The split has not run on the top.
 - The top's clock tree. Gates are clocked ahead of their registers by the depth
   of their own subtrees (review finding L4). The delta rows' gates and the banks'
   line gates take their enables from registers beside them, but the banks' read
