@@ -200,3 +200,55 @@ top's first session will leave far more than 437. The second session then has to
 be run again with that pin's net opened, as the ECO does with ECO_OPEN_PINS, and
 the route script does not do that yet. The first session's database is kept
 either way.
+
+That third trial used the Makefile's own setting, DROUTE_FIRST_END_ITER_grk_top = 1,
+and the router reads -droute_end_iter 1 as round 0 alone, while the setting was
+meant to give rounds 0 and 1. The setting is now 2 (commit 157f701), the trial
+that converged, and the stamp of 9_droute_first includes it.
+
+A resumed route that stops with DRT-1231 now runs again by itself
+(scripts/droute_resume.py): the stopping pin is added to a list, the nets of the
+listed pins lose their wires in a copy of the input database
+(flow/open_pins.tcl), and the route starts again from that copy in a new
+process. A trial on the third trial's database, on one thread, stopped as before
+at 20% of round 0 on ``u_vn_mul/carry_word\[36\]$_DFF_P_/D``; the second try,
+with that net (``u_vn_mul/reduced_carry\[36\]``) opened, passed that point and
+reached 30% of round 0 with 1,473 violations. It was stopped there by hand, since
+the top's route beside it was near the machine's memory, so whether such a route
+converges after the retry was not seen.
+
+Checks on the global route's netlist
+------------------------------------
+
+The logic checks of `signoff run` ran on this run's global route database through a
+scratch copy of signoff/grk_top.toml (files.odb set to 8_groute.odb, `--only
+design,structure,crossings,equiv,gatesim,rtl`, one job, beside the detailed route)::
+
+    PASS  design       14 of 14 items passed, 59 s
+    PASS  structure    7 of 7 items passed, 112 s
+    PASS  equiv        6 of 6 items passed, 134 s
+    PASS  crossings    9 of 9 items passed, 205 s
+    PASS  gatesim      20 of 20 items passed, 2093 s
+    FAIL  rtl          5 of 6 items passed, 2471 s
+            fail registers: 28 of 19920 registers' next states differ from the RTL:
+            g_row[1].u_stream.greek_data[129], g_row[2].u_stream.greek_data[130],
+            g_row[3].u_stream.greek_data[129], g_row[3].u_stream.greek_data[130],
+            u_func_pipe.u_refresh_interp.u_poly.value[0] and 23 more
+            note: 8 registers of the RTL have no partner:
+            u_func_pipe.u_refresh_interp.u_poly.c0_delay[1][21] .. c0_delay[4][21],
+            g_row[3].u_delta.word[130] and 3 more
+            note: 11 registers of the final netlist have no partner:
+            u_func_pipe.refresh_valid[16], u_func_pipe.u_drift_mul.saturated, ...,
+            u_func_pipe.u_refresh_interp.u_poly.c0_delay[0][117] and 6 more
+
+Outputs (614 of 614), clocks, resets and macro inputs are proved equal. The 28
+registers are the refresh interpolator's result word and four stream words of the
+delta rows; the check finds every difference behind registers that it could not
+pair. The synthesized netlist does hold ``c0_delay[0][117]`` (the flattened name of
+the RTL's ``c0_delay[4][21]``), loaded from ``c0_delay[0][93]`` as the RTL's shift
+says, so a renaming by synthesis alone does not explain the failure. Run top-7's
+netlist, before the RTL freeze, passed all seven items. The cause is not found;
+the gate-level runs on the same netlist pass, and the equivalence with the
+synthesized netlist holds, so the difference, if it is one, is already in
+synthesis. Both the top's sign-off on its final netlist and a synthesis that keeps
+the registers' names (the check's own advice) are still to come.
