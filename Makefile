@@ -23,7 +23,9 @@ THREADS_grk_tile := 6
 THREADS_grk_top := 8
 # The top's detailed route runs alone at the end, so it takes fourteen
 DROUTE_THREADS_grk_top := 14
-# Rounds 0 and 1 of the top's route in its first session, about three hours
+# The top's first session: with this setting the router ran rounds 0 to 2, its three
+# rounds that rip up every net, in 4.2 hours (run top-13; on the tile it ran two), so
+# the first session's time limit is six hours
 DROUTE_FIRST_END_ITER_grk_top := 2
 # The top's global route, with hold repair of the shift hops, runs past two hours
 STAGE_TIMEOUT_grk_top := 14400
@@ -116,13 +118,17 @@ $(BUILD)/%/stamps/8_groute: $(BUILD)/%/7_cts.odb flow/global_route.tcl $(CLOCKED
 
 # The top's detailed route runs in two sessions: its first rounds from the global
 # route (9_droute_first), then the rest from their routes. Its first round alone took
-# an hour on 14 threads (run top-13), and a stop loses the whole of a session.
+# over an hour on 14 threads (run top-13), and a stop loses the whole of a session.
 DROUTE_INPUT_grk_tile := 8_groute
 DROUTE_INPUT_grk_top := 9_droute_first
+# The second session steps through the router's rounds at violations only, since its
+# own loop would begin again with three rounds that rip up every net
+DROUTE_SCRIPT_grk_tile := flow/detail_route.tcl
+DROUTE_SCRIPT_grk_top := flow/detail_route_resume.tcl
 $(BUILD)/%/stamps/9_droute_first: $(BUILD)/%/8_groute.odb flow/detail_route.tcl $(CLOCKED_COMMON) FORCE
 	@$(PYTHON) scripts/stamp.py $@ $(filter-out FORCE,$^) --text end_iter=$(DROUTE_FIRST_END_ITER_$*)
 
-$(BUILD)/%/stamps/9_droute: $(BUILD)/%/$$(DROUTE_INPUT_$$*).odb flow/detail_route.tcl scripts/droute_resume.py flow/open_pins.tcl $(CLOCKED_COMMON) FORCE
+$(BUILD)/%/stamps/9_droute: $(BUILD)/%/$$(DROUTE_INPUT_$$*).odb flow/detail_route.tcl $$(DROUTE_SCRIPT_$$*) scripts/droute_resume.py flow/open_pins.tcl $(CLOCKED_COMMON) FORCE
 	@$(PYTHON) scripts/stamp.py $@ $(filter-out FORCE,$^)
 
 $(BUILD)/%/stamps/final: $(BUILD)/%/9_droute.odb flow/finish.tcl $(CLOCKED_COMMON) FORCE
@@ -141,7 +147,7 @@ $(BUILD)/%/8_groute.odb: $(BUILD)/%/stamps/8_groute
 	$(call stage_env,$*) $(OPENROAD) flow/global_route.tcl 2>&1 | tee $(BUILD)/$*/8_groute.log
 
 $(BUILD)/%/9_droute_first.odb: $(BUILD)/%/stamps/9_droute_first
-	$(call stage_env,$*) NUM_CORES=$(or $(DROUTE_THREADS_$*),$(THREADS_$*)) DROUTE_OUT=9_droute_first DROUTE_FIRST_END_ITER=$(DROUTE_FIRST_END_ITER_$*) timeout 14400 openroad -exit -no_init -threads $(or $(DROUTE_THREADS_$*),$(THREADS_$*)) flow/detail_route.tcl 2>&1 | tee $(BUILD)/$*/9_droute_first.log
+	$(call stage_env,$*) NUM_CORES=$(or $(DROUTE_THREADS_$*),$(THREADS_$*)) DROUTE_OUT=9_droute_first DROUTE_FIRST_END_ITER=$(DROUTE_FIRST_END_ITER_$*) timeout 21600 openroad -exit -no_init -threads $(or $(DROUTE_THREADS_$*),$(THREADS_$*)) flow/detail_route.tcl 2>&1 | tee $(BUILD)/$*/9_droute_first.log
 
 # A route that stops on a pin without access point (DRT-1231) runs again in a new
 # process with that pin's net opened (scripts/droute_resume.py)
@@ -149,7 +155,7 @@ $(BUILD)/%/9_droute.odb: $(BUILD)/%/stamps/9_droute
 	$(call stage_env,$*) NUM_CORES=$(or $(DROUTE_THREADS_$*),$(THREADS_$*)) $(PYTHON) scripts/droute_resume.py \
 	  --build $(BUILD)/$* --input $(DROUTE_INPUT_$*) --log $(BUILD)/$*/9_droute.log \
 	  --open-command "timeout 1800 openroad -exit -no_init -threads 1 flow/open_pins.tcl" \
-	  -- timeout 14400 openroad -exit -no_init -threads $(or $(DROUTE_THREADS_$*),$(THREADS_$*)) flow/detail_route.tcl
+	  -- timeout 14400 openroad -exit -no_init -threads $(or $(DROUTE_THREADS_$*),$(THREADS_$*)) $(DROUTE_SCRIPT_$*)
 
 # Extraction rewrites the wires that it reads, so it runs in a session of its own
 $(BUILD)/%/10_eco.odb: $(BUILD)/%/stamps/10_eco

@@ -34,3 +34,4 @@ top-13,grk_top,6_dplace,1.5,0.0,9.0,466,not run,97976,15562.7,64.5,top-13.rst
 top-13,grk_top,7_cts,-27.9,-333.0,-10.5,not run,not run,110512,16999.7,65.5,top-13.rst
 top-13,grk_top,8_groute,-10.6,-66.9,6.6,0,not run,113288,17287.3,65.7,top-13.rst
 top-13,grk_top,9_droute (stopped in round 2),not reported,not reported,not reported,not run,38281 router violations,not reported,not reported,not reported,top-13.rst
+top-13,grk_top,9_droute_first (rounds 0 to 2),not reported,not reported,not reported,not run,4131 router violations,not reported,not reported,not reported,top-13.rst

@@ -252,3 +252,63 @@ the gate-level runs on the same netlist pass, and the equivalence with the
 synthesized netlist holds, so the difference, if it is one, is already in
 synthesis. Both the top's sign-off on its final netlist and a synthesis that keeps
 the registers' names (the check's own advice) are still to come.
+
+Detailed route, first session
+-----------------------------
+
+`make build/grk_top/9_droute_first.odb` (its commands run by hand, so that the
+tile's route, due again for its changed script, could wait), 14 threads, from this
+run's global route, DROUTE_FIRST_END_ITER_grk_top = 2:
+
+======================  ============  ============  ============
+Round                   0             1             2
+======================  ============  ============  ============
+violations after it     38,281        5,631         4,131
+time                    78.8 min      98.0 min      76.1 min
+peak memory             37.6 GB       42.2 GB       42.2 GB
+======================  ============  ============  ============
+
+The router ran three rounds, 0 to 2, with -droute_end_iter 2, where on the tile the
+same setting had run two; rounds 0 to 2 are the router's three rounds that rip up
+every net. The session took 4 hours 13 minutes, past the stage's time limit of four
+hours: the limit's process was ended by hand once round 2 had begun, and the router
+went on to save 9_droute_first.odb. The limit of that stage is now six hours. Round
+0 gave the same count as in the first attempt (38,281), 20 minutes slower beside a
+one-thread trial.
+
+Of the 4,131 violations, 1,642 are on M3, 1,537 on M2 and 535 on M4; 892 have a
+supply net among their sources. Counted in squares of 50 um, they sit in the west
+strip: 3,534 of them at x below 100 um and y from 50 to 350 um, with at most 101 in
+any square east of it. The saved database holds all 4,131 as markers.
+
+Second session by steps
+-----------------------
+
+A second session that calls the router as usual runs its three rounds that rip up
+every net again. On the tile they repaired nothing; on the top they would take
+about four hours before the first round that works at the violations. The router's
+step commands run one round at a time with given settings (detailed_route
+-single_step_dr, then one drt::step_dr a round, then drt::step_end). Trials on the
+tile's database after two rounds (437 violations, 6 threads unless said):
+
+======================================================  ==========================
+Trial                                                   result
+======================================================  ==========================
+rounds at violations only, from the router's round 3    0 violations in 0 s: the
+                                                        router does not read the
+                                                        database's 437 markers, so
+                                                        it found nothing to repair
+one round for open nets only (mode 3), then the router's 405, 7, 0 violations in
+rounds from 3 on                                        468, 419 and 11 s
+======================================================  ==========================
+
+The second trial ended clean in 15 minutes, against 19.1 minutes for the router's
+own loop in a second session. flow/detail_route_resume.tcl now runs the top's second
+session this way, from 9_droute_first; the tile keeps its one-session route. The
+steps keep the router's table of settings but not its widening of tiles where a
+round gains little.
+
+The tile's own route ran again under the new wrapper (scripts/droute_resume.py),
+since its script had changed: 4,359, 437, 222, 1 and 0 violations, one try, and
+the database is byte for byte the one of run tile-7, so its fill, GDS and views
+stand.

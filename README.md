@@ -14,8 +14,11 @@ Control is APB on its own 100 MHz clock.
 The design is not signed off. The tile is signed off, since its whole sign-off
 run ends SIGNOFF PASS (run tile-7). The top has been built from the frozen RTL
 through placement, its clock tree and a global route without overflow (run
-top-13), but its detailed route has not finished, so it has no GDS and no whole
-sign-off run.
+top-13). The first session of its detailed route, the router's three rounds that
+rip up every net, left 4,131 violations, most of them in the west strip; the
+second session, which repairs them, has not run. So the top has no GDS and no
+whole sign-off run, and on its global route's netlist the comparison with the RTL
+fails on 28 registers (see the open list).
 
 Run top-13 starts global placement with every cell in its own strip, which keeps
 the function pipeline in the west strip (the refresh interpolator had been split
@@ -72,8 +75,9 @@ rests on them is an estimate.
 | Top constraints and taps, early sign-off on the placed database | pass | pass | top-13 |
 | Top detailed route | no violation | stopped after one round with 36,463 violations, from the overflowing global route | top-5 |
 | Top detailed route, padded placement | no violation | stopped after one round with 47,177 violations (38,372 in top-7); the padding had been lost after placement | top-11 |
-| Top detailed route, frozen RTL, padding kept | no violation | stopped in its second round; 38,281 violations after the first (59 minutes on 14 threads) | top-13 |
-| Top gate-level runs, crossings, structure and equivalence, on the global route's netlist | pass | pass | top-7 |
+| Top detailed route, frozen RTL, padding kept | no violation | first session (rounds 0 to 2, 4.2 hours on 14 threads): 38,281, 5,631 and 4,131 violations; second session not run | top-13 |
+| Top gate-level runs, crossings, structure and equivalence, on the global route's netlist | pass | pass | top-7, top-13 (frozen RTL) |
+| Top netlist against the RTL, frozen RTL, on the global route's netlist | proved | fails: 28 of 19,920 registers unmatched, behind registers that the check could not pair | top-13 |
 | Top netlist against the RTL, on the global route's netlist | proved | all 7 items pass; 89 of 65,160 compare points on random cycles, not proved (7,861 registers differed in top-5, before synthesis kept the state encodings) | top-7 |
 | Top routing, DRC, LVS, IR drop (2.5%), power, sign-off timing | met | not run | |
 | SLVT share | at most 35% | tile 18.3%, top 12.7% after the clock tree | tile-7, top-13 |
@@ -106,16 +110,17 @@ Open:
   from the frozen RTL. The flat timing script has run once on a stand-in (the
   top's clock tree netlist without parasitics and the final tiles), so it is
   known to run but gives no figure yet.
-- The top's detailed route takes longer than one working session. In run
-  top-13, with the padding kept by every stage, its first round took 59 minutes
-  on 14 threads and left 38,281 violations (top-7: 38,372, top-11: 47,177),
-  mostly on M2 and M3, and the second round went at top-7's pace. It was
-  stopped in that round. Where the violations sit is not known, since the router
-  writes its report only at the end. The top's route now runs in two sessions
-  (rounds 0 and 1, then the rest from their database). On the tile the second
-  session converged after a first session of two rounds, but stopped with
-  DRT-1231 (a pin without access point) after a first session of one round
-  (runs/top-13.rst). The split has not run on the top.
+- The top's detailed route takes longer than one working session, so it runs in
+  two (runs/top-13.rst). The first session (9_droute_first) ran the router's
+  rounds 0 to 2 from run top-13's global route in 4.2 hours on 14 threads and
+  left 4,131 violations, 3,534 of them in the west strip (x below 100 um). The
+  second session (9_droute, flow/detail_route_resume.tcl) goes on from that
+  database one round at a time: a round that finds the violations and routes
+  open nets, then the router's rounds at violations. On the tile's database
+  after two rounds that ended clean in 15 minutes; it has not run on the top. A
+  pin without access point (DRT-1231) in that session opens the pin's net and
+  starts the session again (scripts/droute_resume.py); on a tile trial the
+  second try passed the point where the first stopped.
 - The top's clock tree. Gates are clocked ahead of their registers by the depth
   of their own subtrees (review finding L4). The delta rows' gates and the banks'
   line gates take their enables from registers beside them, but the banks' read
@@ -127,9 +132,13 @@ Open:
   fill. On a routed copy of the tile it meets hold and routes clean, but only
   with the pin that stops the detailed router named by hand in ECO_OPEN_PINS
   (runs/eco-3.rst). It has not run on the top.
-- The top's logic checks have run only on run top-7's global route netlist,
-  where they all pass; 89 compare points of the RTL comparison rest on random
-  cycles. They have not run on a netlist from the frozen RTL.
+- The top's comparison with the RTL fails on run top-13's global route netlist,
+  the first from the frozen RTL: 28 of 19,920 registers (the refresh
+  interpolator's result word and four stream words of the delta rows) are
+  unmatched, behind registers that the check could not pair, such as the
+  interpolator's c0_delay[1..4][21]. Outputs, clocks, resets and macro inputs are
+  proved equal, and the structure, crossing, equivalence and gate-level checks
+  pass on the same netlist. The cause is not found. Run top-7's netlist passed.
 - The top's own logic is far over its cell estimate (see above).
 
 ## Tools
