@@ -312,3 +312,8 @@ The tile's own route ran again under the new wrapper (scripts/droute_resume.py),
 since its script had changed: 4,359, 437, 222, 1 and 0 violations, one try, and
 the database is byte for byte the one of run tile-7, so its fill, GDS and views
 stand.
+
+The stage's script itself, run through the wrapper on that database (6 threads,
+beside the tile's own route), gave 405 violations after the open-net round (658 s),
+7 after the next (637 s) and none after the third (11 s); no antenna violation, every
+net routed, database saved, one try.
