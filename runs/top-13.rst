@@ -317,3 +317,12 @@ The stage's script itself, run through the wrapper on that database (6 threads,
 beside the tile's own route), gave 405 violations after the open-net round (658 s),
 7 after the next (637 s) and none after the third (11 s); no antenna violation, every
 net routed, database saved, one try.
+
+The top's second session was started at the end of a working session, only to see
+its start (`make build/grk_top/9_droute.odb`, 14 threads). Pin access passed with
+no pin lost (no DRT-1231), the script found the 4,132 markers saved in
+9_droute_first (4,131 from the router and one of the global route), and the
+open-net round had reached 20% after 18.4 minutes with 1,478 violations found so
+far, at 33.6 GB. That pace puts the round at about an hour and a half. It was
+stopped there, before landing, and saved nothing; the session has to run whole
+in a working session of its own.
