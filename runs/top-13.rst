@@ -244,14 +244,38 @@ design,structure,crossings,equiv,gatesim,rtl`, one job, beside the detailed rout
 Outputs (614 of 614), clocks, resets and macro inputs are proved equal. The 28
 registers are the refresh interpolator's result word and four stream words of the
 delta rows; the check finds every difference behind registers that it could not
-pair. The synthesized netlist does hold ``c0_delay[0][117]`` (the flattened name of
-the RTL's ``c0_delay[4][21]``), loaded from ``c0_delay[0][93]`` as the RTL's shift
-says, so a renaming by synthesis alone does not explain the failure. Run top-7's
-netlist, before the RTL freeze, passed all seven items. The cause is not found;
-the gate-level runs on the same netlist pass, and the equivalence with the
-synthesized netlist holds, so the difference, if it is one, is already in
-synthesis. Both the top's sign-off on its final netlist and a synthesis that keeps
-the registers' names (the check's own advice) are still to come.
+pair. Run top-7's netlist, before the RTL freeze, passed all seven items. The gate-
+level runs on the same netlist pass, and the equivalence with the synthesized
+netlist holds, so both causes below are in synthesis, and both need a new synthesis
+of the top (a new top run) to clear.
+
+Causes, from the synthesized netlist (build/grk_top/1_synth.v of this run) and the
+coefficient tables (rtl/grk_coeff_pkg.sv), read after the run:
+
+- Delta rows. Bits 128 to 130 of each row's output word carry the tile number,
+  whose two upper bits are the row's number, a constant. The word register has no
+  reset, so synthesis removes a word bit whose next state is a constant and keeps
+  its constant instead. Every row's synthesized module lacks word[129] and
+  word[130]; rows 0 to 2 lack word[138] (last) and rows 1 to 3 word[137] (first).
+  The four failing stream words are exactly the bits whose constant is 1
+  (row 1 bit 129, row 2 bit 130, row 3 bits 129 and 130); those whose constant is 0
+  pass. From a start state in which the RTL's register holds 0, the RTL's stream
+  word takes 0 and the netlist's takes 1, so this is a true difference of the next
+  state, though only before a row's first word is captured (word_valid is reset).
+- Refresh interpolator. The synthesized netlist names the RTL's unpacked array
+  ``c0_delay[5]`` as one vector ``c0_delay[0][0..119]`` (``c0_delay[0][117]`` is the
+  RTL's ``c0_delay[4][21]``, loaded from ``c0_delay[0][93]`` as the RTL's shift
+  says), so no c0_delay register pairs by name and the check pairs them by
+  function. In the reciprocal table, which only this interpolator uses, bit 21 of
+  c0 is the inverse of bit 22 in all 64 segments (the log and exp2 tables have no
+  such pair of bits), so bit 21 at each stage has the same function as the inverse
+  of bit 22. That would explain why only bit 21 of stages 1 to 4 is left without a
+  partner; it has not been shown by a run. The check's own advice is a synthesis
+  that keeps the registers' names (splitnets; rename -wire before dfflibmap).
+
+Fixes for the next top run: keep the registers' names in the top's synthesis, and
+keep the constant word bits out of the register (an RTL change, with this failure
+as its reason) or keep the bits in synthesis.
 
 Detailed route, first session
 -----------------------------

@@ -18,7 +18,7 @@ top-13). The first session of its detailed route, the router's three rounds that
 rip up every net, left 4,131 violations, most of them in the west strip; the
 second session, which repairs them, has not run. So the top has no GDS and no
 whole sign-off run, and on its global route's netlist the comparison with the RTL
-fails on 28 registers (see the open list).
+fails on 28 registers, for two causes found in synthesis (see the open list).
 
 Run top-13 starts global placement with every cell in its own strip, which keeps
 the function pipeline in the west strip (the refresh interpolator had been split
@@ -135,10 +135,15 @@ Open:
 - The top's comparison with the RTL fails on run top-13's global route netlist,
   the first from the frozen RTL: 28 of 19,920 registers (the refresh
   interpolator's result word and four stream words of the delta rows) are
-  unmatched, behind registers that the check could not pair, such as the
-  interpolator's c0_delay[1..4][21]. Outputs, clocks, resets and macro inputs are
-  proved equal, and the structure, crossing, equivalence and gate-level checks
-  pass on the same netlist. The cause is not found. Run top-7's netlist passed.
+  unmatched. Outputs, clocks, resets and macro inputs are proved equal, and the
+  structure, crossing, equivalence and gate-level checks pass on the same
+  netlist. Both causes are in synthesis (runs/top-13.rst): synthesis removes the
+  delta rows' word bits that carry the row's constant number, since the word has
+  no reset, and the failing stream bits are those whose constant is 1; and it
+  renames the interpolator's c0_delay array to one vector, while in the
+  reciprocal table bit 21 of c0 is the inverse of bit 22, which likely leaves
+  bit 21 without a partner. The next top synthesis is to keep register names and
+  keep the constant bits out of the word register. Run top-7's netlist passed.
 - The top's own logic is far over its cell estimate (see above).
 
 ## Tools
