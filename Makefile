@@ -125,11 +125,16 @@ DROUTE_INPUT_grk_top := 9_droute_first
 # own loop would begin again with three rounds that rip up every net
 DROUTE_SCRIPT_grk_tile := flow/detail_route.tcl
 DROUTE_SCRIPT_grk_top := flow/detail_route_resume.tcl
+# Wall-clock bound of the second session's steps (flow/detail_route_resume.tcl), so
+# that the session saves its database within a working session: three hours hold
+# the round that routes open nets (about 1.5 hours on the top) and rounds at
+# violations after it. The tile's route has no such bound.
+DROUTE_STEP_SECONDS_grk_top := 10800
 $(BUILD)/%/stamps/9_droute_first: $(BUILD)/%/8_groute.odb flow/detail_route.tcl $(CLOCKED_COMMON) FORCE
 	@$(PYTHON) scripts/stamp.py $@ $(filter-out FORCE,$^) --text end_iter=$(DROUTE_FIRST_END_ITER_$*)
 
 $(BUILD)/%/stamps/9_droute: $(BUILD)/%/$$(DROUTE_INPUT_$$*).odb flow/detail_route.tcl $$(DROUTE_SCRIPT_$$*) scripts/droute_resume.py flow/open_pins.tcl $(CLOCKED_COMMON) FORCE
-	@$(PYTHON) scripts/stamp.py $@ $(filter-out FORCE,$^)
+	@$(PYTHON) scripts/stamp.py $@ $(filter-out FORCE,$^) $(if $(DROUTE_STEP_SECONDS_$*),--text step_seconds=$(DROUTE_STEP_SECONDS_$*))
 
 $(BUILD)/%/stamps/final: $(BUILD)/%/9_droute.odb flow/finish.tcl $(CLOCKED_COMMON) FORCE
 	@$(PYTHON) scripts/stamp.py $@ $(filter-out FORCE,$^)
@@ -152,10 +157,10 @@ $(BUILD)/%/9_droute_first.odb: $(BUILD)/%/stamps/9_droute_first
 # A route that stops on a pin without access point (DRT-1231) runs again in a new
 # process with that pin's net opened (scripts/droute_resume.py)
 $(BUILD)/%/9_droute.odb: $(BUILD)/%/stamps/9_droute
-	$(call stage_env,$*) NUM_CORES=$(or $(DROUTE_THREADS_$*),$(THREADS_$*)) $(PYTHON) scripts/droute_resume.py \
+	$(call stage_env,$*) NUM_CORES=$(or $(DROUTE_THREADS_$*),$(THREADS_$*)) DROUTE_STEP_SECONDS=$(or $(DROUTE_STEP_SECONDS_$*),0) $(PYTHON) scripts/droute_resume.py \
 	  --build $(BUILD)/$* --input $(DROUTE_INPUT_$*) --log $(BUILD)/$*/9_droute.log \
 	  --open-command "timeout 1800 openroad -exit -no_init -threads 1 flow/open_pins.tcl" \
-	  -- timeout 14400 openroad -exit -no_init -threads $(or $(DROUTE_THREADS_$*),$(THREADS_$*)) $(DROUTE_SCRIPT_$*)
+	  -- timeout 18000 openroad -exit -no_init -threads $(or $(DROUTE_THREADS_$*),$(THREADS_$*)) $(DROUTE_SCRIPT_$*)
 
 # Extraction rewrites the wires that it reads, so it runs in a session of its own
 $(BUILD)/%/10_eco.odb: $(BUILD)/%/stamps/10_eco

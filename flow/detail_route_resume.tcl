@@ -16,6 +16,15 @@
 # cost (32) and the shape cost again, the marker decay, and the rip-up mode (0 at
 # violations, 1 every net, 2 near violations, 3 open nets only). The router's own loop
 # also widens the tiles where a round gains little, which the steps do not.
+#
+# DROUTE_STEP_SECONDS (0: none) bounds the session's steps in wall-clock time: a
+# step starts only if a step as long as the one before it would still end within
+# it, and an antenna round only if its first step, as long as the session's first,
+# would. A route with violations left is saved all the same
+# (its count is in the log and in 9_droute_drc.rpt), so that a working session
+# ends with a database; the design must still be fully routed. On the top a round
+# that routes open nets takes about 1.5 hours (run top-13), which no stage limit
+# would leave room for twice.
 
 source flow/clocked.tcl
 load_clocked_stage $::env(DROUTE_IN)
@@ -62,8 +71,13 @@ proc route_steps {report first_rows} {
   global resume_rows
   detailed_route -single_step_dr -output_drc $report -or_seed 42 -verbose 1
   set round 0
+  set last 0
   foreach row [concat $first_rows $resume_rows] {
     if {$round > $::env(DROUTE_END_ITER)} {
+      break
+    }
+    if {![within_budget $last]} {
+      puts "DROUTE_RESUME step budget spent after step [expr {$round - 1}]"
       break
     }
     lassign $row size offset maze drc_cost marker_cost fixed_cost decay mode
@@ -71,13 +85,28 @@ proc route_steps {report first_rows} {
     drt::step_dr $size $offset $maze [expr {$drc_cost * 8}] [expr {$marker_cost * 32}] \
       [expr {$fixed_cost * 8}] $decay $mode 0
     set left [drt::detailed_route_num_drvs]
-    puts "DROUTE_RESUME step $round (mode $mode): $left violations, [expr {[clock seconds] - $start}] s"
+    set last [expr {[clock seconds] - $start}]
+    puts "DROUTE_RESUME step $round (mode $mode): $left violations, $last s"
+    if {$round == 0 && ![info exists ::open_seconds]} {
+      set ::open_seconds $last
+    }
     incr round
     if {$left == 0} {
       break
     }
   }
   drt::step_end
+}
+
+# Whether a step of the given length would still end within the budget
+set session_start [clock seconds]
+proc within_budget {step_seconds} {
+  global session_start
+  set budget $::env(DROUTE_STEP_SECONDS)
+  if {$budget <= 0} {
+    return 1
+  }
+  return [expr {[clock seconds] + $step_seconds - $session_start < $budget}]
 }
 
 puts "DROUTE_RESUME [marker_count $block] violation markers saved in $::env(DROUTE_IN)"
@@ -88,6 +117,10 @@ route_steps $report [list $open_row]
 # Antenna repair leaves the diodes' wires open, which the first step routes
 set rounds 0
 while {[check_antennas] && $rounds < $::env(ANTENNA_ROUNDS)} {
+  if {![within_budget $open_seconds]} {
+    puts "DROUTE_RESUME step budget spent: antenna repair left out"
+    break
+  }
   repair_antennas
   route_steps $report [list $open_row]
   incr rounds
