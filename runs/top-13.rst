@@ -262,8 +262,12 @@ coefficient tables (rtl/grk_coeff_pkg.sv), read after the run:
   pass. From a start state in which the RTL's register holds 0, the RTL's stream
   word takes 0 and the netlist's takes 1, so this is a true difference of the next
   state, though only before a row's first word is captured (word_valid is reset).
-- Refresh interpolator. The synthesized netlist names the RTL's unpacked array
-  ``c0_delay[5]`` as one vector ``c0_delay[0][0..119]`` (``c0_delay[0][117]`` is the
+  The four word bits are listed in [[retimed]] of signoff/grk_top.toml, so what
+  they feed rests on the check's random runs, and those do see the difference.
+- Refresh interpolator. Yosys reads the RTL's unpacked array ``c0_delay[5]`` as a
+  memory, and its memory passes widen it into one word of all entries (the
+  synthesis log: "Widening base width of memory c0_delay ... by factor 8"). The
+  synthesized netlist so names it as one vector ``c0_delay[0][0..119]`` (``c0_delay[0][117]`` is the
   RTL's ``c0_delay[4][21]``, loaded from ``c0_delay[0][93]`` as the RTL's shift
   says), so no c0_delay register pairs by name and the check pairs them by
   function. In the reciprocal table, which only this interpolator uses, bit 21 of
@@ -273,9 +277,10 @@ coefficient tables (rtl/grk_coeff_pkg.sv), read after the run:
   partner; it has not been shown by a run. The check's own advice is a synthesis
   that keeps the registers' names (splitnets; rename -wire before dfflibmap).
 
-Fixes for the next top run: keep the registers' names in the top's synthesis, and
-keep the constant word bits out of the register (an RTL change, with this failure
-as its reason) or keep the bits in synthesis.
+Fixes for the next top run: map the evaluators' delay lines to registers before
+Yosys's memory passes widen them, so that each keeps its RTL name, and keep the
+constant word bits out of the register (an RTL change, with this failure as its
+reason), which also ends the [[retimed]] entry.
 
 Detailed route, first session
 -----------------------------
