@@ -265,8 +265,9 @@ coefficient tables (rtl/grk_coeff_pkg.sv), read after the run:
   The four word bits are listed in [[retimed]] of signoff/grk_top.toml, so what
   they feed rests on the check's random runs, and those do see the difference.
 - Refresh interpolator. Yosys reads the RTL's unpacked array ``c0_delay[5]`` as a
-  memory, and its memory passes widen it into one word of all entries (the
-  synthesis log: "Widening base width of memory c0_delay ... by factor 8"). The
+  memory, and its memory passes widen it into one word of all entries (Yosys's
+  default script on the module alone reports "Widening base width of memory
+  c0_delay ... by factor 8"; the flow's synthesis log does not list memories). The
   synthesized netlist so names it as one vector ``c0_delay[0][0..119]`` (``c0_delay[0][117]`` is the
   RTL's ``c0_delay[4][21]``, loaded from ``c0_delay[0][93]`` as the RTL's shift
   says), so no c0_delay register pairs by name and the check pairs them by
