@@ -283,6 +283,27 @@ Yosys's memory passes widen them, so that each keeps its RTL name, and keep the
 constant word bits out of the register (an RTL change, with this failure as its
 reason), which also ends the [[retimed]] entry.
 
+Both fixes tried on a synthesis
+-------------------------------
+
+The two fixes (commit 9833cda, after this run: the row-number bits leave the delta
+rows' word register, and flow/grk_top/keep_names.tcl maps the evaluators' delay
+lines before Yosys's memory passes) were tried on a synthesis of the top alone.
+The same synthesis from this run's sources first gave a netlist byte for byte equal
+to this run's 1_synth.v. With the fixes, the netlist has 92,604 cells (92,528
+before), its delay-line registers are named as in the RTL (``c0_delay[4][21]``),
+and the bench passes (14 of 14 items). The RTL comparison and the equivalence then
+ran on a database read from that netlist alone (a scratch configuration, `--only
+rtl,equiv`)::
+
+    PASS  equiv        6 of 6 items passed, 93 s
+    PASS  rtl          7 of 7 items passed, 601 s
+            note: not a full proof: 75 of 65280 compare points rest on 20000
+            random cycles (u_func_pipe.log_discount_z[0] ... and 72 more)
+
+This is the synthesized netlist, not a placed one: the fixes reach a layout only
+with the next run of the top, from synthesis.
+
 Detailed route, first session
 -----------------------------
 
