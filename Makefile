@@ -291,8 +291,13 @@ signoff: signoff-tile signoff-top check-final scan-shift-tile scan-shift-top sca
 # The same targets on both routed levels, with SLVT share, channels and routing layers
 .PHONY: check-final
 check-final: $(BUILD)/grk_tile/final.odb $(BUILD)/grk_top/final.odb
+	mkdir -p $(BUILD)
 	$(OPENROAD_PYTHON) scripts/check_floorplan.py grk_tile $(BUILD)/grk_tile/final.odb --chains $(BUILD)/grk_tile/scan_chains.txt
 	$(OPENROAD_PYTHON) scripts/check_floorplan.py grk_top $(BUILD)/grk_top/final.odb --chains $(BUILD)/grk_top/scan_chains.txt
+	if $(OPENROAD_PYTHON) scripts/check_floorplan.py grk_top tests/cases/bad_keepout/grk_top.def \
+	  --config tests/cases/bad_floorplan/config.mk | tee $(BUILD)/bad_keepout.log; then false; fi
+	grep -q "FLOORPLAN FAIL keep-out: stray_net is routed through it" $(BUILD)/bad_keepout.log
+	if grep -q "clear_net" $(BUILD)/bad_keepout.log; then false; fi
 
 # CI: the tile through global placement, held to its constraints, macros and supplies
 ci-flow: $(BUILD)/grk_tile/5_gplace.odb
@@ -360,6 +365,10 @@ check-floorplan-ci: $(BUILD)/grk_tile/5_gplace.odb
 	if $(OPENROAD_PYTHON) scripts/check_floorplan.py grk_top tests/cases/bad_channels/grk_top.def \
 	  --config tests/cases/bad_floorplan/config.mk --lef tests/cases/bad_channels/grk_tile.lef | tee $(BUILD)/bad_channels.log; then false; fi
 	grep -q "FLOORPLAN FAIL channels: 20.0 um north" $(BUILD)/bad_channels.log
+	if $(OPENROAD_PYTHON) scripts/check_floorplan.py grk_top tests/cases/bad_keepout/grk_top.def \
+	  --config tests/cases/bad_floorplan/config.mk | tee $(BUILD)/bad_keepout.log; then false; fi
+	grep -q "FLOORPLAN FAIL keep-out: stray_net is routed through it" $(BUILD)/bad_keepout.log
+	if grep -q "clear_net" $(BUILD)/bad_keepout.log; then false; fi
 
 # The README's small picture of the placed top
 runs/grk_top_placed_small.png: runs/grk_top_placed.png

@@ -205,6 +205,17 @@ def check_pins(level, block, max_layer):
     print(f"pins checked {checked}")
 
 
+def wire_boxes(wire):
+    """The shapes of a routed net's wire: segments and vias."""
+    paths = odb.dbWirePathItr()
+    paths.begin(wire)
+    path = odb.dbWirePath()
+    shape = odb.dbWirePathShape()
+    while paths.getNextPath(path):
+        while paths.getNextShape(shape):
+            yield shape.shape.getBox()
+
+
 def check_keepout(block):
     die = block.getDieArea()
     size = int(TARGETS["grk_top"]["keepout"] * block.getDbUnitsPerMicron())
@@ -224,7 +235,7 @@ def check_keepout(block):
         wire = net.getWire()
         if wire is None or net.getSigType() in ("POWER", "GROUND"):
             continue
-        for box in wire.getGeometry():
+        for box in wire_boxes(wire):
             if overlaps(box, keepout):
                 fail(f"keep-out: {net.getName()} is routed through it")
                 break
