@@ -377,3 +377,57 @@ open-net round had reached 20% after 18.4 minutes with 1,478 violations found so
 far, at 33.6 GB. That pace puts the round at about an hour and a half. It was
 stopped there, before landing, and saved nothing; the session has to run whole
 in a working session of its own.
+
+Detailed route, second session
+------------------------------
+
+`make build/grk_top/9_droute.odb`, 14 threads, from 9_droute_first, with the steps
+bounded to three hours of wall-clock time (DROUTE_STEP_SECONDS_grk_top = 10800,
+commit 693d2de), so that the session saves its database within a working session:
+
+======================  ===================  ===================
+Step                    0 (open nets)        1 (at violations)
+======================  ===================  ===================
+violations after it     5,203                348
+time                    72.7 min             75.2 min
+peak memory             41.6 GB              45.4 GB
+======================  ===================  ===================
+
+A third step, as long as the second, would have ended past the bound, so the
+session stopped after step 1. It found no antenna violation, every net routed,
+and saved 9_droute.odb 2 hours 32 minutes after its start, with 348 violations
+left (9_droute_drc.rpt): 134 metal spacing, 94 end-of-line keep-out, 48 shorts,
+27 cut spacing, 27 recheck markers and 18 end-of-line spacing; 132 on M2, 114 on
+M3, 53 on M4; 76 with a supply net among their sources; 318 at x below 100 um,
+in the west strip. The step at violations took as long as the open-net step,
+since the violations are spread over most of the strip's route tiles.
+
+Fill, GDS, views and own checks
+-------------------------------
+
+From that database, on the routed top (times of the make targets):
+
+=====================================  ========  =========================================
+Target                                 time      result
+=====================================  ========  =========================================
+build/grk_top/final.odb (fill)         5 min     filled, placement legal
+gds-top                                1 min     GDS with the tile's GDS, no orphan cell
+abstract, views-top                    6 min     LEF, SS/TT/FF Liberty (a session each),
+                                                 netlist, SPEF, SDC for func and shift
+bumps                                  under 1   supply sources from the routed grid
+                                       min       (382.8 x 384.5 um)
+check-final                            1 min     FLOORPLAN PASS on both routed levels:
+                                                 top utilization 65.7%, SLVT 12.5% of
+                                                 113,288 cells, 17 chains, keep-out,
+                                                 pins, macros and channels as planned
+scan-shift-top                         3 min     17 of 17 chains pass on the final
+                                                 netlists (tile-7's tile), chains 7
+                                                 and 15 inverting as expected
+=====================================  ========  =========================================
+
+check-final first crashed on the routed top: its keep-out test read a wire's
+geometry through a call that this OpenROAD lacks (no routed top had been checked
+before). It now walks each wire's path shapes, and tests/cases/bad_keepout (a net
+routed through the keep-out, one clear of it) must fail on the first net alone.
+
+The routed layout picture is runs/grk_top_routed.png.
