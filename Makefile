@@ -269,17 +269,24 @@ signoff-top: $(BUILD)/grk_top/final.gds $(BUILD)/grk_top/views/done
 
 # Flat timing of the whole block from both runs' netlists and parasitics
 FLAT_CASES := func.slow func.fast shift.slow shift.fast
+# The four cases run side by side (about 4 GB and 45 minutes each on the routed top).
+# The levels' sign-off folders are the default inputs; a copy can stand in while a
+# level's sign-off runs again, since a run empties its folder first.
+FLAT_TOP_RUN ?= $(BUILD)/signoff/grk_top
+FLAT_TILE_RUN ?= $(BUILD)/signoff/grk_tile
 flat-timing:
 	mkdir -p $(BUILD)/flat
 	for case in $(FLAT_CASES); do \
-	  FLAT_MODE=$${case%.*} FLAT_CORNER=$${case#*.} FLAT_TOP=$(BUILD)/signoff/grk_top FLAT_TILE=$(BUILD)/signoff/grk_tile \
-	  FLAT_OUT=$(BUILD)/flat/$$case.figures timeout 3600 sta -no_init -exit scripts/flat_timing.tcl 2>&1 | tee $(BUILD)/flat/$$case.log; \
-	  grep -q "^FLAT " $(BUILD)/flat/$$case.log; \
+	  FLAT_MODE=$${case%.*} FLAT_CORNER=$${case#*.} FLAT_TOP=$(FLAT_TOP_RUN) FLAT_TILE=$(FLAT_TILE_RUN) \
+	  FLAT_OUT=$(BUILD)/flat/$$case.figures timeout 3600 sta -no_init -exit scripts/flat_timing.tcl > $(BUILD)/flat/$$case.log 2>&1 & \
+	done; wait
+	for case in $(FLAT_CASES); do \
+	  grep "^FLAT " $(BUILD)/flat/$$case.log || { echo "flat timing: no figure from $$case"; exit 1; }; \
 	done
 	if $(PYTHON) scripts/compare_flat.py tests/cases/flat_timing tests/cases/flat_timing/report.json \
 	  | tee $(BUILD)/flat/bad_case.log; then false; fi
 	grep -q "FLAT TIMING FAIL func.fast hold -3.1 ps" $(BUILD)/flat/bad_case.log
-	$(PYTHON) scripts/compare_flat.py $(BUILD)/flat $(BUILD)/signoff/grk_top/report.json
+	$(PYTHON) scripts/compare_flat.py $(BUILD)/flat $(FLAT_TOP_RUN)/report.json
 
 # The top's supply feed points, from the routed grid
 bumps: $(BUILD)/grk_top/final.odb
