@@ -58,7 +58,7 @@ place-top: $(BUILD)/grk_top/6_dplace.odb
 # Synthesis
 # We stop ORFS at its netlist: the top's netlist holds the tile as a black box, which
 # ORFS's own database step can't link.
-SYNTH_HOOKS_grk_top := flow/grk_top/keep_fsm.tcl
+SYNTH_HOOKS_grk_top := flow/grk_top/keep_names.tcl
 $(BUILD)/%/stamps/1_synth: $$(RTL_FILES_$$*) $$(SYNTH_HOOKS_$$*) flow/%/config.mk constraints/%.func.sdc constraints/%.sdc FORCE
 	@$(PYTHON) scripts/stamp.py $@ $(filter-out FORCE,$^) --text "$(DONT_USE)"
 

@@ -235,8 +235,16 @@ module grk_delta
     .gated_clk   (word_clk)
   );
 
+  // Bits 130:129 of the word, the upper bits of the tile number, are the row's
+  // number and stay out of the register. A register without reset whose next state
+  // is a constant is dropped by synthesis, and its netlist then differs from the RTL
+  // in every state where the register does not yet hold the constant.
+  logic [141:0] word_held;
+
   always_ff @(posedge word_clk) begin
-    word <= word_next;
+    word_held <= {word_next[143:131], word_next[128:0]};
   end
+
+  assign word = {word_held[141:129], 2'(ROW), word_held[128:0]};
 
 endmodule

@@ -117,10 +117,6 @@ scheme = "qualified"
 from = ["u_command.cmd_read_data"]
 reason = "read-back data stays stable from the command's completion until the acknowledge is seen low"
 
-[[retimed]]
-registers = ["g_row[1].u_delta.word[129]", "g_row[2].u_delta.word[130]", "g_row[3].u_delta.word[129]", "g_row[3].u_delta.word[130]"]
-reason = "the row number bits of each output word are constants in a register without reset, so synthesis ties them off"
-
 [[inserted]]
 hold = { scan_en = 0, "u_tile*/scan_in" = 0 }
 ports = ["scan_in*", "scan_out*"]

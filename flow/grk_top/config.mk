@@ -29,7 +29,7 @@ export SYNTH_HIERARCHICAL = 1
 export SYNTH_MINIMUM_KEEP_SIZE = 0
 # The coefficient tables and small register arrays are read as memories and mapped to cells
 export SYNTH_MEMORY_MAX_BITS = 8192
-export SYNTH_CANONICALIZE_TCL = flow/grk_top/keep_fsm.tcl
+export SYNTH_CANONICALIZE_TCL = flow/grk_top/keep_names.tcl
 
 # Floorplan
 export MIN_ROUTING_LAYER = M2
