@@ -29,9 +29,13 @@ def run_logged(command, env, log_path):
     with log_path.open("w") as log:
         process = subprocess.Popen(command, env=env, stdout=subprocess.PIPE,
                                    stderr=subprocess.STDOUT, text=True, bufsize=1)
+        # Each line is written through at once, so that a route's progress can be read
+        # while it runs (rounds take over an hour on the top)
         for line in process.stdout:
             sys.stdout.write(line)
+            sys.stdout.flush()
             log.write(line)
+            log.flush()
         return process.wait()
 
 
