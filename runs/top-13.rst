@@ -431,3 +431,47 @@ before). It now walks each wire's path shapes, and tests/cases/bad_keepout (a ne
 routed through the keep-out, one clear of it) must fail on the first net alone.
 
 The routed layout picture is runs/grk_top_routed.png.
+
+Whole sign-off run
+------------------
+
+`make signoff-top RECORD=--record SIGNOFF_FULL="timeout 14400 signoff run -j 12"` on
+the routed top, at commit 97f79c5 (RTL of commit d3dfb72), took 90 minutes and
+recorded 17 figures in runs/signoff.csv. Its verdict is SIGNOFF FAIL: 9 checks
+pass, 11 fail and 10 are open. The 11 that fail do so only because their pending
+rows, written before the top was routed, had nothing left to excuse ("nothing
+fails under the pending row"): gatesim, equiv, structure, crossings, placement,
+macros, grid, antenna, power, corners and parasitics all pass their own items.
+Those rows are now gone. The open checks, each now with its figure in
+signoff/pending:
+
+=============  ===========================================================================
+Check          result
+=============  ===========================================================================
+size           87,888 cells, buffers and ties aside (at most 51,000)
+rtl            28 of 19,920 registers differ from the RTL, as on the global route's netlist
+routing        238 rule violations and 39 shorts, most at x below 60 um (the issue logic's
+               side clocks near x 5 um, y 100 to 110 um, and the refresh queue)
+drc            32 markers in 4 rules (M4 spacing and bends, V4 spacing) on 305 windows
+lvs            29 shorts; the rest of the trace passes
+ir             VDD 3.33% at u_prior5, VSS 6.34% at u_prior1 (at most 2.5%)
+slack          setup -23.6 ps func SS (22 endpoints), -258.9 ps shift SS (the reset input
+               to bank_rst_n, 28 endpoints); hold -15.8 ps at SS, -13.7 ps at FF (scan-in
+               paths from the sequencer into delta-row registers); TT and FF meet setup
+clocks         port register skew 75.3 ps at SS (at most 50), clock slew 317.6 ps at TT at
+               one delta-row register (at most 60); latency 637 ps at SS
+electrical     235 pins over the 320 ps slew limit at SS, 15 clock buffers over fanout 24
+levels         the tile's report predates the RTL changes of the freeze
+=============  ===========================================================================
+
+Passing: lock, design, bench, coverage, mutants, sdc, constrained, exceptions and
+goals, besides the eleven above. Power on the workload is 160.3 mW, 144.8 mW of it
+in the macros (the SRAMs at the 4 mW each that the plan counts, and the tiles at
+the 4.27 mW of their own run).
+
+The east column of prior SRAMs is the worst place for IR drop: the bump plan puts
+each rail's bumps on a 50 um pitch with VSS half a pitch off VDD, so on this 382.8
+um wide die the last VSS column stands at x = 330 um, 30 to 50 um from the SRAMs
+at x 360 to 383 um. The reset input's shift-mode path and the clock slew at one
+delta-row register are single paths that the flow's repair did not reach after
+the route (no repair runs after the detailed route).
