@@ -436,7 +436,7 @@ Whole sign-off run
 ------------------
 
 `make signoff-top RECORD=--record SIGNOFF_FULL="timeout 14400 signoff run -j 12"` on
-the routed top, at commit 97f79c5 (RTL of commit d3dfb72), took 90 minutes and
+the routed top, with the inputs of commit f2a0eaf (RTL of commit d3dfb72), took 90 minutes and
 recorded 17 figures in runs/signoff.csv. Its verdict is SIGNOFF FAIL: 9 checks
 pass, 11 fail and 10 are open. The 11 that fail do so only because their pending
 rows, written before the top was routed, had nothing left to excuse ("nothing
