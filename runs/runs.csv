@@ -35,3 +35,6 @@ top-13,grk_top,7_cts,-27.9,-333.0,-10.5,not run,not run,110512,16999.7,65.5,top-
 top-13,grk_top,8_groute,-10.6,-66.9,6.6,0,not run,113288,17287.3,65.7,top-13.rst
 top-13,grk_top,9_droute (stopped in round 2),not reported,not reported,not reported,not run,38281 router violations,not reported,not reported,not reported,top-13.rst
 top-13,grk_top,9_droute_first (rounds 0 to 2),not reported,not reported,not reported,not run,4131 router violations,not reported,not reported,not reported,top-13.rst
+top-13,grk_top,9_droute (two steps from 9_droute_first),not reported,not reported,not reported,not run,348 router violations,not reported,not reported,not reported,top-13.rst
+top-13,grk_top,final (flow's extraction; area and utilization with fill),-23.6,-279.9,-15.8,not run,348 router violations,113288,52450.9,89.7,top-13.rst
+top-13,grk_top,sign-off (SS and FF),-258.9 (shift; -23.6 func),not reported,-15.8,not run,32 DRC markers and 29 LVS shorts,113288,16672.3,65.7,top-13.rst
