@@ -269,7 +269,8 @@ signoff-top: $(BUILD)/grk_top/final.gds $(BUILD)/grk_top/views/done
 
 # Flat timing of the whole block from both runs' netlists and parasitics
 FLAT_CASES := func.slow func.fast shift.slow shift.fast
-# The four cases run side by side (about 4 GB and 45 minutes each on the routed top).
+# The four cases run side by side (about 4 GB each on the routed top; the functional
+# ones measure the tile boundary too, which takes most of an hour).
 # The levels' sign-off folders are the default inputs; a copy can stand in while a
 # level's sign-off runs again, since a run empties its folder first.
 FLAT_TOP_RUN ?= $(BUILD)/signoff/grk_top
@@ -278,10 +279,13 @@ flat-timing:
 	mkdir -p $(BUILD)/flat
 	for case in $(FLAT_CASES); do \
 	  FLAT_MODE=$${case%.*} FLAT_CORNER=$${case#*.} FLAT_TOP=$(FLAT_TOP_RUN) FLAT_TILE=$(FLAT_TILE_RUN) \
-	  FLAT_OUT=$(BUILD)/flat/$$case.figures timeout 3600 sta -no_init -exit scripts/flat_timing.tcl > $(BUILD)/flat/$$case.log 2>&1 & \
+	  FLAT_OUT=$(BUILD)/flat/$$case.figures sh -c 'timeout 5400 sta -no_init -exit scripts/flat_timing.tcl; echo $$? > $(BUILD)/flat/'$$case'.status' \
+	  > $(BUILD)/flat/$$case.log 2>&1 & \
 	done; wait
 	for case in $(FLAT_CASES); do \
 	  grep "^FLAT " $(BUILD)/flat/$$case.log || { echo "flat timing: no figure from $$case"; exit 1; }; \
+	  if grep "^Error" $(BUILD)/flat/$$case.log; then echo "flat timing: $$case stopped on an error"; exit 1; fi; \
+	  test "$$(cat $(BUILD)/flat/$$case.status)" = 0 || { echo "flat timing: $$case ended with status $$(cat $(BUILD)/flat/$$case.status)"; exit 1; }; \
 	done
 	if $(PYTHON) scripts/compare_flat.py tests/cases/flat_timing tests/cases/flat_timing/report.json \
 	  | tee $(BUILD)/flat/bad_case.log; then false; fi

@@ -86,6 +86,13 @@ proc arrival_summary {label pins} {
     $mean [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]]
   return $mean
 }
+# In the shift mode scan_en selects every flop's scan input, so no data path reaches a
+# register from the ports or the tile pins; the clock tree is the same in both
+# modes, so the boundary is measured in the functional mode alone.
+if {$mode ne "func"} {
+  puts "BOUNDARY not measured in the $mode mode: scan_en holds every flop on its scan input"
+  exit
+}
 set handle [open $out a]
 arrival_summary "top tick inputs" [get_fanout -from [get_ports tick_*] -endpoints_only -flat]
 arrival_summary "top greek outputs" [get_fanin -to [get_ports greek*] -startpoints_only -flat]

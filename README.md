@@ -9,16 +9,19 @@ Greeks, and the top (`grk_top`) holds 16 SRAMs, the shared function pipeline,
 the refresh queue, the sequencer and the four output streams on the east edge.
 Control is APB on its own 100 MHz clock.
 
-![Placed top level (run top-13)](runs/grk_top_placed_small.png) ![Routed tile (run tile-7)](runs/grk_tile_routed_small.png)
+![Routed top level (run top-13)](runs/grk_top_routed_small.png) ![Routed tile (run tile-7)](runs/grk_tile_routed_small.png)
 
 The design is not signed off. The tile is signed off, since its whole sign-off
 run ends SIGNOFF PASS (run tile-7). The top has been built from the frozen RTL
-through placement, its clock tree and a global route without overflow (run
-top-13). The first session of its detailed route, the router's three rounds that
-rip up every net, left 4,131 violations, most of them in the west strip; the
-second session, which repairs them, has not run. So the top has no GDS and no
-whole sign-off run, and on its global route's netlist the comparison with the RTL
-fails on 28 registers, for two causes found in synthesis (see the open list).
+through its detailed route, fill, GDS and hand-off views (run top-13), and its
+first whole sign-off run ends SIGNOFF FAIL with ten checks open. The detailed
+route stopped at its session bound with 348 router violations, mostly in the
+west strip, which sign-off sees as 238 rule violations and 39 shorts, 32 DRC
+markers and 29 LVS shorts. Setup misses by 23.6 ps in the functional mode at SS
+and by 258.9 ps on one reset input path in the shift mode, and hold by 15.8 ps;
+the VSS drop reaches 6.34% at the east SRAM column; the top's clock skew and
+slew, its pin slews and the comparison with the RTL (28 registers) are open too
+(signoff/pending, runs/top-13.rst).
 
 Run top-13 starts global placement with every cell in its own strip, which keeps
 the function pipeline in the west strip (the refresh interpolator had been split
@@ -30,12 +33,20 @@ on its nearest branch, which brought setup after the tree to -27.9 ps (top-11:
 parasitics, after repair, setup misses by 10.6 ps and hold is met (top-11:
 -164.3 ps and -60.3 ps). Clock gates are still clocked ahead of their registers
 (review finding L4), and some leaves still hang up to 184 um from their branch.
+The detailed route ran in two working sessions: the router's three rounds that
+rip up every net (4,131 violations left), then one round for open nets and one at
+the violations (348 left), bounded to three hours.
 
 RTL freeze is declared at commit d3dfb72, which gave the worst clock gates of
 the delta rows and banks enable registers of their own beside the gate (finding
 L4, run top-12).
 From there on the RTL changes only for a reason from a report, a review finding
-or a failing test. The changes before it made the read-back gate open for the
+or a failing test. One change has followed, after run top-13 was built: the delta
+rows' row-number bits leave the word register (commit 9833cda), since synthesis
+drops a register without reset whose next state is a constant and the comparison
+with the RTL failed there (runs/top-13.rst). With it, and with the top's synthesis
+mapping the evaluators' delay lines before Yosys's memory passes so that they keep
+their names, a synthesis of the top passes the comparison with the RTL (7 of 7). The changes before it made the read-back gate open for the
 whole read (finding L4) and passed the tile's constant fraction bits as
 constants, which completed the tile's RTL comparison (run tile-7).
 
@@ -75,15 +86,24 @@ rests on them is an estimate.
 | Top constraints and taps, early sign-off on the placed database | pass | pass | top-13 |
 | Top detailed route | no violation | stopped after one round with 36,463 violations, from the overflowing global route | top-5 |
 | Top detailed route, padded placement | no violation | stopped after one round with 47,177 violations (38,372 in top-7); the padding had been lost after placement | top-11 |
-| Top detailed route, frozen RTL, padding kept | no violation | first session (rounds 0 to 2, 4.2 hours on 14 threads): 38,281, 5,631 and 4,131 violations; second session not run | top-13 |
-| Top gate-level runs, crossings, structure and equivalence, on the global route's netlist | pass | pass | top-7, top-13 (frozen RTL) |
-| Top netlist against the RTL, frozen RTL, on the global route's netlist | proved | fails: 28 of 19,920 registers unmatched, behind registers that the check could not pair | top-13 |
+| Top detailed route, frozen RTL, padding kept | no violation | first session (rounds 0 to 2, 4.2 hours on 14 threads): 38,281, 5,631 and 4,131 violations; second session (two steps, 2.5 hours): 5,203, then 348 left (missed) | top-13 |
+| Top gate-level runs, crossings, structure and equivalence | pass | every item passes on the final netlist | top-13 |
+| Top netlist against the RTL, frozen RTL | proved | fails on the global route's and the final netlist: 28 of 19,920 registers, from two causes in synthesis (missed) | top-13 |
+| Top netlist against the RTL, synthesis with the fixes (commit 9833cda) | proved | all 7 items pass; 75 of 65,280 compare points on random cycles | synthesis trial after top-13 |
 | Top netlist against the RTL, on the global route's netlist | proved | all 7 items pass; 89 of 65,160 compare points on random cycles, not proved (7,861 registers differed in top-5, before synthesis kept the state encodings) | top-7 |
-| Top routing, DRC, LVS, IR drop (2.5%), power, sign-off timing | met | not run | |
-| SLVT share | at most 35% | tile 18.3%, top 12.7% after the clock tree | tile-7, top-13 |
+| Top sign-off, every check | SIGNOFF PASS | SIGNOFF FAIL: 20 checks pass, 10 open (11 failed only on pending rows written before the route) | top-13 |
+| Top setup, SS, func and shift | met | -23.6 ps func (22 endpoints), -258.9 ps shift on the reset input to bank_rst_n (missed); TT and FF met | top-13 |
+| Top hold, SS to FF, both modes | met | -15.8 ps at SS, -13.7 ps at FF, scan-in paths into delta-row registers (missed) | top-13 |
+| Top routing, DRC, LVS | clean | 238 rule violations and 39 shorts; 32 DRC markers in 4 rules; 29 LVS shorts (missed) | top-13 |
+| Top IR drop | 2.5% | VDD 3.33%, VSS 6.34% at the east SRAM column (missed) | top-13 |
+| Top clock skew at port registers, clock slew | within sign-off's limits | 75.3 ps (at most 50), 317.6 ps at TT (at most 60) (missed) | top-13 |
+| Top pin slew and fanout | within sign-off's limits | 235 pins over 320 ps at SS, 15 clock buffers over fanout 24 (missed) | top-13 |
+| Top power, workload | none set | 160.3 mW, 144.8 mW of it in the SRAMs and tiles | top-13 |
+| Flat timing of the whole block (both levels' netlists and parasitics) | close to the top's run | func SS setup -38.1 ps, hold -19.2 ps; func FF setup +90.6 ps, hold -13.7 ps; shift SS setup -240.6 ps, hold +17.7 ps; shift FF setup +179.3 ps, hold -1.0 ps | top-13 with tile-7, `make flat-timing` |
+| SLVT share | at most 35% | tile 18.3%, top 12.5% of 113,288 cells, routed | tile-7, top-13 |
 | Tile outline at 58% | near square | 67.8 x 84 um, 65.1% after routing | tile-7 |
-| Keep-out, pin sides, macro orientation, chains, channels | as planned | floorplan check passes | tile-7, top-13 (placed) |
-| Scan shift through every chain | no broken or inverted bit | tile 2 of 2 chains on the final netlist (tile-7), top 17 of 17 on the global route's netlist with the final tile (top-7) | `make scan-shift-tile`, `make scan-shift-top` |
+| Keep-out, pin sides, macro orientation, chains, channels | as planned | floorplan check passes on both routed levels | tile-7, top-13 (`make check-final`) |
+| Scan shift through every chain | no broken or inverted bit | tile 2 of 2 chains on the final netlist (tile-7), top 17 of 17 on the final netlists of both levels (top-13) | `make scan-shift-tile`, `make scan-shift-top` |
 
 The top's own logic is five times the plan's estimate. The function pipeline
 alone is about 28,000 cells, since its four piecewise-quadratic evaluators and
@@ -99,51 +119,43 @@ Closed: the specification, interface, integration and review documents, the
 bit-exact reference model and its tests, the RTL of both levels at full size (frozen at commit d3dfb72),
 the self-checking testbench (ten runs), the four-state reset check,
 constraints for both modes, the tile from RTL to GDS with its hand-off views
-and a whole sign-off run that passes (run tile-7), and the flow stages from
-clock tree to GDS, which have run in full on the tile.
+and a whole sign-off run that passes (run tile-7), the flow stages from
+clock tree to GDS, which have run in full on both levels, and the first whole
+sign-off run of the routed top (run top-13), with flat timing, the scan shift
+and the floorplan check on its final netlist and database.
 
-Open:
+Open (each with its figure in signoff/pending):
 
-- The top's detailed route, fill, GDS, hand-off views, the whole sign-off run,
-  flat timing (`make flat-timing`), the scan shift of its final netlist and the
-  floorplan check of the routed top. Run top-13 has a global route database
-  from the frozen RTL. The flat timing script has run once on a stand-in (the
-  top's clock tree netlist without parasitics and the final tiles), so it is
-  known to run but gives no figure yet.
-- The top's detailed route takes longer than one working session, so it runs in
-  two (runs/top-13.rst). The first session (9_droute_first) ran the router's
-  rounds 0 to 2 from run top-13's global route in 4.2 hours on 14 threads and
-  left 4,131 violations, 3,534 of them in the west strip (x below 100 um). The
-  second session (9_droute, flow/detail_route_resume.tcl) goes on from that
-  database one round at a time: a round that finds the violations and routes
-  open nets, then the router's rounds at violations. On the tile's database
-  after two rounds that ended clean in 15 minutes; it has not run on the top. A
-  pin without access point (DRT-1231) in that session opens the pin's net and
-  starts the session again (scripts/droute_resume.py); on a tile trial the
-  second try passed the point where the first stopped.
+- The top's routing. Run top-13's detailed route ran in two working sessions
+  (runs/top-13.rst): the router's rounds 0 to 2 (4.2 hours, 4,131 violations
+  left), then flow/detail_route_resume.tcl from that database, one round at a
+  time and bounded to three hours: a round for open nets (5,203 violations
+  found) and one at the violations (348 left). 318 of them lie in the west
+  strip, most around the issue logic's side clocks and the refresh queue. Each
+  round on the top takes over an hour on 14 threads, so the next run needs a
+  global route that leaves fewer violations there, and more rounds.
+- The top's timing: setup -23.6 ps in func at SS, -258.9 ps in shift on the
+  reset input's path to bank_rst_n, hold -15.8 ps on scan-in paths; pin slews
+  over 320 ps on 235 pins at SS; no repair runs after the route, and the hold ECO
+  (flow/eco.tcl) is not in the chain to fill, since on the tile it routes clean
+  only with the pin that stops the router named by hand in ECO_OPEN_PINS
+  (runs/eco-3.rst). Flat timing across both levels agrees within 15 ps on setup
+  and 4 ps on hold at func SS, and within 19 ps on the shift mode's reset path.
 - The top's clock tree. Gates are clocked ahead of their registers by the depth
-  of their own subtrees (review finding L4). The delta rows' gates and the banks'
-  line gates take their enables from registers beside them, but the banks' read
-  gates and the refresh queue's entry gates still decode theirs, since a spot
-  tick withdraws an issue grant in the same cycle. Some leaves still hang up to
-  184 um from their branch, and the worst setup path at global route has 110 ps
-  of skew against it (run top-13).
-- The hold ECO on the routed database (flow/eco.tcl) is not in the chain to
-  fill. On a routed copy of the tile it meets hold and routes clean, but only
-  with the pin that stops the detailed router named by hand in ECO_OPEN_PINS
-  (runs/eco-3.rst). It has not run on the top.
-- The top's comparison with the RTL fails on run top-13's global route netlist,
-  the first from the frozen RTL: 28 of 19,920 registers (the refresh
-  interpolator's result word and four stream words of the delta rows) are
-  unmatched. Outputs, clocks, resets and macro inputs are proved equal, and the
-  structure, crossing, equivalence and gate-level checks pass on the same
-  netlist. Both causes are in synthesis (runs/top-13.rst): synthesis removes the
-  delta rows' word bits that carry the row's constant number, since the word has
-  no reset, and the failing stream bits are those whose constant is 1; and it
-  renames the interpolator's c0_delay array to one vector, while in the
-  reciprocal table bit 21 of c0 is the inverse of bit 22, which likely leaves
-  bit 21 without a partner. The next top synthesis is to keep register names and
-  keep the constant bits out of the word register. Run top-7's netlist passed.
+  of their own subtrees (review finding L4): port register skew is 75.3 ps at SS
+  and clock slew reaches 317.6 ps at one delta-row register. The delta rows'
+  gates and the banks' line gates take their enables from registers beside them,
+  but the banks' read gates and the refresh queue's entry gates still decode
+  theirs, since a spot tick withdraws an issue grant in the same cycle.
+- The top's IR drop: 6.34% on VSS and 3.33% on VDD at the east SRAM column,
+  against 2.5%. With the bump plan's pitch and offsets the last VSS bumps stand
+  30 to 50 um from those SRAMs on this die.
+- The top's comparison with the RTL fails on run top-13's final netlist, as on
+  its global route's: 28 of 19,920 registers (the refresh interpolator's result
+  word and four stream bits of the delta rows). Both causes are in synthesis
+  (runs/top-13.rst), and both are fixed for the next top run (commit 9833cda); a
+  synthesis with the fixes passes all 7 items, but no layout has been built from
+  it yet.
 - The top's own logic is far over its cell estimate (see above).
 
 ## Tools
