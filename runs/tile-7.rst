@@ -66,3 +66,13 @@ bytes, with identical logs and figures. The detailed route and
 final databases were byte-identical to this run's again, so the tile's abstract
 and this run's sign-off stand unchanged.
 
+
+Sign-off again at commit b384d83
+--------------------------------
+
+The top's whole sign-off run found the tile's report older than the RTL changes of
+the freeze and the row-number change after it (its levels check compares the
+files). The tile's whole sign-off ran again on the same routed database at commit
+b384d83, `signoff run -j 6 signoff/grk_tile.toml --record` (19 minutes, beside the
+top's flat timing): SIGNOFF PASS, 27 checks passed, and the 16 recorded figures
+are the same as before. The top's levels check then passes (`--only levels`).
