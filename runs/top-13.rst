@@ -461,7 +461,8 @@ slack          setup -23.6 ps func SS (22 endpoints), -258.9 ps shift SS (the re
 clocks         port register skew 75.3 ps at SS (at most 50), clock slew 317.6 ps at TT at
                one delta-row register (at most 60); latency 637 ps at SS
 electrical     235 pins over the 320 ps slew limit at SS, 15 clock buffers over fanout 24
-levels         the tile's report predates the RTL changes of the freeze
+levels         the tile's report predated the RTL changes of the freeze; passes since the
+               tile's sign-off ran again (runs/tile-7.rst)
 =============  ===========================================================================
 
 Passing: lock, design, bench, coverage, mutants, sdc, constrained, exceptions and
