@@ -139,8 +139,11 @@ Open (each with its figure in signoff/pending):
   over 320 ps on 235 pins at SS; no repair runs after the route, and the hold ECO
   (flow/eco.tcl) is not in the chain to fill, since on the tile it routes clean
   only with the pin that stops the router named by hand in ECO_OPEN_PINS
-  (runs/eco-3.rst). Flat timing across both levels agrees within 15 ps on setup
-  and 4 ps on hold at func SS, and within 19 ps on the shift mode's reset path.
+  (runs/eco-3.rst). Flat timing across both levels (`make flat-timing`) comes
+  within 15 ps of the top's own run on setup and 4 ps on hold at func SS and
+  within 19 ps on the shift mode's reset path, but differs more at FF setup
+  (+90.6 ps against +134.5 ps) and in the shift mode's hold (+17.7 ps at SS where
+  the top's run finds -15.8 ps); these differences are not explained yet.
 - The top's clock tree. Gates are clocked ahead of their registers by the depth
   of their own subtrees (review finding L4): port register skew is 75.3 ps at SS
   and clock slew reaches 317.6 ps at one delta-row register. The delta rows'
