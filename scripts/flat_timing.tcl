@@ -57,17 +57,20 @@ close $handle
 puts [format "FLAT %s %s setup %.1f ps hold %.1f ps" $mode $corner [expr {$setup * 1e12}] [expr {$hold * 1e12}]]
 
 # Clock arrival at the registers on each side of the ports and of the tile boundary
-set latencies [dict get [::clock_arrival::latencies] clk_core]
+# Looked up by the clock pin's full name (a search through every key for each pin took
+# most of an hour on the routed top)
+set latency_of {}
+dict for {key value} [dict get [::clock_arrival::latencies] clk_core] {
+  dict set latency_of [get_full_name $key] $value
+}
 proc clock_pins_of {pins} {
-  global latencies
+  global latency_of
   set found {}
   foreach pin $pins {
     set inst [get_full_name [get_cells -of_objects $pin]]
     foreach candidate [list $inst/CLK $inst/clk] {
-      foreach key [dict keys $latencies] {
-        if {[get_full_name $key] eq $candidate} {
-          dict set found $candidate [dict get $latencies $key]
-        }
+      if {[dict exists $latency_of $candidate]} {
+        dict set found $candidate [dict get $latency_of $candidate]
       }
     }
   }
