@@ -269,8 +269,7 @@ signoff-top: $(BUILD)/grk_top/final.gds $(BUILD)/grk_top/views/done
 
 # Flat timing of the whole block from both runs' netlists and parasitics
 FLAT_CASES := func.slow func.fast shift.slow shift.fast
-# The four cases run side by side (about 4 GB each on the routed top; the functional
-# ones measure the tile boundary too, which takes most of an hour).
+# The four cases run side by side (about 4 GB and ten minutes each on the routed top).
 # The levels' sign-off folders are the default inputs; a copy can stand in while a
 # level's sign-off runs again, since a run empties its folder first.
 FLAT_TOP_RUN ?= $(BUILD)/signoff/grk_top

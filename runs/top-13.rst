@@ -476,3 +476,35 @@ um wide die the last VSS column stands at x = 330 um, 30 to 50 um from the SRAMs
 at x 360 to 383 um. The reset input's shift-mode path and the clock slew at one
 delta-row register are single paths that the flow's repair did not reach after
 the route (no repair runs after the detailed route).
+
+Flat timing
+-----------
+
+`make flat-timing` on run top-13's final netlist and SPEF with those of run tile-7
+in every tile instance (the tile's sign-off folder copied aside, since the tile's
+sign-off ran again meanwhile), four cases side by side, about ten minutes each:
+
+==========  ==========  =========  ==========  =========  ==================
+Case        flat setup  top setup  flat hold   top hold   boundary skew
+==========  ==========  =========  ==========  =========  ==================
+func SS     -38.1 ps    -23.6 ps   -19.2 ps    -15.8 ps   92.4 ps (u_tile0)
+func FF     +90.6 ps    +134.5 ps  -13.7 ps    -13.7 ps   52.5 ps (u_tile0)
+shift SS    -240.6 ps   -258.8 ps  +17.7 ps    -15.8 ps   not measured
+shift FF    +179.3 ps   +170.1 ps  -1.0 ps     -13.7 ps   not measured
+==========  ==========  =========  ==========  =========  ==================
+
+The comparison fails on the block's misses, as it must (FLAT TIMING FAIL). Boundary
+skew is the mean clock arrival at the tile's registers behind its data pins minus
+that at the top's registers on the other side; at SS the tiles' input side ranges
+from -4.5 to +92.4 ps and their output side from -15.6 to +35.7 ps. The shift mode
+holds every flop on its scan input, so no data path reaches the boundary registers
+there and the script says so. Flat timing and the top's run agree within 15 ps on
+setup and 4 ps on hold at func SS; they differ more at FF setup and in the shift
+mode's hold, which is not explained yet.
+
+The first attempt stopped in the shift cases at the boundary report (no register
+found), and a serial loop hid such a stop; the cases now run side by side, each
+one's exit status is checked, and a run against a missing tile folder fails. The
+functional cases of that attempt ended on an error after their last figure, since
+the script was edited while they ran; they ran again with the script's faster
+lookup of clock arrivals and gave the same figures, line for line.
