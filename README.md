@@ -12,9 +12,11 @@ Control is APB on its own 100 MHz clock.
 ![Routed top level (run top-13)](runs/grk_top_routed_small.png) ![Routed tile (run tile-7)](runs/grk_tile_routed_small.png)
 
 The design is not signed off. The tile is signed off, since its whole sign-off
-run ends SIGNOFF PASS (run tile-7). The top has been built from the frozen RTL
+run ends SIGNOFF PASS (run tile-7; it ran again at the current RTL with the
+same result). The top has been built from the frozen RTL
 through its detailed route, fill, GDS and hand-off views (run top-13), and its
-first whole sign-off run ends SIGNOFF FAIL with ten checks open. The detailed
+first whole sign-off run ends SIGNOFF FAIL with ten checks open (nine since the
+tile's sign-off ran again). The detailed
 route stopped at its session bound with 348 router violations, mostly in the
 west strip, which sign-off sees as 238 rule violations and 39 shorts, 32 DRC
 markers and 29 LVS shorts. Setup misses by 23.6 ps in the functional mode at SS
@@ -46,7 +48,8 @@ rows' row-number bits leave the word register (commit 9833cda), since synthesis
 drops a register without reset whose next state is a constant and the comparison
 with the RTL failed there (runs/top-13.rst). With it, and with the top's synthesis
 mapping the evaluators' delay lines before Yosys's memory passes so that they keep
-their names, a synthesis of the top passes the comparison with the RTL (7 of 7). The changes before it made the read-back gate open for the
+their names, a synthesis of the top passes the comparison with the RTL (7 of 7).
+The changes before the freeze made the read-back gate open for the
 whole read (finding L4) and passed the tile's constant fraction bits as
 constants, which completed the tile's RTL comparison (run tile-7).
 
