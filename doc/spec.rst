@@ -332,8 +332,8 @@ every walk start is tied to it.
 Spot ticks
 ~~~~~~~~~~
 
-A spot tick is registered and decoded into a pending-spot register, which a
-later spot tick overwrites. The function pipeline takes the pending spot in
+A tick is registered at the port, and a spot tick is then decoded into a
+pending-spot register, which a later spot tick overwrites. The function pipeline takes the pending spot in
 slot 0 of a frame and returns ln S and 1/S `FUNC_SPOT_LATENCY` cycles later. S,
 ln S and 1/S are then the current spot terms. The first spot terms after a core
 reset set the spot-valid bit.
@@ -394,7 +394,7 @@ pipeline takes refreshes in slots 1 to 3, and in slot 0 when no spot waits.
 
 A refresh is granted in the cycle before the pipeline takes it. The grant for
 slot 0 is made only when no spot will be pending there, and that decision
-already counts a spot tick that is still at the tick port, so a grant is never
+already counts a spot tick that is still in the port register, so a grant is never
 withdrawn once made. The issue logic and the refresh queue can therefore decide
 every read buffer load and every queue entry write a cycle ahead, which the
 clock gates in front of those registers need (see Clocking).
@@ -445,7 +445,7 @@ Latency
 =======================================================  ======
 Step                                                     Cycles
 =======================================================  ======
-tick register and decode                                 2
+port register, tick register and decode                  3
 wait for the spot issue slot                             0 to 3
 log and reciprocal (`FUNC_SPOT_LATENCY`)                 10
 wait for the walk-start frame boundary                   0 to 3
@@ -453,7 +453,7 @@ record read                                              1
 tile, record in to result out (`TILE_LATENCY`)           22
 delta register, subtract and saturate                    2
 output register                                          1
-first option's change after the tick                     at most 44
+first option's change after the tick                     at most 45
 =======================================================  ======
 
 The requirement is 48 cycles at most.

@@ -1,8 +1,9 @@
 // Tick input
-// A tick is registered at the port, its kind decoded on the way in. A spot tick
-// lands in the pending-spot register, where a later spot overwrites it until the
-// function pipeline takes it. A vol or rate tick becomes a one-cycle update for
-// the refresh queue, which also sees its index one cycle earlier.
+// A tick is registered at the port as it arrives, then again with its kind
+// decoded. A spot tick lands in the pending-spot register, where a later spot
+// overwrites it until the function pipeline takes it. A vol or rate tick becomes a
+// one-cycle update for the refresh queue, which also sees its index one cycle
+// earlier.
 module grk_tick_in
   import grk_pkg::*;
 (
@@ -51,10 +52,46 @@ module grk_tick_in
     end
   end
 
+  // Port register
+  // The port's 400 ps of input delay leave too little of the cycle for the issue
+  // grant and the queue's entry enables, which the spot strobe below reaches, so
+  // the tick is taken into a register first.
+  logic        port_valid;
+  logic [1:0]  port_kind;
+  logic [10:0] port_index;
+  logic [23:0] port_value;
+  logic        port_clk;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      port_valid <= 1'b0;
+    end else begin
+      port_valid <= tick_valid & port_open;
+    end
+  end
+
+  grk_clock_gate u_port_gate (
+    .clk         (clk),
+    .enable      (tick_valid),
+    .test_enable (scan_en),
+    .gated_clk   (port_clk)
+  );
+
+  always_ff @(posedge port_clk) begin
+    port_kind <= tick_data[63:62];
+    port_index <= tick_data[42:32];
+    port_value <= tick_data[23:0];
+  end
+
+  logic unused_tick_bits;
+
+  assign unused_tick_bits = ^{tick_data[61:43], tick_data[31:24]};
+
   // Tick register
   // The kind is decoded ahead of the register, because the spot and update
   // strobes feed the issue grant and the queue's compares in the next cycle.
-  // The issue grant also sees a spot tick at the port, a cycle before it is held.
+  // The issue grant also sees a spot tick in the port register, a cycle before it
+  // is held.
   logic        spot_held;
   logic        update_held;
   logic [1:0]  held_kind;
@@ -62,7 +99,7 @@ module grk_tick_in
   logic [23:0] held_value;
   logic        tick_clk;
 
-  assign spot_incoming = tick_valid & port_open & (tick_data[63:62] == TICK_SPOT);
+  assign spot_incoming = port_valid & (port_kind == TICK_SPOT);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -70,26 +107,22 @@ module grk_tick_in
       update_held <= 1'b0;
     end else begin
       spot_held <= spot_incoming;
-      update_held <= tick_valid & port_open & ((tick_data[63:62] == TICK_VOL) | (tick_data[63:62] == TICK_RATE));
+      update_held <= port_valid & ((port_kind == TICK_VOL) | (port_kind == TICK_RATE));
     end
   end
 
   grk_clock_gate u_tick_gate (
     .clk         (clk),
-    .enable      (tick_valid),
+    .enable      (port_valid),
     .test_enable (scan_en),
     .gated_clk   (tick_clk)
   );
 
   always_ff @(posedge tick_clk) begin
-    held_kind <= tick_data[63:62];
-    held_index <= tick_data[42:32];
-    held_value <= tick_data[23:0];
+    held_kind <= port_kind;
+    held_index <= port_index;
+    held_value <= port_value;
   end
-
-  logic unused_tick_bits;
-
-  assign unused_tick_bits = ^{tick_data[61:43], tick_data[31:24]};
 
   assign spot_arriving = spot_held;
 
