@@ -210,6 +210,13 @@ proc soft_blockage {x0 y0 x1 y1} {
 }
 soft_blockage [expr {$x_tile_even + $tile_width}] $margin $x_record_odd [expr {$margin + $span}]
 soft_blockage [expr {$x_tile_odd + $tile_width}] $margin $x_prior_even [expr {$margin + $span}]
+# The 8 um gaps east of each record bank take only repeaters as well. The bank's pins
+# face west, so nothing in a gap loads a bank, but in run top-14 the sequencer's row-0
+# flops stood in the gap between record bank 1 and tile 1, beside the tiles' spot pins
+# on the south edge, at 77% of the rows' area, and the legaliser found no room there
+# for the clock tree's and the repair's buffers.
+soft_blockage [expr {$x_record_even + $record_width}] $margin $x_tile_even [expr {$margin + $span}]
+soft_blockage [expr {$x_record_odd + $record_width}] $margin $x_tile_odd [expr {$margin + $span}]
 for {set row 0} {$row < 3} {incr row} {
   set y_channel [expr {$margin + $row * $row_pitch + $macro_height}]
   soft_blockage $x_record_even $y_channel [expr {$x_tile_odd + $tile_width}] [expr {$y_channel + $channel}]
