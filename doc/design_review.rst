@@ -272,10 +272,12 @@ Later findings
        here would leave about -150 ps. The same spread of port registers can
        raise the port register skew that the change was made to cut.
      - high
-     - None yet. The next placement of the top decides it. If the path fails,
-       the tick's update can be written a cycle later, so that the enables
-       decode a registered tick.
-     - the next top run's placement and its early sign-off
+     - Resolved in the RTL before the next placement. The ports have 400 ps of
+       input delay, so the path keeps too little of the cycle whatever the
+       placement. A port register now takes tick_valid (with the hold-off) and
+       the used tick bits, and the decode and strobes start from it. The spot
+       latency grows by one cycle, to at most 45 of 48. Its review is row L8.
+     - row L8; the next top run's placement
    * - L6
      - Review of the L4 change. From the queue's waiting count through the
        issue choice to ``rate_open`` the path is 31 cells with 93.5 ps of slack
@@ -292,6 +294,36 @@ Later findings
      - The run clear_ticks puts a tick at the port in every cycle around three
        clears. It fails on that mutant at the rate_open assertion.
      - clear_ticks
+   * - L8
+     - Review of the port register added for L5. Every path from a tick port
+       now ends at one register, against 241 endpoints before, and the slot-2
+       grant still counts a spot tick one cycle before it is held. As first
+       written, the port data flops sat behind a clock gate whose enable came
+       from tick_valid, the path that missed setup by 166 ps at the tick gate's
+       clone in L4. A late enable would leave the old tick in the data flops
+       while port_valid took the new one, and the tick registers would load
+       the old kind, index and value. The extra cycle was also not carried
+       into the queue model's decode delay (2 cycles), the bench's shortest
+       spot-to-first-word time (38 cycles) and the latency figures in the
+       integration notes. No bench run put a tick in the port register at a
+       core reset by design. The path of L6 does not pass the tick logic.
+     - medium
+     - The port data flops take the free clock, since they only hold for one
+       cycle and port_valid qualifies them. The model's decode delay is 3
+       cycles, the bench's shortest time 39 cycles, and the latency figures
+       45 at most and 44 in the bench. The run reset_core now sends a vol or
+       rate tick for a marker option of its own in each of the six cycles up
+       to the first edge that a minimum core reset holds low, and in the eight
+       cycles around the end of its hold-off, and reads back which of them
+       landed. It fails on a mutant without the hold-off term.
+     - old and new grk_tick_in simulated in lockstep (eight seeds of about
+       83,000 cycles, each with 400 core resets and ticks of all kinds at up
+       to one per cycle): every output matched one cycle later, except in the
+       cycle after a reset edge, where the tick that the old block still held
+       is lost in both. reset_core, the twelve bench runs and the four-state
+       check. With the decode delay at 3 the model's worst queue occupancy
+       stays 33 of 48. Synthesis, timing, gate-level runs and the mutant run
+       of this RTL are in run top-15.
 
 The review of the L4 change also compared the ports cycle by cycle with the RTL
 before the change, in the twelve bench runs and a directed run of its own (spot ticks

@@ -75,8 +75,8 @@ Outputs
 The four streams have no backpressure, so the quoting engine must take a word in
 every cycle that its valid is high. Stream s carries options 512s to 512s + 511.
 During a walk each stream is valid at most every other cycle. The first word of
-a walk leaves at most 44 cycles after a spot tick that finds the block idle (43
-in the testbench, run top-13), and the option 256t + k leaves 4k + 2(t mod 2)
+a walk leaves at most 45 cycles after a spot tick that finds the block idle (44
+in the testbench on the RTL of run top-15), and the option 256t + k leaves 4k + 2(t mod 2)
 cycles after the first. Options 0 and
 2,047 always produce a word, with the not-loaded flag set when they are not
 loaded, so the first and last flags bound every walk.

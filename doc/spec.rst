@@ -333,10 +333,10 @@ Spot ticks
 ~~~~~~~~~~
 
 A tick is registered at the port, and a spot tick is then decoded into a
-pending-spot register, which a later spot tick overwrites. The function pipeline takes the pending spot in
-slot 0 of a frame and returns ln S and 1/S `FUNC_SPOT_LATENCY` cycles later. S,
-ln S and 1/S are then the current spot terms. The first spot terms after a core
-reset set the spot-valid bit.
+pending-spot register, which a later spot tick overwrites. The function
+pipeline takes the pending spot in slot 0 of a frame and returns ln S and 1/S
+`FUNC_SPOT_LATENCY` cycles later. S, ln S and 1/S are then the current spot
+terms. The first spot terms after a core reset set the spot-valid bit.
 
 Walks
 ~~~~~
@@ -394,8 +394,8 @@ pipeline takes refreshes in slots 1 to 3, and in slot 0 when no spot waits.
 
 A refresh is granted in the cycle before the pipeline takes it. The grant for
 slot 0 is made only when no spot will be pending there, and that decision
-already counts a spot tick that is still in the port register, so a grant is never
-withdrawn once made. The issue logic and the refresh queue can therefore decide
+already counts a spot tick that is still in the port register, so a grant is
+never withdrawn once made. The issue logic and the refresh queue can therefore decide
 every read buffer load and every queue entry write a cycle ahead, which the
 clock gates in front of those registers need (see Clocking).
 

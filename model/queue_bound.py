@@ -18,7 +18,7 @@ ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 BANKS = 8
 BANK_WORDS = 256
 BURST = 16
-DECODE = 2
+DECODE = 3
 
 
 def read_pkg(name, default):

@@ -55,12 +55,12 @@ module grk_tick_in
   // Port register
   // The port's 400 ps of input delay leave too little of the cycle for the issue
   // grant and the queue's entry enables, which the spot strobe below reaches, so
-  // the tick is taken into a register first.
+  // the tick is taken into a register first. Its data flops have no clock gate,
+  // since the gate's enable would come from the port as well.
   logic        port_valid;
   logic [1:0]  port_kind;
   logic [10:0] port_index;
   logic [23:0] port_value;
-  logic        port_clk;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -70,14 +70,7 @@ module grk_tick_in
     end
   end
 
-  grk_clock_gate u_port_gate (
-    .clk         (clk),
-    .enable      (tick_valid),
-    .test_enable (scan_en),
-    .gated_clk   (port_clk)
-  );
-
-  always_ff @(posedge port_clk) begin
+  always_ff @(posedge clk) begin
     port_kind <= tick_data[63:62];
     port_index <= tick_data[42:32];
     port_value <= tick_data[23:0];

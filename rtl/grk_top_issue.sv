@@ -203,8 +203,8 @@ module grk_top_issue
   assign upper = pool & above;
   assign choice = (upper != '0) ? lowest(upper) : lowest(pool);
 
-  // A spot tick still at the port in slot 2 is pending in slot 0 as well. It
-  // clears the choice only at the end, to keep the port's input delay off the
+  // A spot tick still in the tick port register in slot 2 is pending in slot 0
+  // as well. It clears the choice only at the end, to keep its decode off the
   // pick.
   assign spot_late = slot_two & spot_incoming;
   assign grant_next = choice & {TILES{!spot_late}};
@@ -233,8 +233,8 @@ module grk_top_issue
   assign issue_bank = encode(grant);
 
   // Queue entry of the next grant
-  // The entry follows the choice, which keeps the port off its select. The queue
-  // uses it only where the grant stands.
+  // The entry follows the choice, which keeps the spot strobe off its select. The
+  // queue uses it only where the grant stands.
   always_comb begin
     issue_next_entry = '0;
     for (int b = 0; b < TILES; b++) begin
@@ -246,8 +246,8 @@ module grk_top_issue
 
   // Read buffer loads of the next cycle, for the enable registers in the banks
   // Records land only in slots 0 and 2, never in slot 3 where a late spot clears
-  // the grant, so the choice stands in for the grant here. This keeps the tick
-  // port's input delay off the paths to the banks.
+  // the grant, so the choice stands in for the grant here. This keeps the spot
+  // strobe off the paths to the banks.
   assign read_accept_next = {TILES{rst_n & !cancel}} & landing_first & (~full_next | choice);
 
   // Row stage

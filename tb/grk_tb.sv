@@ -1431,11 +1431,36 @@ module grk_tb;
     apb_expect(REG_CTRL, 32'h1, 32'h1, "before the reset, CTRL");
   endtask
 
+  // Marker options of the reset run, which no group of this run loads
+  localparam int RESET_MARKERS = 14;
+  localparam int RESET_MARKERS_BEFORE = 6;
+  localparam int RESET_MARKER_ADDRESS = 210;
+
+  function automatic int reset_marker_option(int i);
+    return 256 * (i % 8) + RESET_MARKER_ADDRESS + i / 8;
+  endfunction
+
+  // Cycle in which marker i is sampled. The first six run from five cycles before the reset reaches the tick port
+  // to the first cycle that it holds low, the rest from four cycles before the end of the hold-off to four after.
+  function automatic longint reset_marker_cycle(int i, longint asserted, int cycles_low);
+    if (i < RESET_MARKERS_BEFORE) begin
+      return asserted - 3 + i;
+    end
+    return asserted + cycles_low + 5 + (i - RESET_MARKERS_BEFORE);
+  endfunction
+
   task automatic test_reset_core();
     bit error;
     bit aborted;
     longint issued;
+    longint asserted;
+    longint sampled;
+    bit landed;
+    logic [31:0] word;
 
+    for (int i = 0; i < RESET_MARKERS; i++) begin
+      reserved[reset_marker_option(i)] = 1'b1;
+    end
     bring_up();
     track(GROUP_BASE[GROUP_SWEEP]);
     track_and_load(GROUP_RESET, 0, GROUP_COUNT[GROUP_RESET]);
@@ -1532,6 +1557,35 @@ module grk_tb;
     wait_quiet();
     settle_versions();
     probe(SPOT_WALK_FIRST + 4, 0);
+
+    // Vol and rate ticks in every cycle across a minimum core reset and the end of its hold-off, each for a marker
+    // option. The last one before the reset is still in the port register when the reset reaches it. Only ticks
+    // sampled after the hold-off may land.
+    wait_quiet();
+    asserted = cyc + 10;
+    for (int i = 0; i < RESET_MARKERS; i++) begin
+      push_tick(tick_word(clear_marker_rate(i) ? KIND_RATE : KIND_VOL, reset_marker_option(i), clear_marker_value(i)),
+                -1, -1, -1, 1'b0, reset_marker_cycle(i, asserted, 80) - 1);
+    end
+    while (cyc < asserted - 1) begin
+      @(negedge clk_core);
+    end
+    core_reset(80);
+    if (reset_assert_cyc != asserted) begin
+      fail($sformatf("bench: rst_core_n fell after cycle %0d, planned for %0d", reset_assert_cyc, asserted));
+    end
+    wait_ticks_sent();
+    wait_cycles(100);
+    for (int i = 0; i < RESET_MARKERS; i++) begin
+      sampled = reset_marker_cycle(i, asserted, 80);
+      landed = i >= RESET_MARKERS_BEFORE && tick_taken(sampled);
+      read_back_word(reset_marker_option(i), 3, word);
+      if (word !== (landed ? clear_marker_word(i) : 32'd0)) begin
+        fail($sformatf("marker tick sampled in cycle %0d, reset from %0d to %0d: option %0d, word 3 %h, expected %h",
+                       sampled, asserted, core_release_cyc, reset_marker_option(i), word,
+                       landed ? clear_marker_word(i) : 32'd0));
+      end
+    end
 
     // Every option to its last version
     for (int i = 0; i < GROUP_COUNT[GROUP_RESET]; i++) begin

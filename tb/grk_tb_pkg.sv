@@ -76,7 +76,7 @@ package grk_tb_pkg;
   localparam int LATENCY_BOUND = 48;
   localparam int CHAIN_CYCLES = 1024;
   localparam int START_TO_FIRST_WORD = 26;
-  localparam int SPOT_TO_FIRST_WORD = 38;
+  localparam int SPOT_TO_FIRST_WORD = 39;
 
   function automatic logic [63:0] tick_word(logic [1:0] kind, int index, logic [23:0] value);
     logic [63:0] word;
