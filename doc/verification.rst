@@ -167,6 +167,7 @@ top    before      29 of 30  16 of 20
 top    after       29 of 30  17 of 20
 top    L4 enables  29 of 30  18 of 20
 top    L4 read     28 of 30  18 of 20
+top    port reg.   28 of 30  18 of 20
 =====  ==========  ========  ========
 
 The enable registers of finding L4 changed the top's draw, since their
@@ -175,7 +176,10 @@ as in that draw. The L4 read row is the top after the banks' read gates and the
 refresh queue's entry gates took their enable registers. That change removed
 the expression of the old mutant 5 (the slot-3 withdrawal), so mutants 6 to 15
 of the draw over all modules moved down by one and mutant 15 is new. The control
-draw kept its numbers. The tile's RTL did not change, and neither its coverage
+draw kept its numbers. The port register row is the top after the tick port
+register of review row L8 (commit 7ad2c40). Its draw and its four survivors are
+those of the L4 read row, and coverage stays at 98.4% of lines and 97.5% of
+branches. The tile's RTL did not change, and neither its coverage
 nor its mutants were run again.
 
 Survivors
