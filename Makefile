@@ -84,7 +84,9 @@ LEVEL_INPUTS_grk_top := $(BUILD)/grk_tile/abstract/grk_tile.lef $(TILE_VIEWS)
 STAGE_COMMON := flow/common.tcl flow/$$*/config.mk constraints/$$*.func.sdc constraints/$$*.sdc
 CLOCKED_COMMON := $(STAGE_COMMON) flow/clocked.tcl flow/$$*/route.mk
 
-$(BUILD)/%/stamps/2_floorplan: $(BUILD)/%/1_synth.v flow/$$*/floorplan.tcl $(STAGE_COMMON) $$(LEVEL_INPUTS_$$*) FORCE
+# The top's outline takes its die area goal from the limits
+FLOORPLAN_INPUTS_grk_top := signoff/grk_top.limits.toml
+$(BUILD)/%/stamps/2_floorplan: $(BUILD)/%/1_synth.v flow/$$*/floorplan.tcl $(STAGE_COMMON) $$(LEVEL_INPUTS_$$*) $$(FLOORPLAN_INPUTS_$$*) FORCE
 	@$(PYTHON) scripts/stamp.py $@ $(filter-out FORCE,$^)
 
 $(BUILD)/%/stamps/3_pdn: $(BUILD)/%/2_floorplan.odb flow/$$*/pdn.tcl $(STAGE_COMMON) FORCE

@@ -90,6 +90,23 @@ set margin 6.0
 set span [expr {4 * $macro_height + 3 * $channel}]
 set west_strip [expr {max(20.0, $west_area / $fill / $span)}]
 set delta_strip [expr {max(25.0, $delta_area / 4 / $fill / $macro_height + 2 * $hold_gap)}]
+set die_height [expr {ceil((2 * $margin + $span) / 2.16) * 2.16}]
+
+# The outline's goal in the specification's limits wins over the strip's share of
+# spare rows: run top-15 synthesized 114 um2 more west logic than top-14, which would
+# have widened the die 0.86 um past the goal, at 0.6 points more fill in the strip.
+set limits [open signoff/grk_top.limits.toml]
+set area_goal [regexp -inline {figure = "die_area_um2"\s*\nmax = (\d+)} [read $limits]]
+close $limits
+if {[llength $area_goal] != 2} {
+  error "floorplan: no die_area_um2 goal in signoff/grk_top.limits.toml"
+}
+set width_goal [expr {floor([lindex $area_goal 1] / $die_height / 0.432) * 0.432}]
+set fixed_width [expr {2 * $record_width + 2 * $tile_width + 2 * $prior_width + 3 * $hold_gap + $channel + $delta_strip + 5.0}]
+if {$west_strip + $fixed_width > $width_goal} {
+  puts [format "Floorplan: west strip %.1f um cut to %.1f um for the die area goal" $west_strip [expr {$width_goal - $fixed_width - 0.001}]]
+  set west_strip [expr {$width_goal - $fixed_width - 0.001}]
+}
 set x_record_even $west_strip
 set x_tile_even [expr {$x_record_even + $record_width + $hold_gap}]
 set x_record_odd [expr {$x_tile_even + $tile_width + $channel}]
@@ -103,7 +120,6 @@ puts [format "Floorplan: %.0f um2 of west logic, %.0f um2 of east logic with pad
 # Rows, south to north, and the east column packed from the south under the keep-out
 set keepout 30.0
 set row_pitch [expr {$macro_height + $channel}]
-set die_height [expr {ceil((2 * $margin + $span) / 2.16) * 2.16}]
 set east_gap [expr {min($channel, ($die_height - $keepout - 2.0 - $margin - 4 * $macro_height) / 3)}]
 if {$east_gap < 2.0} {
   error "floorplan: no room for the east column under the keep-out"
