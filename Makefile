@@ -231,7 +231,7 @@ gds-top: $(BUILD)/grk_top/final.gds
 
 # Abstract of a routed level: LEF, and one Liberty view a corner, each in its own session.
 # The top floorplan reads the tile's.
-$(BUILD)/%/stamps/abstract: $(BUILD)/%/final.odb flow/abstract.tcl flow/common.tcl FORCE
+$(BUILD)/%/stamps/abstract: $(BUILD)/%/final.odb flow/abstract.tcl flow/write_model.tcl flow/common.tcl FORCE
 	@$(PYTHON) scripts/stamp.py $@ $(filter-out FORCE,$^)
 
 $(BUILD)/grk_tile/abstract/grk_tile.lef: $(BUILD)/grk_tile/stamps/abstract
@@ -262,7 +262,7 @@ VIEW_MODES := func shift
 VIEW_CORNERS := slow:ss fast:ff
 
 $(BUILD)/%/views/done: $(BUILD)/%/final.gds $(BUILD)/%/1_synth.v $(BUILD)/%/abstract/$$*.lef flow/write_sdc.tcl \
-  flow/mode_model.tcl flow/view_mode.tcl
+  flow/mode_model.tcl flow/view_mode.tcl flow/write_model.tcl
 	mkdir -p $(@D)
 	cp $(BUILD)/$*/final.gds $(@D)/$*.gds
 	cp $(BUILD)/$*/abstract/$*.lef $(@D)/$*.lef

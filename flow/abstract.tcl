@@ -3,9 +3,11 @@
 # Each view is written in a session of its own, since with several corners loaded every
 # view gets the slow clock-to-output. The clocks here come without a driving cell,
 # which write_timing_model would otherwise count into every arc. The arcs use the
-# flow's own extraction of the routed layout.
+# flow's own extraction of the routed layout. The FF view, which the top reads for hold,
+# carries the earliest clock to output (flow/write_model.tcl).
 
 source flow/common.tcl
+source flow/write_model.tcl
 set view $::env(ABSTRACT_VIEW)
 
 if {$view eq "lef"} {
@@ -20,5 +22,5 @@ if {$view eq "lef"} {
   }
   set_propagated_clock [all_clocks]
   read_spef $build/final.spef
-  write_timing_model -library_name ${level}_$view -cell_name $level $build/abstract/${level}_$view.lib
+  write_model $view ${level}_$view $build/abstract/${level}_$view.lib
 }

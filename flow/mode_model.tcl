@@ -2,6 +2,7 @@
 
 source flow/common.tcl
 source flow/view_mode.tcl
+source flow/write_model.tcl
 set mode $::env(VIEW_MODE)
 set corner $::env(VIEW_CORNER)
 
@@ -10,4 +11,4 @@ read_db $build/final.odb
 read_mode $build/views/$level.$mode.sdc 1
 open_clock_gates
 read_spef $build/final.spef
-write_timing_model -library_name ${level}_${mode}_$corner -cell_name $level $::env(VIEW_OUT)
+write_model $corner ${level}_${mode}_$corner $::env(VIEW_OUT)
