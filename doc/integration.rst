@@ -257,12 +257,26 @@ A model carries arcs and no exceptions. The reset pins' arcs are plain setup
 and hold checks against both clocks, and the chip must apply the exceptions of
 the mode's SDC to them at the block's pins.
 
-A model's clock to output at a corner is that of the latest path, so an output
-can change earlier than the model says. At FF the block's outputs change up to
-14 ps earlier (run views-1), and the chip should keep that much more hold margin
-on paths that start at the block's outputs. Where the routed block carries a
-long wire from an output's last buffer to its pin, the model also comes out up
-to 6 ps early at SS (`apb_prdata`, run views-1).
+The models are written by OpenSTA's write_timing_model, which times the routed
+block and gives each arc a single table. For the clock to output it takes the
+latest path alone. The SS models keep that figure, since the chip closes setup
+at SS. The FF models are read for hold, so their clock-to-output tables are moved
+to the earliest path (flow/write_model.tcl), which leads the latest by 5.2 to
+7.1 ps on the tile's outputs and by 5.7 to 15.4 ps on the top's (run views-2, on
+the databases of runs tile-7 and top-13). Every input's setup and hold arcs are
+left as written, because the writer already takes setup from the latest path and
+hold from the earliest.
+
+Where the routed block carries a long wire from an output's last buffer to its
+pin, the model keeps the wire's capacitance but not its resistance, so it comes
+out early at both corners. At the top this affects the 13 outputs whose pin nets
+carry 10.6 to 20.3 fF (most of them `apb_prdata` bits): up to 6.1 ps early at SS,
+which is optimistic for setup, and up to 7.7 ps early at FF, which is pessimistic
+for hold (run views-2). Every top output with under 3 fF on its pin net is
+within 1.7 ps of the routed block at FF. Tile-7's `scan_out[1]` (20.8 fF) is
+10.4 ps early at SS and 13.2 ps at FF. Run tile-8 holds the tile's port buffers
+at their pins, and its models are within 0.2 ps of the routed tile at both
+corners (run views-2).
 
 These views have limits that the chip's analysis must allow for:
 
@@ -275,6 +289,21 @@ These views have limits that the chip's analysis must allow for:
   -23.6 ps in the top's own run.
 - Every Liberty model is written one corner and one mode a session. One set of
   RC rules serves both SS and FF.
+- The FF models are hold views. With the earliest clock to output they are
+  optimistic for setup at FF, by 6.0 to 7.2 ps on the tile's outputs (19.1 ps on
+  tile-7's `scan_out[1]`) and 5.8 to 15.7 ps on the top's (run views-2), and the
+  top's own FF timing reads the tile's FF model as well. Setup must be closed at
+  SS, where the margins are smaller (run top-13: -23.6 ps at SS, +134.5 ps at
+  FF), or with flat timing of the netlists.
+- The SS models are setup views. Their clock to output comes 1.4 to 14.1 ps
+  after the earliest path on the tile's outputs and 6.4 to 25.5 ps on the top's
+  (run views-2), so hold timed at SS with them is optimistic by as much, and the
+  top's own hold at SS reads the tile's SS model. Hold at SS needs flat timing
+  of the netlists, or that much more margin on paths from the block's outputs.
+- The output slews and input pin capacitances of every model come from the late
+  analysis. At FF the early slews at the tile's outputs are under 0.05 ps
+  smaller, and the early loads of its inputs up to 0.14 fF smaller (0.59 fF on
+  `clk_core`, run views-2 on tile-7).
 
 Sign-off status
 ---------------
