@@ -174,9 +174,12 @@ Open (each with its figure in signoff/pending):
   the delta rows). Both causes are in synthesis (runs/top-13.rst) and are fixed
   (commit 9833cda); a synthesis with the fixes passes all 7 items, but no routed
   layout has been built from it yet.
-- The hand-off views. `make check-views` fails on outputs at both levels: at FF
-  the Liberty models give each output the latest path's clock to output, up to
-  14 ps later than the earliest (runs/views-1.rst).
+- The hand-off views. The FF models now carry each output's earliest clock to
+  output, and `make check-views` fails only on outputs with long port wires:
+  tile-7's `scan_out[1]` at both corners, and 13 of top-13's outputs at FF
+  (pessimistic) and 5 at SS. On run tile-8, with its port buffers at their pins,
+  the tile's check passes (runs/views-2.rst). The SS models remain optimistic
+  for hold at SS, by up to 25.5 ps at the top.
 
 ## Tools
 
