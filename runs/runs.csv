@@ -43,6 +43,7 @@ top-14,grk_top,6_dplace,-20.1,-20.1,8.8,698,not run,98724,15689.9,64.6,top-14.rs
 top-14,grk_top,7_cts (BUFx4 small nets; detailed placement failed),not reported,not reported,not reported,not run,not run,not reported,not reported,not reported,top-14.rst
 top-14,grk_top,7_cts (second tree; detailed placement failed),not reported,not reported,not reported,not run,not run,not reported,not reported,not reported,top-14.rst
 top-14,grk_top,7_cts,-12.3,-47.3,-37.3,not run,not run,110623,17066.2,65.6,top-14.rst
-tile-8,grk_tile,final,76.9,0.0,3.4,0,not run (0 router violations),27654,3637.3,65.2,tile-8.rst
+tile-8,grk_tile,final (worktree pass),76.9,0.0,3.4,0,not run (0 router violations),27654,3637.3,65.2,tile-8.rst
 top-14,grk_top,8_groute (stopped in legalisation after design repair),-379.1 before repair,not reported,-126.4 before repair,0,not run,not reported,not reported,not reported,top-14.rst
 top-14,grk_top,8_groute (stopped in hold repair),-19.6,not reported,-128.7 before hold repair,0,not run,not reported,not reported,not reported,top-14.rst
+tile-8,grk_tile,final (main flow; SIGNOFF PASS),76.9,0.0,3.4,0,0,27654,3637.3,65.2,tile-8.rst

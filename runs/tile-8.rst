@@ -151,15 +151,49 @@ Each `make` of the final stage also runs the repair stage again: where it copies
 9_droute through, the copy keeps 9_droute's date, which is older than the stage's
 stamp. The final database came out byte for byte the same again.
 
+Whole sign-off
+--------------
+
+The main flow then built the tile again at commit 7ad2c40 (6 threads, as tile-7),
+from global placement, since flow/port_buffers.tcl, flow/cts.tcl and
+flow/global_route.tcl had changed since tile-7. The detailed route ended with no
+violation in 24.9 minutes, and the repair stage found nothing to repair::
+
+    REPAIR before slow: setup 76.9 ps, hold 22.2 ps (scan enable held low)
+    REPAIR before fast: setup 382.5 ps, hold 3.4 ps (scan enable held low)
+    REPAIR: nothing to repair, so 9_droute is copied through unchanged
+
+The views were written with the FF models of run views-2 (commit a003817), and
+handoff/grk_tile now holds this run's LEF, Liberty and SDC. The whole sign-off
+(`signoff run signoff/grk_tile.toml --record -j 6`, 17 minutes) first failed only
+its rebuilt check, on the pending row of the old hand-off views, which nothing
+failed under any more. With the row removed, the second run passed::
+
+    PASS  slack        30 of 30 items passed, 556 s
+    PASS  power        3 of 3 items passed, 735 s
+    PASS  ir           2 of 2 items passed, 860 s
+    PASS  drc          3 of 3 items passed, 966 s
+    SIGNOFF PASS grk_tile: 28 passed; not applicable: frozen, macros, antenna, levels, faults, record
+
+=====================================  ===========  ===========
+Sign-off figure                        tile-7       tile-8
+=====================================  ===========  ===========
+setup slack, func SS                   +82.4 ps     +76.9 ps
+hold slack, func FF                    +3.4 ps      +3.4 ps
+power at TT, bench workload            4.269 mW     4.269 mW
+IR drop                                0.23%        0.23%
+wire length                            90,858 um    89,196 um
+placed cells                           27,610       27,654
+bench latency, spot tick to change     43 cycles    44 cycles
+=====================================  ===========  ===========
+
+The bench latency grew by the tick port register of commit 7ad2c40, which is top
+logic; the tile's own RTL is unchanged. runs/signoff.csv holds the run's figures.
+
 Not run
 -------
 
-The top was not built on this tile, and flat timing was not run, so the top's
-path to `scan_out[13]` is not judged again. The tile's Liberty changes, and the top
-has to read the new abstract: the LEF is the same, so its floorplan and pins
-stand. The committed hand-off views (handoff/grk_tile) were not renewed, so
-sign-off's rebuilt check would fail on the Liberty files. The top's stages run the
-same code (its port buffers, scan_en and test_mode buffers included) but were not
-run, and its south edge, where top-14's hold buffers crowded the scan ports, now
-also holds FIRM buffers. Of sign-off only slack, electrical and clocks ran:
-no DRC, LVS, equivalence or gate-level simulation on this layout.
+Flat timing with this tile has not run, so the top's path to `scan_out[13]` is
+not judged again; run top-15 reads this tile's abstract. The first pass in the
+worktree ran only slack, electrical and clocks of sign-off; the main flow's
+rebuild above ran the whole of it.
