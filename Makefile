@@ -99,7 +99,7 @@ $(BUILD)/%/stamps/5_gplace: $(BUILD)/%/4_scan.odb flow/global_place.tcl flow/$$*
   flow/port_buffers.tcl $(STAGE_COMMON) FORCE
 	@$(PYTHON) scripts/stamp.py $@ $(filter-out FORCE,$^)
 
-$(BUILD)/%/stamps/6_dplace: $(BUILD)/%/5_gplace.odb flow/detail_place.tcl flow/port_buffers.tcl $(STAGE_COMMON) FORCE
+$(BUILD)/%/stamps/6_dplace: $(BUILD)/%/5_gplace.odb flow/detail_place.tcl flow/port_buffers.tcl flow/$$*/route.mk $(STAGE_COMMON) FORCE
 	@$(PYTHON) scripts/stamp.py $@ $(filter-out FORCE,$^)
 
 $(BUILD)/%/2_floorplan.odb: $(BUILD)/%/stamps/2_floorplan

@@ -8,7 +8,16 @@ if {[info exists ::env(PLACE_PADDING)]} {
   set_placement_padding -global -left $::env(PLACE_PADDING) -right $::env(PLACE_PADDING)
 }
 
-detailed_placement
+# Where DPL_MAX_DISPLACEMENT is set (x and y in um), the first legalisation may move a
+# cell further than its default window of 500 sites and 100 rows. At the top, design
+# repair after global placement puts wire buffers along long nets, and in run top-15
+# one stood in the middle of tile 6, 42 um from the nearest row.
+read_settings flow/$level/route.mk
+set legalise_options {}
+if {[info exists ::env(DPL_MAX_DISPLACEMENT)]} {
+  lappend legalise_options -max_displacement $::env(DPL_MAX_DISPLACEMENT)
+}
+detailed_placement {*}$legalise_options
 hold_port_buffers
 estimate_parasitics -placement
 repair_timing -setup -repair_tns 100 -verbose

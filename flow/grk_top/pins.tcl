@@ -11,11 +11,9 @@ set_io_pin_constraint -pin_names {tick_*} -region "left:[expr {$middle - 40}]-[e
 
 # Each Greek stream on the east edge beside its row's delta strip, below the keep-out
 set rows {}
-set east_column $die_width
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq "fakeram_256x128"} {
     lappend rows [expr {double([lindex [$inst getLocation] 1]) / $dbu}]
-    set east_column [expr {min($east_column, double([[$inst getBBox] xMin]) / $dbu)}]
   }
 }
 set rows [lsort -real -unique $rows]
@@ -25,12 +23,11 @@ for {set stream 0} {$stream < 4} {incr stream} {
   set_io_pin_constraint -pin_names "greek${stream}_*" -region "right:$bottom-$top"
 }
 
-# APB at the south-west corner, by the APB registers; clocks and resets along the south edge
+# APB at the south-west corner, by the APB registers; clocks, resets and scan along the
+# south edge. Scan stays under the tiles, whose chain ends it serves. Under the east
+# column (run top-15's first placement) the north tiles' scan_out wires ran 130 to
+# 200 um further, and scan_out[13] missed its 550 ps budget by 325 ps after global
+# placement.
 set_io_pin_constraint -pin_names {apb_* pclk presetn} -region "bottom:0-60"
 set_io_pin_constraint -pin_names {clk_core rst_core_n} -region "bottom:60-100"
-
-# Scan under the east column, where the south margin keeps its rows for the port buffers.
-# Under the tiles and banks (runs top-4 to top-14) the margin has no rows, so the
-# buffers and the sequencer's row-0 flops crowded the 8 um gap between record bank 1
-# and tile 1, and the legaliser failed there twice in run top-14.
-set_io_pin_constraint -pin_names {scan_* test_mode} -region "bottom:[expr {$east_column + 2}]-[expr {$die_width - 5}]"
+set_io_pin_constraint -pin_names {scan_* test_mode} -region "bottom:100-[expr {$die_width - 60}]"

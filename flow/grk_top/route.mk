@@ -23,8 +23,9 @@ export CTS_TWIN_AT_LOADS = 1
 # before repair was -220.3 ps. With 1.0 the longest was 225 um and setup -169.0 ps.
 export CTS_UNBALANCE_RATIO = 1.0
 
-# Legalisation window after the tree's hold repair and the global route's repairs, x and
-# y in um (flow/cts.tcl, flow/global_route.tcl). Run top-14 ran with 2000 and 400, in
+# Legalisation window after global placement's repair, the tree's hold repair and the
+# global route's repairs, x and y in um (flow/detail_place.tcl, flow/cts.tcl,
+# flow/global_route.tcl). Run top-14 ran with 2000 and 400, in
 # effect no limit, and its legalisations moved a cell 41.9 um at most.
 export DPL_MAX_DISPLACEMENT = 100 100
 
