@@ -47,3 +47,6 @@ tile-8,grk_tile,final (worktree pass),76.9,0.0,3.4,0,not run (0 router violation
 top-14,grk_top,8_groute (stopped in legalisation after design repair),-379.1 before repair,not reported,-126.4 before repair,0,not run,not reported,not reported,not reported,top-14.rst
 top-14,grk_top,8_groute (stopped in hold repair),-19.6,not reported,-128.7 before hold repair,0,not run,not reported,not reported,not reported,top-14.rst
 tile-8,grk_tile,final (main flow; SIGNOFF PASS),76.9,0.0,3.4,0,0,27654,3637.3,65.2,tile-8.rst
+top-15,grk_top,1_synth,not run,not run,not run,not run,not run,93468,13132.5,not reported,top-15.rst
+top-15,grk_top,5_gplace (scan pins under the east column),-325.0,-15964.7,9.1,not run,not run,100773,16109.9,64.9,top-15.rst
+top-15,grk_top,6_dplace (scan pins under the east column; legalisation failed),not reported,not reported,not reported,not run,not run,not reported,not reported,not reported,top-15.rst
