@@ -187,6 +187,11 @@ placed cells                           27,610       27,654
 bench latency, spot tick to change     43 cycles    44 cycles
 =====================================  ===========  ===========
 
+After this run the detailed placement script changed for the top (commit a0aff4f,
+a legalisation window that only the top sets). The tile's detailed placement ran
+again and gave the same database, so no later stage ran, and the final database,
+abstract and views are byte for byte those signed off here.
+
 The bench latency grew by the tick port register of commit 7ad2c40, which is top
 logic; the tile's own RTL is unchanged. runs/signoff.csv holds the run's figures.
 

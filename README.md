@@ -59,21 +59,21 @@ rests on them is an estimate.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Full-chain walk under back-to-back walks | 1,024 cycles | 1,024 cycles | bench `test=workload` (tile-7) |
-| Spot tick to first change, idle block | at most 48 cycles | 43 cycles | bench `test=workload` (tile-7) |
-| Bit-exact against the reference model | every word | every word of eleven runs | bench, all runs |
-| Coverage, lines and branches | 90% | tile 97.4% and 95.1%, top 98.4% and 97.5% | tile-7, verification notes |
+| Full-chain walk under back-to-back walks | 1,024 cycles | 1,024 cycles | bench `test=workload`, tile-8's sign-off (RTL of 7ad2c40) |
+| Spot tick to first change, idle block | at most 48 cycles | 44 cycles (45 by the specification's count) | bench `test=workload`, tile-8's sign-off (RTL of 7ad2c40) |
+| Bit-exact against the reference model | every word | every word of twelve runs | bench, all runs |
+| Coverage, lines and branches | 90% | tile 97.4% and 95.1%, top 98.4% and 97.5% | tile-8's sign-off, top on the RTL of 7ad2c40 |
 | Mutants caught (top) | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20 | doc/verification.rst |
-| Mutants caught (tile, through the top's bench) | 26 of 30, 14 of 20 in control | 30 of 30, 18 of 20 | tile-7 |
-| Tile cells | about 28,000, at most 56,000 | 25,098 synthesized, 27,610 placed after repair, 23,911 counted by sign-off | tile-7 |
+| Mutants caught (tile, through the top's bench) | 26 of 30, 14 of 20 in control | 30 of 30, 18 of 20 | tile-8 |
+| Tile cells | about 28,000, at most 56,000 | 25,098 synthesized, 27,654 placed after repair, 23,911 counted by sign-off | tile-8 |
 | Top's own cells | about 92,500 (17,000 before first synthesis), at most 185,000 | 92,724 synthesized, 87,888 counted by sign-off in top-13 | top-14, top-13 |
 | Outline area | tile at most 5,700 um2, top at most 147,200 um2 | 5,697 um2 (67.8 x 84.0 um), 147,160 um2 (382.8 x 384.5 um) | tile-7, top-13 |
-| Tile sign-off, every check | SIGNOFF PASS | SIGNOFF PASS | tile-7 |
-| Tile setup and hold, SS and FF, both modes | met | setup +82.4 ps (SS), hold +3.4 ps (FF) | tile-7 |
-| Tile clock skew, slew, latency | within sign-off's limits | 31.6 ps, 34.4 ps, 183.7 ps | tile-7 |
-| Tile IR drop | 0.5% | 0.23% | tile-7 |
-| Tile DRC, LVS trace, routing | clean | clean | tile-7 |
-| Tile power, workload | none set | 4.27 mW | tile-7 |
+| Tile sign-off, every check | SIGNOFF PASS | SIGNOFF PASS | tile-8 |
+| Tile setup and hold, SS and FF, both modes | met | setup +76.9 ps (SS), hold +3.4 ps (FF) | tile-8 |
+| Tile clock skew, slew, latency | within sign-off's limits | 32.0 ps, 34.3 ps, 183.2 ps | tile-8 |
+| Tile IR drop | 0.5% | 0.23% | tile-8 |
+| Tile DRC, LVS trace, routing | clean | clean | tile-8 |
+| Tile power, workload on the final netlist | none set | 4.27 mW | tile-8 |
 | Top setup WNS after detailed placement, SS, flow's estimate | met | +1.5 ps (-15.2 ps in top-11, -263.0 ps in top-12) | top-13 |
 | Top outline | about 360 x 384 um | 382.8 x 384.5 um | top-13 |
 | Top setup WNS after the clock tree, SS, flow's estimate | met | -27.9 ps (missed), -81.8 ps in top-11 | top-13 |
