@@ -91,6 +91,20 @@ module grk_bank
     end
   end
 
+  // The prior side counts on a copy of its own. It stands at the east column,
+  // 250 um from the record side, and with one counter a path from it to the
+  // record enable crossed the die four times.
+  logic [1:0] prior_slot;
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      prior_slot <= SLOT_AT_RESET;
+    end else begin
+      prior_slot <= prior_slot + 2'd1;
+    end
+  end
+
   // Write buffer
   // A result that meets the start of a clear is dropped.
   logic         arrival;
@@ -129,6 +143,13 @@ module grk_bank
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       reset_seen <= 1'b1;
+    end
+  end
+
+  // Frame counter copies
+  always_ff @(posedge clk) begin
+    if (reset_seen) begin
+      assert (prior_slot == slot);
     end
   end
 
@@ -284,7 +305,7 @@ module grk_bank
       clear_wait <= '0;
     end else if (load_written) begin
       clear_wait <= CLEAR_FRAMES;
-    end else if ((slot + 2'd1 == PRIOR_APB) && (clear_wait != 3'd0)) begin
+    end else if ((prior_slot + 2'd1 == PRIOR_APB) && (clear_wait != 3'd0)) begin
       clear_wait <= clear_wait - 3'd1;
     end
   end
@@ -347,7 +368,7 @@ module grk_bank
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       step_count <= '0;
-    end else if ((slot == SLOT_WALK_DATA) && line_valid[LINE_STAGES-1]) begin
+    end else if ((prior_slot == SLOT_WALK_DATA) && line_valid[LINE_STAGES-1]) begin
       step_count <= step_count + 8'd1;
     end
   end
@@ -355,8 +376,8 @@ module grk_bank
   // The tile's result and the prior word both arrive in slot 0. The line
   // registers load only at the end of slot 1, so the delta unit's copy of the
   // capture is decoded in slot 3 from the same line bit.
-  assign result_capture = (slot == 2'd0) & line_valid[LINE_STAGES-1];
-  assign result_capture_next = (slot == 2'd3) & line_valid[LINE_STAGES-1];
+  assign result_capture = (prior_slot == 2'd0) & line_valid[LINE_STAGES-1];
+  assign result_capture_next = (prior_slot == 2'd3) & line_valid[LINE_STAGES-1];
   assign result_loaded = line_loaded[LINE_STAGES-1];
   assign result_put = line_put[LINE_STAGES-1];
   assign result_tag = line_tag[LINE_STAGES-1];
@@ -377,7 +398,7 @@ module grk_bank
     prior_next_write = 1'b0;
     prior_next_zero = 1'b0;
     prior_next_address = step_count;
-    case (slot + 2'd1)
+    case (prior_slot + 2'd1)
       PRIOR_WALK_READ: begin
         prior_next_enable = result_due;
       end
