@@ -66,3 +66,81 @@ default window of 27 um. The scan pins went back under the tiles, and the first
 legalisation of detail_place.tcl now takes DPL_MAX_DISPLACEMENT (100 by 100 um at
 the top) as the later ones do (commit a0aff4f). The tile's detailed placement script
 changed with it, so the tile ran again from its detailed placement.
+
+Second placement: scan pins under the tiles
+-------------------------------------------
+
+Global placement with the scan pins back under the tiles reported setup at
+-224.2 ps (TNS -14,585.5 ps), on 100,954 cells at 64.9% utilization. scan_out[13]
+improved to -163.4 ps, and the worst paths were now two record banks' enables and
+a bank's record address::
+
+    g_bank[5].u_bank/record_enable$_SDFF_PN0_/D   -224.25 (VIOLATED)
+    g_bank[1].u_bank/record_enable$_SDFF_PN0_/D   -221.01 (VIOLATED)
+    scan_out[13] (output)                         -163.40 (VIOLATED)
+    g_bank[0].u_bank/record_address[1]$_SDFF_PN0_/D -130.09 (VIOLATED)
+
+Bank 5's path starts at its frame counter `slot` and passes the record side's
+next-slot decode. Its cells stood alternately in the west strip and the east
+column, so the path crossed the die four times, each time through a BUFx16f wire
+buffer of 70 to 128 ps:
+
+=============================  ===============
+Cell (g_bank[5].u_bank)        x, y in um
+=============================  ===============
+place24072, after slot[0]      346.5, 250.0
+place24071                     42.5, 250.0
+_1814_                         54.3, 249.2
+place21536                     323.2, 250.0
+_1847_                         341.5, 250.4
+place20016                     49.0, 245.8
+_1976_                         52.7, 243.2
+_1980_                         335.2, 248.1
+record_enable                  331.7, 247.8
+=============================  ===============
+
+Of bank 5's cells, 1,044 stood in the west strip, 203 in the channel beside its
+record SRAM's pins and 349 in the east column beside its prior SRAM. The bank's
+one frame counter serves both sides, which stand 250 um apart, and run top-13's
+worst routed setup path ran from the same counter to the prior address
+(-23.6 ps). The prior side now counts on a copy of its own (commit 95b52fc), which
+is an RTL change after the freeze with this report as its reason, and which ends
+this run: the next top run starts from synthesis again.
+
+The detailed placement of this run, with the wider window, legalised every cell,
+and its setup repair reached -159.3 ps. Its placement check then failed::
+
+    [WARNING DPL-0005] Overlap check failed (3).
+     output1407 (BUFx12f_ASAP7_75t_SL) overlaps input747 (BUFx2_ASAP7_75t_L)
+     output1408 (BUFx6f_ASAP7_75t_SL) overlaps input751 (BUFx2_ASAP7_75t_L)
+     output1410 (BUFx4f_ASAP7_75t_SL) overlaps input745 (BUFx3_ASAP7_75t_L)
+    [ERROR DPL-0033] detailed placement checks failed.
+
+Setup repair had widened three FIRM scan port buffers where they stood. The
+resizer does not leave FIRM cells alone, so the port buffers are now dont_touch
+once held (commit 41d4f2f). In the tile no port buffer changed its master from
+global placement to the final database, so the tile is not expected to change.
+
+What was not run
+----------------
+
+No clock tree, route or sign-off ran in this run.
+
+The path of review row L6 fails at placement. After the second global placement,
+the refresh queue's entry enables (index_open, vol_open, rate_open of most
+entries) were at -94 to -104 ps, and the worst of them runs 27 cells from the
+queue's waiting count through the issue choice::
+
+    Startpoint: u_refresh_queue/waiting_count[1]$_SDFFE_PP0P_
+    Endpoint: u_refresh_queue/g_entry[0].index_open$_SDFF_PN0_
+       3   56.3  116.5 ^ u_refresh_queue/_20066_/Y (AND4x1_ASAP7_75t_SL)
+       6   44.7  291.8 ^ u_issue/_10496_/Y (AND4x2_ASAP7_75t_SL)
+       1   74.1  605.6 v u_issue/_10675_/Y (AO222x2_ASAP7_75t_L)
+       4   57.9  663.5 v u_issue/_10678_/Y (OR3x2_ASAP7_75t_SL)
+      12   41.4  961.2 ^ u_refresh_queue/place16793/Y (BUFx6f_ASAP7_75t_L)
+       1   40.2 1034.4 ^ u_refresh_queue/_22029_/Y (INVx1_ASAP7_75t_L)
+                -103.5   slack (VIOLATED)
+
+The same entry enable from the APB command code, a crossing bounded by a 1 ns
+max_delay, met it by 240.3 ps. The paths from the tick port register were not
+traced.
