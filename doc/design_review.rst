@@ -322,8 +322,44 @@ Later findings
        cycle after a reset edge, where the tick that the old block still held
        is lost in both. reset_core, the twelve bench runs and the four-state
        check. With the decode delay at 3 the model's worst queue occupancy
-       stays 33 of 48. Synthesis, timing, gate-level runs and the mutant run
-       of this RTL are in run top-15.
+       stays 33 of 48. Synthesis and placement of this RTL are in run top-15,
+       its mutant run in doc/verification.rst. Gate-level runs have not run
+       on it.
+
+   * - L9
+     - Review of the prior side's frame counter copy in grk_bank (commit
+       95b52fc), made because a path from the bank's one counter to
+       record_enable crossed the die four times in run top-15. Both copies
+       take SLOT_AT_RESET while rst_n is low and then count alike, so
+       prior_slot equals slot from the first reset on, and each moved use
+       (clear_wait, step_count, result_capture, result_capture_next and the
+       prior access) is the old expression on the copy. A scan load can leave
+       the copies apart until a core reset. With an even bank loaded at slot 0
+       and prior_slot 2, the record side still reads the walk record in slot 0,
+       result_capture rises two cycles before the tile's result, and the prior
+       write-back takes whatever result_greeks holds. Words and prior writes
+       stay wrong until the next core reset, but each SRAM is driven from one
+       copy only, so no port sees two accesses in one cycle and no command
+       stalls. Before the change a scan load could already set a bank's counter
+       against the sequencer's. Sign-off's mutant check reads the RTL without
+       assertions, so the copy assertion does not count there. Paths that still
+       cross the die run from one register to the next (slot to line_open,
+       refresh_write_access and write_load to clear_wait, record_address to
+       clear_target).
+     - low
+     - No RTL change. The integration notes ask for both resets after scan and
+       before functional use. The next top run's placement shows where both
+       copies stand and whether the record_enable path is gone.
+     - sequential equivalence of grk_bank before and after the change in Yosys
+       (equiv_make with prior_slot paired to the old slot, then equiv_induct),
+       for an even and an odd bank with the clock gates modelled as enables:
+       646 of 646 equivalences proven, outputs included, and a control copy
+       with the wrong reset value left unproven. The twelve bench runs pass.
+       Four prior_slot mutants built without assertions (each reset bit
+       inverted, reset lost, no increment) fail all twelve runs on the bench's
+       own checks. The top's synthesized netlist holds both copies in all
+       eight banks. The scan case was reasoned, not simulated. Gate-level runs
+       and the four-state check were not run on this RTL.
 
 The review of the L4 change also compared the ports cycle by cycle with the RTL
 before the change, in the twelve bench runs and a directed run of its own (spot ticks

@@ -43,7 +43,8 @@ resets are active low and may be asserted asynchronously. Each must stay low for
 at least 8 `pclk` cycles (80 `clk_core` cycles). The tick port ignores ticks
 until 8 `clk_core` cycles after `rst_core_n` rises. In scan mode, `test_mode`
 high makes both reset pins act directly, and `scan_en` shifts 17 chains at
-100 MHz.
+100 MHz. A scan load leaves the banks' frame counters out of step with each
+other, so both resets must be asserted after scan and before functional use.
 
 Start-up
 --------

@@ -168,6 +168,7 @@ top    after       29 of 30  17 of 20
 top    L4 enables  29 of 30  18 of 20
 top    L4 read     28 of 30  18 of 20
 top    port reg.   28 of 30  18 of 20
+top    bank copy   28 of 30  18 of 20
 =====  ==========  ========  ========
 
 The enable registers of finding L4 changed the top's draw, since their
@@ -179,7 +180,11 @@ of the draw over all modules moved down by one and mutant 15 is new. The control
 draw kept its numbers. The port register row is the top after the tick port
 register of review row L8 (commit 7ad2c40). Its draw and its four survivors are
 those of the L4 read row, and coverage stays at 98.4% of lines and 97.5% of
-branches. The tile's RTL did not change, and neither its coverage
+branches. The bank copy row is the top after the banks' second frame counter
+(review row L9, commit 95b52fc), with 98.4% of lines and 97.6% of branches. Its
+draw over all modules keeps the same four survivors, and in the control draw the
+survivors 109 and 110 of the table below are numbered 108 and 109, since one
+expression before them in the draw changed. The tile's RTL did not change, and neither its coverage
 nor its mutants were run again.
 
 Survivors
