@@ -183,8 +183,8 @@ those of the L4 read row, and coverage stays at 98.4% of lines and 97.5% of
 branches. The bank copy row is the top after the banks' second frame counter
 (review row L9, commit 95b52fc), with 98.4% of lines and 97.6% of branches. Its
 draw over all modules keeps the same four survivors, and in the control draw the
-survivors 109 and 110 of the table below are numbered 108 and 109, since one
-expression before them in the draw changed. The tile's RTL did not change, and neither its coverage
+survivors 109 and 110 of the table below (the same expressions) are numbered
+108 and 109. The tile's RTL did not change, and neither its coverage
 nor its mutants were run again.
 
 Survivors
