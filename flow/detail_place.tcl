@@ -19,6 +19,16 @@ if {[info exists ::env(DPL_MAX_DISPLACEMENT)]} {
 }
 detailed_placement {*}$legalise_options
 hold_port_buffers
+
+# The resizer does not leave FIRM cells alone: in run top-15 setup repair widened
+# three of the top's scan port buffers where they stood, and the check after
+# legalisation found them overlapping their neighbours. Where route.mk sets
+# PORT_BUFFERS_DONT_TOUCH, the port buffers are dont_touch from here on.
+if {[info exists ::env(PORT_BUFFERS_DONT_TOUCH)]} {
+  foreach entry [port_buffers] {
+    [lindex $entry 0] setDoNotTouch 1
+  }
+}
 estimate_parasitics -placement
 repair_timing -setup -repair_tns 100 -verbose
 detailed_placement

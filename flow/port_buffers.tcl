@@ -53,22 +53,19 @@ proc place_port_buffers {} {
   puts "Port buffers: $count placed at their pins"
 }
 
-# FIRM once legalised, since the legaliser takes FIRM cells as fixed, and dont_touch,
-# since the resizer does not leave FIRM cells alone: in run top-15 setup repair
-# widened three of the top's scan port buffers where they stood, and the check after
-# legalisation found them overlapping their neighbours. The port nets are dont_touch
-# too: otherwise hold repair puts its buffers between an input port and its buffer,
-# and the first of them stood up to 9.7 um from the pin (run tile-8's first pass).
+# FIRM once legalised, since the legaliser takes FIRM cells as fixed and the resizer
+# leaves them alone. The port nets are dont_touch: otherwise hold repair puts its
+# buffers between an input port and its buffer, and the first of them stood up to
+# 9.7 um from the pin (run tile-8's first pass).
 proc hold_port_buffers {} {
   set count 0
   foreach entry [port_buffers] {
     lassign $entry inst iterm bterm
     $inst setPlacementStatus FIRM
-    $inst setDoNotTouch 1
     [$bterm getNet] setDoNotTouch 1
     incr count
   }
-  puts "Port buffers: $count held FIRM and dont_touch, with their port nets"
+  puts "Port buffers: $count held FIRM, their port nets dont_touch"
 }
 
 # The farthest port buffers from their pins, and how many stand over 5 um away

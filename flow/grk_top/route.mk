@@ -29,6 +29,14 @@ export CTS_UNBALANCE_RATIO = 1.0
 # effect no limit, and its legalisations moved a cell 41.9 um at most.
 export DPL_MAX_DISPLACEMENT = 100 100
 
+# Port buffers are dont_touch from detailed placement on (flow/detail_place.tcl). The
+# top's scan port buffers stand close together in the gaps beside the tiles, and setup
+# repair widened three of them into their neighbours in run top-15. The tile leaves
+# this out: no port buffer of tile-8 changed its master after global placement, and
+# with the flag its database differed from detailed placement on (its route's first
+# round left 2,414 violations against tile-8's 4,126).
+export PORT_BUFFERS_DONT_TOUCH = 1
+
 # Timing repair after the tree
 export SETUP_MARGIN_PS = 0
 export HOLD_MARGIN_PS = 10
