@@ -117,9 +117,13 @@ and its setup repair reached -159.3 ps. Its placement check then failed::
     [ERROR DPL-0033] detailed placement checks failed.
 
 Setup repair had widened three FIRM scan port buffers where they stood. The
-resizer does not leave FIRM cells alone, so the port buffers are now dont_touch
-once held (commit 41d4f2f). In the tile no port buffer changed its master from
-global placement to the final database, so the tile is not expected to change.
+resizer does not leave FIRM cells alone, so the port buffers were made
+dont_touch once held (commit 41d4f2f). In the tile no port buffer had changed its
+master from global placement to the final database, but with the flag the tile's
+database differed from detailed placement on, and its route began again with
+2,414 violations after round 0 (tile-8: 4,126). That route was stopped, and the
+flag now applies only where the level's route.mk sets PORT_BUFFERS_DONT_TOUCH,
+at the top (commit ef4aa53).
 
 What was not run
 ----------------
