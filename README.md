@@ -11,17 +11,14 @@ Control is APB on its own 100 MHz clock.
 
 ![Routed top level (run top-13)](runs/grk_top_routed_small.png)
 
-The design is not signed off. The tile's whole sign-off run ended SIGNOFF PASS at
-run tile-7, and its stages, run again for this period's flow changes up to commit
-ff8e352, gave byte-identical routed databases. Since then the port buffers of both
-levels stand at their pins (run tile-8), which takes the tile's scan_out[1] wire
-from 144.8 um to 0.9 um; tile-8 passes sign-off's slack, electrical and clocks
-checks, but its whole sign-off has not run and its views in handoff/ are still
-tile-7's. The top was built once from the frozen RTL
+The design is not signed off. The tile is: its whole sign-off run ends SIGNOFF
+PASS at run tile-8, with its port buffers held at their pins, and its hand-off
+views in handoff/ are that run's. The top was built once from the frozen RTL
 through detailed route, fill, GDS and hand-off views (run top-13), and its whole
 sign-off run ends SIGNOFF FAIL: routing, DRC and LVS (348 router violations left,
 mostly in the west strip), setup and hold, clock skew and slew, pin slews, IR drop
-and the comparison with the RTL (signoff/pending, runs/top-13.rst).
+and the comparison with the RTL (signoff/pending, runs/top-13.rst). Those figures
+are still the latest sign-off figures of the top.
 
 The causes of those misses were found on top-13's database and reports, and the
 fixes are in the flow and constraints: the cells with the worst pin access are
@@ -29,23 +26,29 @@ barred from the top, the gated clock subtrees have no non-default rule, clock
 buffers over the fanout limit get enough twins at the middle of their loads, the
 global route's design repair covers the scan enable tree with a slew margin, the
 chain repairs slew, setup and hold after the detailed route (stage 10_repair), the
-reset pins are timed by mode, the bump plan feeds the east SRAM column, and the
-next grid doubles the M8 and M9 straps. The RTL changed twice after the freeze, each
-for a failing report: the delta rows' constant word bits (comparison with the RTL)
-and the banks' read gates and the refresh queue's entry gates with their enables
-from registers (clocks check, review finding L4, reviewed in rows L5 to L7). Run
-top-14 tried the flow changes from synthesis on the RTL before the L4 change. It
-placed and built its clock tree, and its global route ended without overflow, but
-the legaliser twice found no room for cells in an 8 um gap at the south edge, where
-the sequencer's row-0 registers stand beside the tiles' spot pins. With a wider
-window the stage reached setup -19.6 ps after repair and was stopped in its hold
-repair (1,844 endpoints) to land the work (runs/top-14.rst).
-No routed top exists from the current RTL.
+reset pins are timed by mode, the bump plan feeds the east SRAM column, the grid
+doubles the M8 and M9 straps, and the gaps beside the tiles take only repeaters.
+The RTL changed four times after the freeze, each for a failing report or review
+finding: the delta rows' constant word bits (comparison with the RTL), the banks'
+read gates and the refresh queue's entry gates with their enables from registers
+(clocks check, finding L4), a register at the tick port (finding L5, reviewed in
+row L8), and a second frame counter in each record bank for its prior side (run
+top-15's placement, reviewed in row L9).
 
-Run commits: tile-7 at c171be3 (sign-off repeated at b384d83), top-13 from RTL
-d3dfb72 with the flow of 3aa2b11 and sign-off inputs of f2a0eaf, top-14 from RTL
-and synthesis settings of cf1f117 with the clock tree and global route scripts of
-9fcecd7, tile-8 from the flow of commit 54ff35e.
+Since top-13 no top run has reached the router. Run top-14 ended in its global
+route's hold repair (runs/top-14.rst). Run top-15, the first on the L4 RTL, was
+placed twice (runs/top-15.rst): with the scan pins under the east column,
+scan_out[13] missed by 325 ps, and with the pins back under the tiles, setup was
+-224.2 ps after global placement, on a record bank's enable whose path crossed the
+die four times, and the refresh queue's entry enables missed by up to 103.5 ps
+(review row L6, still open). Run top-16 builds the top from synthesis with the
+banks' second counter (runs/top-16.rst).
+
+Run commits: tile-8 from the flow of commit 54ff35e, rebuilt and signed off at
+a003817 (its database unchanged through ef4aa53), top-13 from RTL d3dfb72 with the
+flow of 3aa2b11 and sign-off inputs of f2a0eaf, top-14 from RTL and synthesis
+settings of cf1f117, top-15 from RTL 7ad2c40, top-16 from RTL 95b52fc with the
+flow of ef4aa53.
 
 RTL freeze is declared at commit d3dfb72. From there on the RTL changes only for a
 reason from a report, a review finding or a failing test.
@@ -67,7 +70,7 @@ rests on them is an estimate.
 | Mutants caught (tile, through the top's bench) | 26 of 30, 14 of 20 in control | 30 of 30, 18 of 20 | tile-8 |
 | Tile cells | about 28,000, at most 56,000 | 25,098 synthesized, 27,654 placed after repair, 23,911 counted by sign-off | tile-8 |
 | Top's own cells | about 92,500 (17,000 before first synthesis), at most 185,000 | 92,724 synthesized, 87,888 counted by sign-off in top-13 | top-14, top-13 |
-| Outline area | tile at most 5,700 um2, top at most 147,200 um2 | 5,697 um2 (67.8 x 84.0 um), 147,160 um2 (382.8 x 384.5 um) | tile-7, top-13 |
+| Outline area | tile at most 5,700 um2, top at most 147,200 um2 | 5,697 um2 (67.8 x 84.0 um), 147,160 um2 (382.8 x 384.5 um) | tile-8, top-13; top-15 and top-16 hold the top's outline by cutting the west strip to the goal |
 | Tile sign-off, every check | SIGNOFF PASS | SIGNOFF PASS | tile-8 |
 | Tile setup and hold, SS and FF, both modes | met | setup +76.9 ps (SS), hold +3.4 ps (FF) | tile-8 |
 | Tile clock skew, slew, latency | within sign-off's limits | 32.0 ps, 34.3 ps, 183.2 ps | tile-8 |
@@ -87,6 +90,8 @@ rests on them is an estimate.
 | Top constraints and taps, early sign-off on the placed database | pass | pass | top-13 |
 | Top clock tree, poor-access cells barred, no clock-net rule | met | setup -12.3 ps, hold -37.3 ps after repair, 6,635 hold buffers (missed) | top-14 |
 | Top global route, poor-access cells barred | no overflow | no overflow after 20 rip-up rounds; design repair fixed 848 slew violations, setup -19.6 ps after repair, stopped in hold repair (1,844 endpoints); no database | top-14 |
+| Top setup WNS after global placement, L4 RTL, flow's estimate | met | -325.0 ps with the scan pins under the east column; -224.2 ps with them under the tiles, on a record bank's enable crossing the die four times (missed) | top-15 |
+| Refresh queue entry enables after global placement (review row L6) | met | -103.5 ps, 27 cells from the queue's waiting count through the issue choice (missed) | top-15 |
 | Top detailed route | no violation | stopped after one round with 36,463 violations, from the overflowing global route | top-5 |
 | Top detailed route, padded placement | no violation | stopped after one round with 47,177 violations (38,372 in top-7); the padding had been lost after placement | top-11 |
 | Top detailed route, frozen RTL, padding kept | no violation | first session (rounds 0 to 2, 4.2 hours on 14 threads): 38,281, 5,631 and 4,131 violations; second session (two steps, 2.5 hours): 5,203, then 348 left (missed) | top-13 |
@@ -103,10 +108,10 @@ rests on them is an estimate.
 | Top pin slew and fanout | within sign-off's limits | 235 pins over 320 ps at SS, 15 clock buffers over fanout 24 (missed) | top-13 |
 | Top power, workload | none set | 160.3 mW, 144.8 mW of it in the SRAMs and tiles | top-13 |
 | Flat timing of the whole block (both levels' netlists and parasitics) | close to the top's run | func SS setup -38.1 ps, hold -19.2 ps; func FF setup +90.6 ps, hold -13.7 ps; shift SS setup -240.6 ps, hold +17.7 ps; shift FF setup +179.3 ps, hold -1.0 ps | top-13 with tile-7, `make flat-timing` |
-| SLVT share | at most 35% | tile 18.3%, top 12.5% of 113,288 cells, routed | tile-7, top-13 |
-| Tile outline at 58% | near square | 67.8 x 84 um, 65.1% after routing | tile-7 |
-| Keep-out, pin sides, macro orientation, chains, channels | as planned | floorplan check passes on both routed levels | tile-7, top-13 (`make check-final`) |
-| Scan shift through every chain | no broken or inverted bit | tile 2 of 2 chains on the final netlist (tile-7), top 17 of 17 on the final netlists of both levels (top-13) | `make scan-shift-tile`, `make scan-shift-top` |
+| SLVT share | at most 35% | tile 18.2%, top 12.5% of 113,288 cells, routed | tile-8, top-13 |
+| Tile outline at 58% | near square | 67.8 x 84 um, 65.2% after routing | tile-8 |
+| Keep-out, pin sides, macro orientation, chains, channels | as planned | floorplan check passes on both routed levels | tile-8, top-13 (`make check-final`) |
+| Scan shift through every chain | no broken or inverted bit | tile 2 of 2 chains on the final netlist (tile-8), top 17 of 17 on the final netlists of top-13 and tile-7 | `make scan-shift-tile`, `make scan-shift-top` |
 
 The top's own logic came out at five times the plan's first estimate of
 17,000 cells. The function pipeline alone is about 28,000 cells, since its four
@@ -119,9 +124,9 @@ about 30,000 more. The estimate is now about 92,500, with a ceiling of 185,000
 
 Closed: the specification, interface, integration and review documents, the
 bit-exact reference model and its tests, the RTL of both levels at full size (frozen at commit d3dfb72),
-the self-checking testbench (eleven runs), the four-state reset check,
+the self-checking testbench (twelve runs), the four-state reset check,
 constraints for both modes, the tile from RTL to GDS with its hand-off views
-and a whole sign-off run that passes (run tile-7), the flow stages from
+and a whole sign-off run that passes (run tile-8), the flow stages from
 clock tree to GDS, which have run in full on both levels, and the first whole
 sign-off run of the routed top (run top-13), with flat timing, the scan shift
 and the floorplan check on its final netlist and database.
@@ -160,9 +165,11 @@ Open (each with its figure in signoff/pending):
   and clock slew reaches 317.6 ps at one delta-row register, behind a fanout twin
   left 100 um from its loads. The delta rows' gates, the banks' line and read gates
   and the refresh queue's entry gates now take their enables from registers beside
-  them. The last two came after run top-13, and their review (rows L5 to L7) found
-  the tick port now reaching 241 registers through up to 16 cells, a timing risk
-  that the next placement decides.
+  them. The last two came after run top-13. Their review (rows L5 to L7) found
+  the tick port reaching 241 registers through up to 16 cells, which a port
+  register now ends (row L8), and a 31-cell path from the queue's waiting count
+  through the issue choice to the entry enables (row L6). That path misses by
+  103.5 ps after run top-15's global placement and is not fixed yet.
 - The top's IR drop: 6.34% on VSS and 3.33% on VDD at the east SRAM column in run
   top-13, against 2.5%. With the revised bump plan the same database drops 3.73% and
   3.42% (runs/ir-1.rst), and the next top run doubles the M8 and M9 straps, estimated
@@ -175,11 +182,11 @@ Open (each with its figure in signoff/pending):
   (commit 9833cda); a synthesis with the fixes passes all 7 items, but no routed
   layout has been built from it yet.
 - The hand-off views. The FF models now carry each output's earliest clock to
-  output, and `make check-views` fails only on outputs with long port wires:
-  tile-7's `scan_out[1]` at both corners, and 13 of top-13's outputs at FF
-  (pessimistic) and 5 at SS. On run tile-8, with its port buffers at their pins,
-  the tile's check passes (runs/views-2.rst). The SS models remain optimistic
-  for hold at SS, by up to 25.5 ps at the top.
+  output (runs/views-2.rst), and on run tile-8, with its port buffers at their
+  pins, `make check-views-tile` passes every case within 0.2 ps. The top's views
+  are still top-13's, whose check fails on 13 outputs with long port wires at FF
+  (pessimistic) and 5 at SS. The SS models remain optimistic for hold at SS, by
+  up to 25.5 ps at the top.
 
 ## Tools
 
