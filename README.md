@@ -69,7 +69,7 @@ rests on them is an estimate.
 | Mutants caught (top) | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20 | doc/verification.rst |
 | Mutants caught (tile, through the top's bench) | 26 of 30, 14 of 20 in control | 30 of 30, 18 of 20 | tile-8 |
 | Tile cells | about 28,000, at most 56,000 | 25,098 synthesized, 27,654 placed after repair, 23,911 counted by sign-off | tile-8 |
-| Top's own cells | about 92,500 (17,000 before first synthesis), at most 185,000 | 92,724 synthesized, 87,888 counted by sign-off in top-13 | top-14, top-13 |
+| Top's own cells | about 92,500 (17,000 before first synthesis), at most 185,000 | 93,235 synthesized, 87,888 counted by sign-off in top-13 | top-16, top-13 |
 | Outline area | tile at most 5,700 um2, top at most 147,200 um2 | 5,697 um2 (67.8 x 84.0 um), 147,160 um2 (382.8 x 384.5 um) | tile-8, top-13; top-15 and top-16 hold the top's outline by cutting the west strip to the goal |
 | Tile sign-off, every check | SIGNOFF PASS | SIGNOFF PASS | tile-8 |
 | Tile setup and hold, SS and FF, both modes | met | setup +76.9 ps (SS), hold +3.4 ps (FF) | tile-8 |
