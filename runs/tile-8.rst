@@ -189,8 +189,15 @@ bench latency, spot tick to change     43 cycles    44 cycles
 
 After this run the detailed placement script changed for the top (commit a0aff4f,
 a legalisation window that only the top sets). The tile's detailed placement ran
-again and gave the same database, so no later stage ran, and the final database,
-abstract and views are byte for byte those signed off here.
+again and gave the same database, so no later stage ran. Commit 41d4f2f then made
+every port buffer dont_touch in flow/port_buffers.tcl. The tile's database
+differed from detailed placement on, and its route began again with 2,414
+violations after round 0. That route was stopped, and commit ef4aa53 keeps the
+flag to the top. The tile's stages from global placement then ran again on
+tile-8's scripts: the detailed route's first round left 4,126 violations as
+before, the repair stage found nothing to repair, and the routed and final
+databases, the final netlist, the abstract and every view are byte for byte those
+signed off here.
 
 The bench latency grew by the tick port register of commit 7ad2c40, which is top
 logic; the tile's own RTL is unchanged. runs/signoff.csv holds the run's figures.
