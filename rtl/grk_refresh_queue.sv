@@ -46,6 +46,8 @@ module grk_refresh_queue
 
   input  logic                               issue_next_valid,
   input  logic [ENTRY_BITS-1:0]              issue_next_entry,
+  input  logic [TILES-1:0]                   issue_next_grant,
+  input  logic [TILES-1:0][ENTRY_BITS-1:0]   buffer_entry_next,
   input  logic                               issue_valid,
   output logic                               issue_load,
   output logic                               issue_new_vol,
@@ -468,36 +470,50 @@ module grk_refresh_queue
   // allocation of the next cycle's update or load are decided here, on the
   // entries as they will stand. A load request stays up until the queue accepts
   // it, and a clear or reset empties the queue.
-  logic              kept;
-  logic              take_update_next;
-  logic              take_load_next;
-  logic              op_valid_next;
-  logic              issue_valid_next;
-  logic [DEPTH-1:0]  match_next;
-  logic [DEPTH-1:0]  leaving_next;
-  logic [DEPTH-1:0]  merge_next;
-  logic [DEPTH-1:0]  free_next;
-  logic [GROUPS-1:0] free_groups_next;
-  logic              room_next;
-  logic [DEPTH-1:0]  allocate_next;
-  logic [DEPTH-1:0]  written_next;
-  logic [DEPTH-1:0]  write_vol_next;
-  logic [DEPTH-1:0]  write_rate_next;
+  logic                  kept;
+  logic                  take_update_next;
+  logic                  take_load_next;
+  logic                  op_valid_next;
+  logic [DEPTH-1:0]      match_next;
+  logic                  match_any_next;
+  logic [ENTRY_BITS-1:0] match_entry_next;
+  logic [TILES-1:0]      bank_match_next;
+  logic                  leaving_match_next;
+  logic                  merge_found_next;
+  logic [DEPTH-1:0]      merge_next;
+  logic [DEPTH-1:0]      free_next;
+  logic [GROUPS-1:0]     free_groups_next;
+  logic                  room_next;
+  logic [DEPTH-1:0]      allocate_next;
+  logic [DEPTH-1:0]      written_next;
+  logic [DEPTH-1:0]      write_vol_next;
+  logic [DEPTH-1:0]      write_rate_next;
 
   assign kept = rst_n & !flush;
   assign take_update_next = rst_n & next_update_valid & !clear_busy_next;
   assign take_load_next = rst_n & load_request & !load_accepted & !next_update_valid;
   assign op_valid_next = take_update_next | take_load_next;
 
-  assign issue_valid_next = kept & issue_next_valid;
   assign match_next = next_match & {DEPTH{kept}};
-  assign leaving_next = leaving_select_next & {DEPTH{issue_valid_next}};
-  assign merge_next = match_next & ~leaving_next & {DEPTH{op_valid_next}};
+  assign match_any_next = kept & (next_match != '0);
+  assign match_entry_next = encode(next_match);
+
+  // The next match leaves if the next grant goes to the bank whose buffer will
+  // hold its entry. Every bank is compared before the grant settles, which keeps
+  // the issue choice off a decode of the granted entry and a reduction over all
+  // entries.
+  for (genvar b = 0; b < TILES; b++) begin : g_bank_match
+    assign bank_match_next[b] = buffer_entry_next[b] == match_entry_next;
+  end
+
+  assign leaving_match_next = (issue_next_grant & bank_match_next) != '0;
+  assign merge_found_next = op_valid_next & match_any_next & !leaving_match_next;
+  assign merge_next = match_next & {DEPTH{op_valid_next & !leaving_match_next}};
 
   assign free_next = ~valid_next | {DEPTH{!kept}};
   assign free_groups_next = groups_set(free_next);
   assign room_next = free_groups_next != '0;
-  assign allocate_next = (op_valid_next & (merge_next == '0) & room_next) ? lowest(free_next, free_groups_next) : '0;
+  assign allocate_next = (op_valid_next & !merge_found_next & room_next) ? lowest(free_next, free_groups_next) : '0;
 
   assign written_next = merge_next | allocate_next;
   assign write_vol_next = written_next & {DEPTH{take_update_next & !next_update_rate}};
@@ -510,6 +526,13 @@ module grk_refresh_queue
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       reset_seen <= 1'b1;
+    end
+  end
+
+  // One entry per option
+  always_ff @(posedge clk) begin
+    if (reset_seen) begin
+      assert ((next_match & (next_match - 1'b1)) == '0);
     end
   end
 

@@ -230,6 +230,8 @@ module grk_top
   logic [TILES-1:0]                 read_refuse;
   logic                             issue_next_valid;
   logic [ENTRY_BITS-1:0]            issue_next_entry;
+  logic [TILES-1:0]                 issue_next_grant;
+  logic [TILES-1:0][ENTRY_BITS-1:0] buffer_entry_next;
   logic                             issue_valid;
   logic                             issue_load;
   logic                             issue_new_vol;
@@ -268,6 +270,8 @@ module grk_top
     .read_refuse       (read_refuse),
     .issue_next_valid  (issue_next_valid),
     .issue_next_entry  (issue_next_entry),
+    .issue_next_grant  (issue_next_grant),
+    .buffer_entry_next (buffer_entry_next),
     .issue_valid       (issue_valid),
     .issue_load        (issue_load),
     .issue_new_vol     (issue_new_vol),
@@ -327,6 +331,8 @@ module grk_top
     .read_buffer         (read_buffer),
     .issue_next_valid    (issue_next_valid),
     .issue_next_entry    (issue_next_entry),
+    .issue_next_grant    (issue_next_grant),
+    .buffer_entry_next   (buffer_entry_next),
     .issue_valid         (issue_valid),
     .issue_load          (issue_load),
     .issue_new_vol       (issue_new_vol),

@@ -36,6 +36,8 @@ module grk_top_issue
 
   output logic                               issue_next_valid,
   output logic [ENTRY_BITS-1:0]              issue_next_entry,
+  output logic [TILES-1:0]                   issue_next_grant,
+  output logic [TILES-1:0][ENTRY_BITS-1:0]   buffer_entry_next,
   output logic                               issue_valid,
   input  logic                               issue_load,
   input  logic                               issue_new_vol,
@@ -125,14 +127,13 @@ module grk_top_issue
   logic [TILES-1:0][ENTRY_BITS-1:0] buffer_entry;
   logic [TILES-1:0][7:0]            buffer_address;
   logic [TILES-1:0]                 full_next;
-  logic [TILES-1:0][ENTRY_BITS-1:0] entry_next;
 
   assign read_accept = landing_second & (~buffer_full | grant);
   assign read_refuse = landing_second & ~read_accept;
   assign full_next = (buffer_full & ~grant) | read_accept;
 
   for (genvar b = 0; b < TILES; b++) begin : g_entry_next
-    assign entry_next[b] = read_accept[b] ? landing_entry[b] : buffer_entry[b];
+    assign buffer_entry_next[b] = read_accept[b] ? landing_entry[b] : buffer_entry[b];
   end
 
   always_ff @(posedge clk) begin
@@ -238,11 +239,12 @@ module grk_top_issue
   always_comb begin
     issue_next_entry = '0;
     for (int b = 0; b < TILES; b++) begin
-      issue_next_entry = issue_next_entry | (entry_next[b] & {ENTRY_BITS{choice[b]}});
+      issue_next_entry = issue_next_entry | (buffer_entry_next[b] & {ENTRY_BITS{choice[b]}});
     end
   end
 
   assign issue_next_valid = grant_next != '0;
+  assign issue_next_grant = grant_next;
 
   // Read buffer loads of the next cycle, for the enable registers in the banks
   // Records land only in slots 0 and 2, never in slot 3 where a late spot clears
