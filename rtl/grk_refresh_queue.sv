@@ -428,23 +428,27 @@ module grk_refresh_queue
   end
 
   // Entries waiting for a pick, by bank
+  // backlog repeats waiting_count != 0 in a register, because the issue choice
+  // of the next grant starts from it.
   logic [TILES-1:0]                 allocate_bank;
   logic [TILES-1:0][ENTRY_BITS-1:0] waiting_count;
 
   for (genvar b = 0; b < TILES; b++) begin : g_backlog
     assign allocate_bank[b] = (allocate != '0) & (op_index[10:8] == 3'(b));
-    assign backlog[b] = waiting_count[b] != '0;
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n || flush) begin
       waiting_count <= '0;
+      backlog <= '0;
     end else begin
       for (int b = 0; b < TILES; b++) begin
         if (allocate_bank[b] && !pick_new[b]) begin
           waiting_count[b] <= waiting_count[b] + 1'b1;
+          backlog[b] <= 1'b1;
         end else if (!allocate_bank[b] && pick_new[b]) begin
           waiting_count[b] <= waiting_count[b] - 1'b1;
+          backlog[b] <= waiting_count[b] != ENTRY_BITS'(1);
         end
       end
     end
@@ -533,6 +537,15 @@ module grk_refresh_queue
   always_ff @(posedge clk) begin
     if (reset_seen) begin
       assert ((next_match & (next_match - 1'b1)) == '0);
+    end
+  end
+
+  // Backlog flags against their counts
+  always_ff @(posedge clk) begin
+    if (reset_seen) begin
+      for (int b = 0; b < TILES; b++) begin
+        assert (backlog[b] == (waiting_count[b] != '0));
+      end
     end
   end
 
