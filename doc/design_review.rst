@@ -284,8 +284,13 @@ Later findings
        on the unplaced netlist, now the design's worst. The next cycle's free
        entry search works from logic where it read registers before.
      - medium
-     - None yet, as for L5.
-     - the next top run's placement
+     - Confirmed at run top-15's global placement: -103.5 ps, 27 cells from
+       waiting_count[1] to an entry's index_open. The queue now compares each
+       bank's next buffer entry with the encoded next match before the grant
+       is known, so that the grant only selects a result, and the backlog
+       flags are registers beside the waiting counts (commits 65ed583 and
+       3990bf8). Its review is row L10.
+     - row L10; run top-15; the next top run's placement
    * - L7
      - Review of the L4 change. No run held a vol or rate tick at the port in
        the first or last cycle of a clear, so a mutant that ignored the clear's
@@ -360,6 +365,43 @@ Later findings
        own checks. The top's synthesized netlist holds both copies in all
        eight banks. The scan case was reasoned, not simulated. Gate-level runs
        and the four-state check were not run on this RTL.
+
+   * - L10
+     - Review of the L6 change. The next-cycle merge compares the encoded
+       next_match with each bank's buffer_entry_next and lets
+       issue_next_grant select the result, which equals the old per-entry
+       decode only while next_match is one-hot or zero. That holds in every
+       functional state: update_valid follows next_update_valid by exactly one
+       cycle, a load is taken only without an update and with its index held
+       since its accept, and an option gets a second entry only in the cycle
+       its first one leaves, which drops out of next_match. Only a scan load
+       can break it, and the integration notes ask for both resets after scan.
+       The backlog register equals waiting_count != 0 for every mix of
+       allocate, pick, flush and reset. The change lengthens the paths from
+       entry_valid, free_groups, match, entry_index and the tick registers
+       (held_index, update_held) to the entry enables, so the path of L6 now
+       also starts at the tick logic. The case that tells the two forms
+       apart (a tick for an entry that leaves in that cycle) occurs in 11
+       cycles over the twelve bench runs, and a mutant with
+       leaving_match_next at 0 fails only on the index_open assertion, which
+       sign-off's mutant check does not read.
+     - low
+     - No RTL change. Open: a bench section that puts a vol or rate tick on
+       an option in each of the two cycles before its entry is granted, and
+       a tick with a load for the same option, and the next top run's
+       placement for the lengthened start points.
+     - old and new merge_next and allocate_next compared in every cycle of
+       the twelve bench runs (about 458,000 cycles, no mismatch, no multi-hot
+       next_match); a SAT check of the merge logic against the old one under
+       the one-hot assumption, whose control without it fails; the old and
+       new top in lockstep over the twelve runs; the one-hot and backlog
+       assertions; bench 16 of 16, coverage 98.4% of lines and 97.6% of
+       branches, mutants 28 of 30 and 18 of 20 with the same survivors. The
+       depth figures came from a Yosys synthesis with ABC at 1000 ps and
+       OpenSTA without wires: 868.9 ps from waiting_count before, 649.4 ps for
+       the worst path after (from the tick port register). Synthesis in the
+       flow, placement, the four-state check and gate-level runs were not run
+       on this RTL.
 
 The review of the L4 change also compared the ports cycle by cycle with the RTL
 before the change, in the twelve bench runs and a directed run of its own (spot ticks

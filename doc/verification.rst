@@ -101,6 +101,9 @@ rate_open     allocate_next in place of merge_next    entry 0, 40,353 ns
               or allocate_next
 ============  ======================================  ========================
 
+These mutants were run before the change of review row L10, after which the
+merge term of allocate_next is merge_found_next. They have not run again.
+
 The read buffer's enable is computed from the issue logic's choice rather than
 its grant, which differ only when a late spot clears the slot-3 grant. Records
 land only in slots 0 and 2, so no read accept depends on that. With the grant
