@@ -399,9 +399,9 @@ Later findings
        branches, mutants 28 of 30 and 18 of 20 with the same survivors. The
        depth figures came from a Yosys synthesis with ABC at 1000 ps and
        OpenSTA without wires: 868.9 ps from waiting_count before, 649.4 ps for
-       the worst path after (from the tick port register). Synthesis in the
-       flow, placement, the four-state check and gate-level runs were not run
-       on this RTL.
+       the worst path after (from the tick port register). The four-state
+       check passes. Synthesis in the flow, placement and gate-level runs
+       were not run on this RTL.
 
 The review of the L4 change also compared the ports cycle by cycle with the RTL
 before the change, in the twelve bench runs and a directed run of its own (spot ticks

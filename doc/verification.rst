@@ -172,6 +172,7 @@ top    L4 enables  29 of 30  18 of 20
 top    L4 read     28 of 30  18 of 20
 top    port reg.   28 of 30  18 of 20
 top    bank copy   28 of 30  18 of 20
+top    queue merge 28 of 30  18 of 20
 =====  ==========  ========  ========
 
 The enable registers of finding L4 changed the top's draw, since their
@@ -187,7 +188,9 @@ branches. The bank copy row is the top after the banks' second frame counter
 (review row L9, commit 95b52fc), with 98.4% of lines and 97.6% of branches. Its
 draw over all modules keeps the same four survivors, and in the control draw the
 survivors 109 and 110 of the table below (the same expressions) are numbered
-108 and 109. The tile's RTL did not change, and neither its coverage
+108 and 109. The queue merge row is the top after the change of review row L10
+(commit 3990bf8), with the same survivors as the bank copy row, 98.4% of lines
+and 97.6% of branches. The tile's RTL did not change, and neither its coverage
 nor its mutants were run again.
 
 Survivors

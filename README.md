@@ -28,12 +28,13 @@ global route's design repair covers the scan enable tree with a slew margin, the
 chain repairs slew, setup and hold after the detailed route (stage 10_repair), the
 reset pins are timed by mode, the bump plan feeds the east SRAM column, the grid
 doubles the M8 and M9 straps, and the gaps beside the tiles take only repeaters.
-The RTL changed four times after the freeze, each for a failing report or review
+The RTL changed five times after the freeze, each for a failing report or review
 finding: the delta rows' constant word bits (comparison with the RTL), the banks'
 read gates and the refresh queue's entry gates with their enables from registers
 (clocks check, finding L4), a register at the tick port (finding L5, reviewed in
-row L8), and a second frame counter in each record bank for its prior side (run
-top-15's placement, reviewed in row L9).
+row L8), a second frame counter in each record bank for its prior side (run top-15's
+placement, reviewed in row L9), and the refresh queue's merge check ahead of the
+grant (finding L6, confirmed at run top-15's placement, reviewed in row L10).
 
 Since top-13 no top run has reached the router. Run top-14 ended in its global
 route's hold repair (runs/top-14.rst). Run top-15, the first on the L4 RTL, was
@@ -41,8 +42,9 @@ placed twice (runs/top-15.rst): with the scan pins under the east column,
 scan_out[13] missed by 325 ps, and with the pins back under the tiles, setup was
 -224.2 ps after global placement, on a record bank's enable whose path crossed the
 die four times, and the refresh queue's entry enables missed by up to 103.5 ps
-(review row L6, still open). Run top-16 builds the top from synthesis with the
-banks' second counter (runs/top-16.rst).
+(review row L6). Run top-16 placed the top with the banks' second counter
+(runs/top-16.rst). The queue change came after it, so the next top run starts
+from synthesis again.
 
 Run commits: tile-8 from the flow of commit 54ff35e, rebuilt and signed off at
 a003817 (its database unchanged through ef4aa53), top-13 from RTL d3dfb72 with the
@@ -168,8 +170,11 @@ Open (each with its figure in signoff/pending):
   them. The last two came after run top-13. Their review (rows L5 to L7) found
   the tick port reaching 241 registers through up to 16 cells, which a port
   register now ends (row L8), and a 31-cell path from the queue's waiting count
-  through the issue choice to the entry enables (row L6). That path misses by
-  103.5 ps after run top-15's global placement and is not fixed yet.
+  through the issue choice to the entry enables (row L6). That path missed by
+  103.5 ps after run top-15's global placement. The queue now compares the
+  banks' next buffer entries before the grant is known (row L10), which takes
+  the path from 868.9 ps to 649.4 ps in a synthesis without wires, but no top has
+  been placed with this change yet.
 - The top's IR drop: 6.34% on VSS and 3.33% on VDD at the east SRAM column in run
   top-13, against 2.5%. With the revised bump plan the same database drops 3.73% and
   3.42% (runs/ir-1.rst), and the next top run doubles the M8 and M9 straps, estimated
