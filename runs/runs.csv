@@ -53,3 +53,4 @@ top-15,grk_top,6_dplace (scan pins under the east column; legalisation failed),n
 top-15,grk_top,5_gplace (scan pins under the tiles),-224.2,-14585.5,9.0,not run,not run,100954,16152.9,64.9,top-15.rst
 top-15,grk_top,6_dplace (placement check failed on widened port buffers),-159.3 in repair,not reported,not reported,not run,not run,not reported,not reported,not reported,top-15.rst
 top-16,grk_top,1_synth,not run,not run,not run,not run,not run,93235,13114.7,not reported,top-16.rst
+top-16,grk_top,5_gplace,-167.2,-14213.1,9.7,not run,not run,100646,16081.3,64.9,top-16.rst

@@ -42,9 +42,10 @@ placed twice (runs/top-15.rst): with the scan pins under the east column,
 scan_out[13] missed by 325 ps, and with the pins back under the tiles, setup was
 -224.2 ps after global placement, on a record bank's enable whose path crossed the
 die four times, and the refresh queue's entry enables missed by up to 103.5 ps
-(review row L6). Run top-16 placed the top with the banks' second counter
-(runs/top-16.rst). The queue change came after it, so the next top run starts
-from synthesis again.
+(review row L6). Run top-16's global placement, with the banks' second counter,
+reached -167.2 ps with no bank path among the worst, on scan_out[13] and the
+queue's entry enables (runs/top-16.rst). The queue change came after it, so the
+next top run starts from synthesis again.
 
 Run commits: tile-8 from the flow of commit 54ff35e, rebuilt and signed off at
 a003817 (its database unchanged through ef4aa53), top-13 from RTL d3dfb72 with the
