@@ -2276,6 +2276,172 @@ module grk_tb;
 
   // Loads and ticks against walks and refreshes
 
+  localparam int GRANT_OPTIONS = 16;
+  localparam int GRANT_PAIRS = 3;
+  localparam int GRANT_OFFSETS = 4;
+  localparam int LOAD_TRAINS = 8;
+  localparam int TRAIN_CYCLES = 160;
+  localparam int TRAIN_LEAD = 8;
+  localparam int LOAD_ARRIVAL = 50;
+
+  // Frame slot of the cycle in which a walk's first word leaves
+  localparam int FRAME_AT_FIRST_WORD = 3;
+
+  // Second ticks by the cycle of their merge check, from three cycles before the entry's grant to the grant's own
+  int grant_checks [GRANT_OFFSETS];
+  int load_ticks;
+
+  function automatic int frame_slot(longint cycle);
+    return int'((cycle - walk_t0_first + FRAME_AT_FIRST_WORD) % 4);
+  endfunction
+
+  function automatic string grant_offset_text(int offset);
+    if (offset == 0) begin
+      return "in its entry's grant cycle";
+    end else if (offset == -1) begin
+      return "one cycle before its entry's grant";
+    end
+    return $sformatf("%0d cycles before its entry's grant", -offset);
+  endfunction
+
+  // The grant is not visible at the ports, so the bench works it out for an entry alone in an idle queue. The tick
+  // reaches the queue two cycles after it is sampled, its record is read in the bank's first refresh read slot at
+  // least three cycles later (four for banks 4 to 7), and the grant follows that read by two cycles.
+  function automatic longint grant_cycle(longint sampled, int bank);
+    longint read;
+    read = sampled + 2 + (bank < 4 ? 3 : 4);
+    while (frame_slot(read) != (bank % 2 == 0 ? 1 : 3)) begin
+      read++;
+    end
+    return read + 2;
+  endfunction
+
+  // A second tick for an option whose only entry is about to be granted. The queue compares a tick's index one
+  // cycle before the tick lands. A check one cycle before the grant must see the entry leave and allocate a new
+  // one, and a check two cycles before is the last that merges.
+  task automatic grant_pairs();
+    int p;
+    int n;
+    int bank;
+    int offset;
+    longint first;
+    longint grant;
+
+    for (int k = 0; k < GRANT_OFFSETS; k++) begin
+      grant_checks[k] = 0;
+    end
+    for (int tile = 0; tile < 8; tile++) begin
+      track_and_load(GROUP_WORK, 16 * tile + 10, GRANT_OPTIONS / 8);
+    end
+    wait_cycles(150);
+
+    for (int pair = 0; pair < GRANT_PAIRS; pair++) begin
+      for (int i = 0; i < GRANT_OPTIONS; i++) begin
+        p = GROUP_BASE[GROUP_WORK] + 16 * (i % 8) + 10 + i / 8;
+        bank = option_bank(option_of(p));
+        n = GRANT_OPTIONS * pair + i;
+        first = cyc + 3;
+        while (frame_slot(first) != (i / 2 + pair) % 4) begin
+          first++;
+        end
+        push_version(p, first - 1);
+        wait_ticks_sent();
+        if (version_cyc[p] != first) begin
+          fail($sformatf("bench: first tick of pair %0d sampled at cycle %0d, not %0d", n, version_cyc[p], first));
+        end
+
+        grant = grant_cycle(first, bank);
+        offset = (i + pair) % GRANT_OFFSETS;
+        push_version(p, grant - GRANT_OFFSETS + offset - 1);
+        wait_ticks_sent();
+        offset = int'(version_cyc[p] + 1 - grant);
+        if (verbose) begin
+          $display("pair %0d: option %0d, ticks sampled at cycles %0d and %0d, grant expected at cycle %0d", n,
+                   option_of(p), first, version_cyc[p], grant);
+        end
+        if (offset >= 1 - GRANT_OFFSETS && offset <= 0) begin
+          grant_checks[offset + GRANT_OFFSETS - 1]++;
+        end
+
+        wait_cycles(150);
+        check_record(option_of(p), record_of(p, sent_version[p]),
+                     {"second tick checked ", grant_offset_text(offset)});
+      end
+    end
+
+    $display("races: second ticks checked 3, 2, 1 and 0 cycles before their entry's grant: %0d %0d %0d %0d",
+             grant_checks[0], grant_checks[1], grant_checks[2], grant_checks[3]);
+    if (grant_checks[1] == 0 || grant_checks[2] == 0) begin
+      fail("no second tick checked one or two cycles before its entry's grant");
+    end
+  endtask
+
+  // Ticks for an option while its load waits. A load is taken only in a cycle without an update, so a train with a
+  // tick in every cycle holds it until the train ends, and the option's ticks in every fourth cycle meet it. The
+  // load's request reaches the queue within LOAD_ARRIVAL cycles of the COMMAND write, and only ticks after that
+  // are counted. A later vol tick sets the expected record whichever way the train and the load met.
+  task automatic load_trains();
+    int p;
+    int v;
+    int bank;
+    longint start;
+    longint command_cyc;
+    longint train_end;
+
+    // Fillers of the ignored kind would leave a cycle without an update.
+    load_ticks = 0;
+    random_idle_data = 1'b0;
+    for (int t = 0; t < LOAD_TRAINS; t++) begin
+      p = GROUP_BASE[GROUP_INFLIGHT] + t;
+      v = next_version[p];
+      bank = option_bank(option_of(p));
+      if (event_of(p, v) != EVENT_VOL || event_of(p, v + 1) != EVENT_LOAD || event_of(p, v + 2) != EVENT_VOL) begin
+        fail($sformatf("bench: versions %0d to %0d of slot %0d are not a vol tick, a load and a vol tick", v, v + 2,
+                       p));
+        return;
+      end
+      stage_record(staged_mem[p * VERSIONS + v + 1]);
+      apb_write(REG_INDEX, option_of(p));
+
+      start = cyc + 2;
+      for (int i = 0; i <= TRAIN_CYCLES; i++) begin
+        if (i % 4 == 0) begin
+          push_tick(event_mem[p * VERSIONS + v], p, v, -1, 1'b0, start + i);
+        end else begin
+          push_filler((bank + 1 + i % 7) % 8, start + i);
+        end
+      end
+      train_end = start + TRAIN_CYCLES + 3;
+
+      while (cyc < start + TRAIN_LEAD) begin
+        @(negedge clk_core);
+      end
+      command_cyc = cyc;
+      issue_load(p, v + 1);
+      if (cyc <= train_end) begin
+        fail($sformatf("load of option %0d completed at cycle %0d, inside the tick train that ends at cycle %0d",
+                       option_of(p), cyc, train_end));
+      end
+      for (longint landed = start + 3; landed <= train_end; landed += 4) begin
+        if (landed >= command_cyc + LOAD_ARRIVAL && landed < cyc) begin
+          load_ticks++;
+        end
+      end
+
+      wait_cycles(150);
+      push_version(p, cyc + 1);
+      wait_ticks_sent();
+      wait_cycles(150);
+      check_record(option_of(p), record_of(p, v + 2), "vol tick after a tick train against a load");
+    end
+    random_idle_data = 1'b1;
+
+    $display("races: %0d ticks reached the queue while a load of their option waited", load_ticks);
+    if (load_ticks == 0) begin
+      fail("no tick reached the queue while a load of its option waited");
+    end
+  endtask
+
   task automatic test_races();
     int p;
     int option;
@@ -2348,11 +2514,15 @@ module grk_tb;
       check_record(option_of(p), record_of(p, next_version[p] - 1), "load behind a vol tick");
     end
 
-    // A vol tick just behind a load of the same option leaves either the loaded record or the one after the tick.
-    // Walks stay off here, since a tick that lands first is briefly in the old record before the load overwrites it.
+    // Walks stay off from here on, since a tick that lands first is briefly in the old record before a load
+    // overwrites it.
     stop_traffic();
     set_walk_enable(1'b0);
     wait_quiet();
+    grant_pairs();
+    load_trains();
+
+    // A vol tick just behind a load of the same option leaves either the loaded record or the one after the tick.
     for (int i = 0; i < GROUP_COUNT[GROUP_INFLIGHT]; i++) begin
       p = GROUP_BASE[GROUP_INFLIGHT] + i;
       next_version[p] = VERSIONS - 2;
@@ -2810,7 +2980,7 @@ module grk_tb;
     end
   end
 
-  // Review items R2, R3 and S5
+  // Review items R2, R3, S5 and L10
   initial begin
     #(1.0);
     if (test_name == "races") begin
