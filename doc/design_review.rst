@@ -386,10 +386,13 @@ Later findings
        leaving_match_next at 0 fails only on the index_open assertion, which
        sign-off's mutant check does not read.
      - low
-     - No RTL change. Open: a bench section that puts a vol or rate tick on
-       an option in each of the two cycles before its entry is granted, and
-       a tick with a load for the same option, and the next top run's
-       placement for the lengthened start points.
+     - No RTL change. The races run now holds the section (see
+       doc/verification.rst). It compares a second vol or rate tick with the
+       queue one and two cycles before its entry's grant, in 12 pairs each,
+       and 216 ticks reach the queue while a load of their option waits. The
+       leaving_match_next mutant fails its read-backs of the pairs compared
+       one cycle before the grant. Open: the next top run's placement for the
+       lengthened start points.
      - old and new merge_next and allocate_next compared in every cycle of
        the twelve bench runs (about 458,000 cycles, no mismatch, no multi-hot
        next_match); a SAT check of the merge logic against the old one under
@@ -401,7 +404,12 @@ Later findings
        OpenSTA without wires: 868.9 ps from waiting_count before, 649.4 ps for
        the worst path after (from the tick port register). The four-state
        check passes. Synthesis in the flow, placement and gate-level runs
-       were not run on this RTL.
+       were not run on this RTL. With the races section: its 48 grants found
+       in the predicted cycle by a copy of the bench that read the queue, the
+       mutant caught at 51,557 ns with the RTL's assertions off, bench 16 of
+       16 in 22.6 s, coverage 98.4% of lines and 97.6% of branches with the
+       same unreached points, mutants 28 of 30 and 18 of 20 (tile 30 of 30
+       and 18 of 20) with the same survivors.
 
 The review of the L4 change also compared the ports cycle by cycle with the RTL
 before the change, in the twelve bench runs and a directed run of its own (spot ticks

@@ -13,7 +13,7 @@ Runs
 ----
 
 Times are Verilator wall-clock seconds from the sign-off bench run of this
-revision. All twelve runs take 19.8 s together, against the bench's budget of
+revision. All twelve runs take 22.6 s together, against the bench's budget of
 40 s.
 
 =============  ==============================================================  =====
@@ -21,27 +21,84 @@ Run            Stimulus                                                        T
 =============  ==============================================================  =====
 workload       latency probes in every frame slot, then 14 back-to-back walks  2.5 s
                under feed traffic
-reset_core     core reset in mid-walk and at minimum length, a load refused    1.0 s
+reset_core     core reset in mid-walk and at minimum length, a load refused    1.4 s
                in reset, no walk before a spot tick
-reset_apb      presetn in mid-walk and at minimum length, first accesses       0.8 s
+reset_apb      presetn in mid-walk and at minimum length, first accesses       1.0 s
                after it
 reset_both     both resets together and in either order                        1.2 s
-reset_command  presetn and core reset swept across a load handshake, presetn   1.2 s
+reset_command  presetn and core reset swept across a load handshake, presetn   1.3 s
                during a clear
-table          register map, loads, read-backs, unknown codes, a clear with    1.4 s
+table          register map, loads, read-backs, unknown codes, a clear with    1.9 s
                refreshes in flight, clear status
 saturation     clamps, saturation flags, spot 100.00 to 100.01, x saturated    1.4 s
                by a strike below the supported range
-contract       feed contract at its limits, floods and overflow                3.1 s
-races          reloads around the option's own read, ticks and loads of one    2.6 s
-               option, spot ticks in the last cycles of a walk
+contract       feed contract at its limits, floods and overflow                3.4 s
+races          reloads around the option's own read, ticks and loads of one    3.7 s
+               option, spot ticks in the last cycles of a walk, second ticks
+               around an entry's grant, tick trains against waiting loads
 spot_refresh   ticks one a cycle into four banks, with spot ticks in each      1.3 s
                cycle of the frame, so that a spot meets the slot-3 grant
-clear_ticks    vol and rate ticks one a cycle from before three clears to      2.5 s
+clear_ticks    vol and rate ticks one a cycle from before three clears to      2.8 s
                after their ends, records read back
 test_mode      `test_mode` high with `scan_en` low, so both reset pins act     0.7 s
                directly, with loads, refreshes, walks and both resets
 =============  ==============================================================  =====
+
+The races run also holds the section of review row L10. With walks off, it
+loads two options of the work group in each bank and sends them 48 pairs of vol
+or rate ticks, one pair at a time into an idle queue. The queue compares a
+tick's index with its entries one cycle before the tick reaches it. For the
+second tick of a pair this compare falls three, two or one cycles before the
+grant of the entry that the first tick took, or in the grant's own cycle, in 12
+pairs each. One cycle before the grant the tick must see the entry leave and
+take a new one, and two cycles before it is the last tick to merge. Each record
+is read back after its pair and compared with the model's.
+
+The grant cannot be seen at the ports, so the bench computes it. The record is
+read in the bank's first refresh read slot at least three cycles after the tick
+reaches the queue (four for banks 4 to 7), and the grant follows that read by
+two cycles. A copy of the bench that read the queue's leaving entry found all 48
+grants in the cycle that the bench gives.
+
+Eight loads of the inflight group then wait behind trains with a tick in every
+cycle for 161 cycles. Every fourth tick is for the load's own option and the
+others are fillers for the other banks. A load is taken only in a cycle without
+an update, so it waits until its train ends, and the run fails if a load
+completes inside its train. The bench counts the option's ticks that reach the
+queue from 50 cycles after the COMMAND write to the end of the train. The
+request is up by then, since the copy of the bench that read the queue saw it
+rise 29 to 39 cycles after the write. A vol tick after each load gives an
+expected record that does not depend on the order in which the queue took the
+train and the load. The run prints both counts, and fails if no second tick was
+compared one or two cycles before its entry's grant or if no tick met a waiting
+load::
+
+  races: second ticks checked 3, 2, 1 and 0 cycles before their entry's grant: 12 12 12 12
+  races: 216 ticks reached the queue while a load of their option waited
+
+The copy that read the queue saw 245 cycles with a tick and an armed load of the
+same option, so the bench's count is a lower bound. It also saw 121 cycles in
+which a tick's compare found its entry leaving (`leaving_match_next` high), 12
+of them from the pairs and the rest from the trains. Each new check failed the
+run once in a copy of the bench whose stimulus missed its case:
+
+- second ticks 20 cycles ahead of the grant, with all four counts at 0,
+- the load count started 1,000 cycles after the COMMAND write,
+- a train with an empty cycle in every eight, where the loads completed inside
+  their trains,
+- a first tick sent two cycles early.
+
+With `leaving_match_next` tied to 0 in a local copy of grk_refresh_queue.sv,
+the run stops at 51,153 ns on the first entry enable assertion that fails,
+`vol_open` of entry 0, which is the entry that leaves. With the RTL's assertions
+switched off (`+verilator+noassert`), as sign-off's mutant check reads the RTL,
+the read-backs of all 12 pairs compared one cycle before the grant fail, the
+first at 51,557 ns. The tick is merged into the leaving entry after its read,
+so it is lost. Two later pairs of options whose lost tick no later tick of the
+same kind replaced fail as well, and so does the final walk, with 22 errors in
+all::
+
+  BENCH FAIL at 51557.330 ns, cycle 51557: second tick checked one cycle before its entry's grant: option 544 reads back
 
 The spot_refresh run goes with the slot-3 grant rule of review finding L4. It
 loads 64 options and then, in four rounds, sends 64 ticks one a cycle into the
@@ -130,6 +187,8 @@ top    10, after        1,158 of 1,180 (98.1%)  401 of 413 (97.1%)
 top    10, L4 before    1,178 of 1,200 (98.2%)  411 of 423 (97.2%)
 top    10, L4 enables   1,202 of 1,224 (98.2%)  421 of 433 (97.2%)
 top    11, L4 read      1,229 of 1,249 (98.4%)  434 of 445 (97.5%)
+tile   3, L10 races     221 of 227 (97.4%)      58 of 61 (95.1%)
+top    12, L10 races    1,256 of 1,276 (98.4%)  444 of 455 (97.6%)
 =====  ===============  ======================  ==================
 
 The tile-7 row is the whole sign-off run of tile-7, after the fraction's constant
@@ -142,7 +201,9 @@ before it. After the second, the unreached branches are the same less one:
 the issue logic's branch that picks among banks whose next record is being
 read (`landing_later`), which no run reached before, is now reached, and 20
 lines are unreached against 22. The tile's RTL did not change, so its coverage
-was not run again. Both levels were above the bar of 90% of lines and of
+was not run again then. The L10 races rows are both levels after the races run
+took the section of review row L10. The top leaves exactly the points unreached
+that the bench before the section leaves on the same RTL. Both levels were above the bar of 90% of lines and of
 branches before any change, so no stimulus was added for coverage alone. The test_mode run reaches
 the bypass branch of `grk_reset_sync`. The points still not reached include the
 saturating branches of the evaluator (`grk_poly_eval`, `grk_mul`), the default
@@ -160,20 +221,22 @@ Sign-off draws 30 mutants over all modules and 20 more in control logic, and a
 mutant is caught when some run fails or hangs. The numbers are sign-off's and
 stay the same while the RTL does.
 
-=====  ==========  ========  ========
-Level  Bench       All       Control
-=====  ==========  ========  ========
-tile   before      29 of 30  18 of 20
-tile   after       30 of 30  18 of 20
-tile   L4 enables  30 of 30  18 of 20
-top    before      29 of 30  16 of 20
-top    after       29 of 30  17 of 20
-top    L4 enables  29 of 30  18 of 20
-top    L4 read     28 of 30  18 of 20
-top    port reg.   28 of 30  18 of 20
-top    bank copy   28 of 30  18 of 20
-top    queue merge 28 of 30  18 of 20
-=====  ==========  ========  ========
+=====  ===========  ========  ========
+Level  Bench        All       Control
+=====  ===========  ========  ========
+tile   before       29 of 30  18 of 20
+tile   after        30 of 30  18 of 20
+tile   L4 enables   30 of 30  18 of 20
+tile   L10 races    30 of 30  18 of 20
+top    before       29 of 30  16 of 20
+top    after        29 of 30  17 of 20
+top    L4 enables   29 of 30  18 of 20
+top    L4 read      28 of 30  18 of 20
+top    port reg.    28 of 30  18 of 20
+top    bank copy    28 of 30  18 of 20
+top    queue merge  28 of 30  18 of 20
+top    L10 races    28 of 30  18 of 20
+=====  ===========  ========  ========
 
 The enable registers of finding L4 changed the top's draw, since their
 expressions joined the control logic, so the top's mutants below are numbered
@@ -191,7 +254,10 @@ survivors 109 and 110 of the table below (the same expressions) are numbered
 108 and 109. The queue merge row is the top after the change of review row L10
 (commit 3990bf8), with the same survivors as the bank copy row, 98.4% of lines
 and 97.6% of branches. The tile's RTL did not change, and neither its coverage
-nor its mutants were run again.
+nor its mutants were run again after the L4 enables. The L10 races rows are
+both levels on the same RTL after the races run took the section of review row
+L10, in which the tile is tested as well. Both draws and their survivors are
+unchanged at both levels.
 
 Survivors
 ~~~~~~~~~
