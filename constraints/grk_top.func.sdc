@@ -19,3 +19,14 @@ source constraints/grk_top.sdc
 set_max_delay 1000 -ignore_clock_latency -from [get_ports {rst_core_n presetn}]
 # Reset pins need no hold check, since the synchronisers time the release
 set_false_path -hold -from [get_ports {rst_core_n presetn}]
+
+# Scan outputs
+# Nothing samples the scan outputs in the functional mode, where each shows the last
+# register of its chain, so they only have to settle within the cycle, with 100 ps left
+# for the chip's test multiplexer. The tester's 550 ps budget applies in the shift mode.
+# The chain ends of the north tiles are about 300 um from their pins on the south edge,
+# and with 550 ps those paths missed by up to 128.9 ps after the clock tree of run top-17.
+set_output_delay {*}$core_edge -max 100 $core_scan_outputs
+set_output_delay {*}$core_edge -min 0 $core_scan_outputs
+set_output_delay {*}$apb_edge -max 100 [get_ports {scan_out[16]}]
+set_output_delay {*}$apb_edge -min 0 [get_ports {scan_out[16]}]

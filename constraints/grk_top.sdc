@@ -58,12 +58,10 @@ set core_scan_inputs [get_ports $core_scan_inputs]
 set core_scan_outputs [get_ports $core_scan_outputs]
 set_input_delay {*}$core_edge -max 400 $core_scan_inputs
 set_input_delay {*}$core_edge -min 0 $core_scan_inputs
-set_output_delay {*}$core_edge -max 550 $core_scan_outputs
-set_output_delay {*}$core_edge -min 0 $core_scan_outputs
 set_input_delay {*}$apb_edge -max 400 [get_ports {scan_in[16]}]
 set_input_delay {*}$apb_edge -min 0 [get_ports {scan_in[16]}]
-set_output_delay {*}$apb_edge -max 550 [get_ports {scan_out[16]}]
-set_output_delay {*}$apb_edge -min 0 [get_ports {scan_out[16]}]
+
+# The scan outputs' budgets depend on the mode: see grk_top.func.sdc and grk_top.shift.sdc.
 
 # Resets
 set_input_delay {*}$core_edge 0 [get_ports rst_core_n]

@@ -108,16 +108,19 @@ greek*                     clk_core  550 ps out              550 ps out        1
 apb_* inputs               pclk      5 ns in                 5 ns in           BUFx4
 apb_* outputs              pclk      5 ns out                5 ns out          4 fF
 scan_in[15:0]              clk_core  400 ps in               400 ps in         BUFx4
-scan_out[15:0]             clk_core  550 ps out              550 ps out        4 fF
+scan_out[15:0]             clk_core  100 ps out              550 ps out        4 fF
 scan_in[16]                pclk      400 ps in               400 ps in         BUFx4
-scan_out[16]               pclk      550 ps out              550 ps out        4 fF
+scan_out[16]               pclk      100 ps out              550 ps out        4 fF
 scan_en, test_mode         clk_core  held at 0               held at 1         BUFx4
 rst_core_n                 clk_core  1 ns to synchroniser    200 ps in         BUFx4
 presetn                    pclk      1 ns to synchroniser    200 ps in         BUFx4
 clk_core, pclk             none      none                    none              BUFx4
 =========================  ========  ======================  ================  ==========
 
-The driving cell is BUFx4_ASAP7_75t_L. In the functional mode each reset pin
+The scan outputs carry test data only in the shift mode, where the tester's
+550 ps budget applies. In the functional mode each shows the last register of its
+chain, which nothing samples, so its budget only leaves 100 ps for the chip's test
+multiplexer. The driving cell is BUFx4_ASAP7_75t_L. In the functional mode each reset pin
 must reach its synchroniser within 1 ns with the clock latency ignored, and it
 has no hold check, because the synchroniser times the release. In the shift mode
 the synchronisers are bypassed, and the tester must change both resets 200 ps after

@@ -70,9 +70,17 @@ name = "scan_in*"
 input_ns = [0.0, 0.40]
 driver = "BUFx4_ASAP7_75t_L"
 
+# The scan outputs carry test data in the shift mode only (constraints/grk_top.func.sdc)
 [[timing.port]]
 name = "scan_out*"
+modes = ["shift"]
 output_ns = [0.0, 0.55]
+load_ff = 4.0
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [0.0, 0.1]
 load_ff = 4.0
 
 # Unread inputs
