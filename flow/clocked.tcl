@@ -48,3 +48,27 @@ proc load_clocked_stage {name} {
   set_clock_wires
   set_propagated_clock [all_clocks]
 }
+
+# repair_design stops on a net whose load is dont_touch (RSZ-3006 at the top's port
+# buffer output820 in run top-17's global route), so the dont_touch cells are released
+# while it runs. They stand FIRM, where a wider master would overlap its neighbours,
+# so any that it resizes gets its master back.
+proc repair_design_held {args} {
+  set held {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst isDoNotTouch]} {
+      lappend held $inst [[$inst getMaster] getName]
+      $inst setDoNotTouch 0
+    }
+  }
+  repair_design {*}$args
+  set restored 0
+  foreach {inst master} $held {
+    if {[[$inst getMaster] getName] ne $master} {
+      replace_cell [$inst getName] $master
+      incr restored
+    }
+    $inst setDoNotTouch 1
+  }
+  puts "Design repair: [expr {[llength $held] / 2}] dont_touch cells released, $restored resized back"
+}

@@ -40,7 +40,7 @@ if {[info exists ::env(ROUTE_SLEW_MARGIN)]} {
 if {[info exists ::env(ROUTE_REPAIR_TEST_INPUTS)]} {
   unset_case_analysis [get_ports {scan_en test_mode}]
 }
-repair_design {*}$design_options
+repair_design_held {*}$design_options
 if {[info exists ::env(ROUTE_REPAIR_TEST_INPUTS)]} {
   set_case_analysis 0 [get_ports {scan_en test_mode}]
 }

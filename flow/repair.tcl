@@ -98,7 +98,7 @@ foreach inst [$block getInsts] {
 # Design and setup repair
 global_route -start_incremental
 if {$slew + $capacitance + $fanout > 0} {
-  repair_design -verbose
+  repair_design_held -verbose
 }
 if {[sta::time_sta_ui [sta::worst_slack_cmd max]] < $setup_margin} {
   repair_timing -setup -repair_tns 100 -setup_margin $setup_margin -verbose
