@@ -23,10 +23,6 @@ THREADS_grk_tile := 6
 THREADS_grk_top := 8
 # The top's detailed route runs alone at the end, so it takes fourteen
 DROUTE_THREADS_grk_top := 14
-# The top's first session: with this setting the router ran rounds 0 to 2, its three
-# rounds that rip up every net, in 4.2 hours (run top-13; on the tile it ran two), so
-# the first session's time limit is six hours
-DROUTE_FIRST_END_ITER_grk_top := 2
 # The top's global route, with hold repair of the shift hops, runs past two hours
 STAGE_TIMEOUT_grk_top := 14400
 OPENROAD = timeout $(or $(STAGE_TIMEOUT_$*),7200) openroad -exit -no_init -threads $(or $(THREADS_$*),$(NUM_CORES))
@@ -124,25 +120,13 @@ $(BUILD)/%/stamps/7_cts: $(BUILD)/%/6_dplace.odb flow/cts.tcl $(CLOCKED_COMMON) 
 $(BUILD)/%/stamps/8_groute: $(BUILD)/%/7_cts.odb flow/global_route.tcl $(CLOCKED_COMMON) FORCE
 	@$(PYTHON) scripts/stamp.py $@ $(filter-out FORCE,$^)
 
-# The top's detailed route runs in two sessions: its first rounds from the global
-# route (9_droute_first), then the rest from their routes. Its first round alone took
-# over an hour on 14 threads (run top-13), and a stop loses the whole of a session.
-DROUTE_INPUT_grk_tile := 8_groute
-DROUTE_INPUT_grk_top := 9_droute_first
-# The second session steps through the router's rounds at violations only, since its
-# own loop would begin again with three rounds that rip up every net
-DROUTE_SCRIPT_grk_tile := flow/detail_route.tcl
-DROUTE_SCRIPT_grk_top := flow/detail_route_resume.tcl
-# Wall-clock bound of the second session's steps (flow/detail_route_resume.tcl), so
-# that the session saves its database within a working session: three hours hold
-# the round that routes open nets (about 1.5 hours on the top) and rounds at
-# violations after it. The tile's route has no such bound.
-DROUTE_STEP_SECONDS_grk_top := 10800
-$(BUILD)/%/stamps/9_droute_first: $(BUILD)/%/8_groute.odb flow/detail_route.tcl $(CLOCKED_COMMON) FORCE
-	@$(PYTHON) scripts/stamp.py $@ $(filter-out FORCE,$^) --text end_iter=$(DROUTE_FIRST_END_ITER_$*)
-
-$(BUILD)/%/stamps/9_droute: $(BUILD)/%/$$(DROUTE_INPUT_$$*).odb flow/detail_route.tcl $$(DROUTE_SCRIPT_$$*) scripts/droute_resume.py flow/open_pins.tcl $(CLOCKED_COMMON) FORCE
-	@$(PYTHON) scripts/stamp.py $@ $(filter-out FORCE,$^) $(if $(DROUTE_STEP_SECONDS_$*),--text step_seconds=$(DROUTE_STEP_SECONDS_$*))
+# Both levels route in one session with the router's own rounds. Run top-13 split
+# the top's route in two, since its first three rounds took 4.2 hours, and the second
+# session had to begin with a round that found the open nets and the violations again
+# (73 minutes). Stepping through the router's rounds gains nothing either: on the
+# tile's global route the steps took 27.4 minutes to no violation, its own loop 25.7.
+$(BUILD)/%/stamps/9_droute: $(BUILD)/%/8_groute.odb flow/detail_route.tcl scripts/droute_resume.py flow/open_pins.tcl $(CLOCKED_COMMON) FORCE
+	@$(PYTHON) scripts/stamp.py $@ $(filter-out FORCE,$^)
 
 # Repair after the detailed route (flow/repair.tcl), on extracted parasitics. A level is
 # repaired only where it fails, so the signed-off tile, with hold at +3.4 ps and setup
@@ -167,16 +151,13 @@ $(BUILD)/%/7_cts.odb: $(BUILD)/%/stamps/7_cts
 $(BUILD)/%/8_groute.odb: $(BUILD)/%/stamps/8_groute
 	$(call stage_env,$*) $(OPENROAD) flow/global_route.tcl 2>&1 | tee $(BUILD)/$*/8_groute.log
 
-$(BUILD)/%/9_droute_first.odb: $(BUILD)/%/stamps/9_droute_first
-	$(call stage_env,$*) NUM_CORES=$(or $(DROUTE_THREADS_$*),$(THREADS_$*)) DROUTE_OUT=9_droute_first DROUTE_FIRST_END_ITER=$(DROUTE_FIRST_END_ITER_$*) timeout 21600 openroad -exit -no_init -threads $(or $(DROUTE_THREADS_$*),$(THREADS_$*)) flow/detail_route.tcl 2>&1 | tee $(BUILD)/$*/9_droute_first.log
-
 # A route that stops on a pin without access point (DRT-1231) runs again in a new
 # process with that pin's net opened (scripts/droute_resume.py)
 $(BUILD)/%/9_droute.odb: $(BUILD)/%/stamps/9_droute
-	$(call stage_env,$*) NUM_CORES=$(or $(DROUTE_THREADS_$*),$(THREADS_$*)) DROUTE_STEP_SECONDS=$(or $(DROUTE_STEP_SECONDS_$*),0) $(PYTHON) scripts/droute_resume.py \
-	  --build $(BUILD)/$* --input $(DROUTE_INPUT_$*) --log $(BUILD)/$*/9_droute.log \
+	$(call stage_env,$*) NUM_CORES=$(or $(DROUTE_THREADS_$*),$(THREADS_$*)) $(PYTHON) scripts/droute_resume.py \
+	  --build $(BUILD)/$* --input 8_groute --log $(BUILD)/$*/9_droute.log \
 	  --open-command "timeout 1800 openroad -exit -no_init -threads 1 flow/open_pins.tcl" \
-	  -- timeout 18000 openroad -exit -no_init -threads $(or $(DROUTE_THREADS_$*),$(THREADS_$*)) $(DROUTE_SCRIPT_$*)
+	  -- timeout 18000 openroad -exit -no_init -threads $(or $(DROUTE_THREADS_$*),$(THREADS_$*)) flow/detail_route.tcl
 
 # The repair stage of level $(1) in folder $(2), as one shell command so that a target
 # can expect it to fail. Extraction rewrites the wires that it reads, so it runs in a
