@@ -54,3 +54,7 @@ top-15,grk_top,5_gplace (scan pins under the tiles),-224.2,-14585.5,9.0,not run,
 top-15,grk_top,6_dplace (placement check failed on widened port buffers),-159.3 in repair,not reported,not reported,not run,not run,not reported,not reported,not reported,top-15.rst
 top-16,grk_top,1_synth,not run,not run,not run,not run,not run,93235,13114.7,not reported,top-16.rst
 top-16,grk_top,5_gplace,-167.2,-14213.1,9.7,not run,not run,100646,16081.3,64.9,top-16.rst
+top-17,grk_top,1_synth,not run,not run,not run,not run,not run,93644,13163.4,not reported,top-17.rst
+top-17,grk_top,5_gplace,-132.5,-252.8,8.9,not run,not run,99112,15673.3,64.6,top-17.rst
+top-17,grk_top,6_dplace,-108.8,-190.9,8.9,not run,not run,99112,15673.3,64.6,top-17.rst
+top-17,grk_top,7_cts,-128.9,-303.8,-17.1,not run,not run,114573,17298.4,65.7,top-17.rst

@@ -1,0 +1,102 @@
+top-17: the top from synthesis with the queue's merge check ahead of the grant
+===============================================================================
+
+Run top-17 builds the top from synthesis at commit dd336db, the first top run with
+the refresh queue's merge check ahead of the grant and its registered backlog flags
+(review rows L6 and L10), on the flow of top-16. The tile is run tile-8's. Threads:
+8 for every stage up to the global route.
+
+Synthesis and placement
+-----------------------
+
+Synthesis gives 93,644 cells (top-16: 93,235) in 7 minutes. Global placement took
+40 minutes (top-16: about 70) and detailed placement 5. After global placement
+setup is -132.5 ps with a TNS of only -252.8 ps (top-16: -167.2 ps and -14,213.1 ps),
+on 99,112 cells at 64.6% utilization, hold +8.9 ps. After detailed placement three
+endpoints fail, all of them scan outputs of the north tiles' chains::
+
+    scan_out[13] (output)                               -108.8 (VIOLATED)
+    scan_out[12] (output)                                -53.9 (VIOLATED)
+    scan_out[15] (output)                                -28.1 (VIOLATED)
+    u_refresh_queue/g_entry[42].vol_open$_SDFF_PN0_/D      5.2 (MET)
+
+The queue's entry enables, which missed by 103.5 ps in run top-15 and by 119.5 ps
+in top-16, now pass on the placement's estimate with ideal clocks.
+
+Clock tree
+----------
+
+After the tree and its repairs setup is -128.9 ps (TNS -303.8 ps) and hold -17.1 ps,
+with 5,313 hold buffers (top-13: 5,149; top-14: 6,635) and 114,573 cells at 65.7%.
+The worst setup paths are again the scan outputs, then a multiplier of the spot
+interpolator (-32.6 ps) and the queue's entry enables (-28.5 ps), which the global
+route's repair has still to take. The worst hold path is a shift hop between two
+registers of record bank 1 whose clocks arrive 125 ps apart.
+
+Tile 6's clock pin sees 534.1 ps of insertion delay against 707.0 ps at the mean of
+the port registers, as the tiles' trunk is meant to, and its `scan_out[1]` arrives
+438.6 ps later. From there to the port the route runs about 300 um down the west
+strip through three BUFx12f, since no cell stands over the tiles or the banks, and
+takes 283 ps. Only about 155 ps were left within 550 ps of output delay, so the path
+cannot meet that budget even on a straight wire.
+
+The scan outputs carry test data only in the shift mode, where the clocks run at
+10 ns. In the functional mode each shows the last register of its chain, which
+nothing samples. The scan outputs' budget is therefore set by mode: the tester's
+550 ps in the shift mode and 100 ps, left for the chip's test multiplexer, in the
+functional mode (constraints/grk_top.func.sdc, signoff/grk_top.toml, and the table
+in doc/integration.rst). Sign-off's early run on this synthesis passes its sdc,
+constrained and exceptions checks with it. The first try, 0 ps in the functional
+mode, failed the sdc check, which asks for a maximum above 0.
+
+Global route
+------------
+
+The router's first pass ended with no overflow after 18 extra rounds (28 minutes).
+On its parasitics, before repair, setup was -343.6 ps and hold -114.6 ps (top-14:
+-379.1 ps and -126.4 ps). Design repair then stopped on a port buffer::
+
+    [WARNING ODB-1211] InsertBufferBeforeLoads: Load pin 'output820/A' is dont_touch. Cannot insert a buffer.
+    [ERROR RSZ-3006] Failed to insert buffer before loads for net net819
+
+The port buffers are dont_touch from detailed placement on (flow/grk_top/route.mk),
+so that setup repair cannot widen them where they stand, and repair_design does not
+skip a net whose load is dont_touch. Design repair now releases the dont_touch cells
+while it runs and puts back any master that it changed (flow/clocked.tcl, used by
+the global route and by stage 10_repair). A trial on the tile's tree database with
+twenty port buffers held and one widened inside the repair gave the buffer its
+master back and the flag again. On the tile no cell is dont_touch, so its stages do
+not change.
+
+The global route ran again from the tree's database with that fix and with the scan
+outputs' new budgets. The stages before it were built with the old budgets, so
+this run mixes the two, and the next top run starts from synthesis again.
+
+The second global route is the first's again (no overflow after 18 extra rounds,
+23 minutes; 2,002,664 um of wire, usage 29.7% on M2, 34.7% on M3 and at most 24% on
+M4 to M7). Before repair, with the new budgets, setup was -503.1 ps and hold
+-117.0 ps. The setup paths run from the record banks' readback flags to the command
+block's read data in the west strip, on wires that the placement's estimate had
+not buffered (a BUFx3 driving 65.6 fF, 562.5 ps to the next cell); the hold paths
+run from tile 6's results into delta row 3's result registers::
+
+    u_command/cmd_read_data[181]$_DFFE_PP_/D                -503.1 (VIOLATED)
+    u_command/cmd_read_data[252]$_DFFE_PP_/D                -258.1 (VIOLATED)
+    g_row[3].u_delta/g_tile[0].result_q[60]$_DFF_P_/D        -117.0 (hold, FF)
+    g_bank[5].u_bank/write_record[10]$_DFF_P_/SI             -102.3 (hold, FF)
+
+Design repair released the 735 port buffers, repaired 1,230 slew violations with
+1,434 buffers and 451 resized cells, and gave no port buffer a new master. Setup
+repair then took all 198 failing endpoints to +0.025 ps, the first top run whose
+setup is met on the global route's parasitics (top-13: -10.6 ps, top-14: -19.6 ps).
+
+Hold repair found 1,001 failing endpoints and did not converge. Its worst stayed at
+-91.2 ps on delta row 3's result_q[60] from the first iteration on, and over the
+last 130 iterations it inserted 140 buffers for 0.4 ps of TNS::
+
+       350 |       0 |     719 |            0 |    +0.1% | -91.247 | -2351.719 | g_row[3].u_delta/g_tile[0].result_q[60]$_DFF_P_/D
+       480 |       0 |     859 |            0 |    +0.1% | -91.247 | -2351.341 | g_row[3].u_delta/g_tile[0].result_q[60]$_DFF_P_/D
+
+On the placement's estimate the same path holds by 33.0 ps at FF and has 643.8 ps
+of setup slack at SS, so the repair is not held back by setup.
+
