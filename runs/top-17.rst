@@ -90,13 +90,52 @@ Design repair released the 735 port buffers, repaired 1,230 slew violations with
 repair then took all 198 failing endpoints to +0.025 ps, the first top run whose
 setup is met on the global route's parasitics (top-13: -10.6 ps, top-14: -19.6 ps).
 
-Hold repair found 1,001 failing endpoints and did not converge. Its worst stayed at
--91.2 ps on delta row 3's result_q[60] from the first iteration on, and over the
-last 130 iterations it inserted 140 buffers for 0.4 ps of TNS::
+Hold repair found 1,001 failing endpoints. For its first thousand iterations its
+worst stayed between -91.2 and -85.3 ps on delta row 3's result registers, and over
+one stretch of 130 iterations it inserted 140 buffers for 0.4 ps of TNS::
 
        350 |       0 |     719 |            0 |    +0.1% | -91.247 | -2351.719 | g_row[3].u_delta/g_tile[0].result_q[60]$_DFF_P_/D
        480 |       0 |     859 |            0 |    +0.1% | -91.247 | -2351.341 | g_row[3].u_delta/g_tile[0].result_q[60]$_DFF_P_/D
+      1010 |       0 |    1390 |            0 |    +0.1% | -85.290 | -1992.546 | g_row[3].u_delta/g_tile[0].result_q[103]
+      1190 |       0 |    1771 |            0 |    +0.1% | -18.495 |   -21.450 | g_bank[3].u_bank/write_record[8]$_DFF_P_/S
 
-On the placement's estimate the same path holds by 33.0 ps at FF and has 643.8 ps
-of setup slack at SS, so the repair is not held back by setup.
+The delta rows' misses come from their result registers' clock. On the router's
+parasitics at FF, tile 6's clock pin sees 340.9 ps and result_q[60] 638.1 ps, of
+which 140.9 ps are the result gate's own stage and 124.0 ps the last leaf wire
+(469.3 ps in all on the placement's estimate). The 120 result registers of delta row
+3's first tile stand between x = 181 and 341 um, pulled between the tile's result
+pins and the delta strip, and their gate stands at (229.2, 340.5) um, so one gated
+subtree spans 160 um. Tile 6's earliest result arrives 151.5 ps after its clock pin,
+so the register misses hold by 117.0 ps before repair, with 773.5 ps of setup slack
+at SS. Review finding L4 asks for one gate for each physical group of registers,
+placed with them; the delta rows' result registers do not form one group yet.
+
+The repair ended with 1,784 hold buffers, the incremental route with no overflow and
+the antenna check with no violation. The stage took 126 minutes from its start to
+its database: 23 of routing, about 50 of design and setup repair and about 50 of
+hold repair, which runs on one thread. At its end, on the
+router's parasitics, setup is -1.2 ps (TNS -2.2 ps) and hold -18.9 ps, on 117,803
+cells at 66.0%. The hold miss is at SS, from record SRAM 3's read port into bank 3's
+read buffer, whose register clock arrives 271.2 ps after the SRAM's::
+
+     533.3  533.3   clock network delay (propagated)
+       0.0  533.3 ^ u_record3/u_ram/clk (fakeram7_256x256)
+     196.2  729.5 v u_record3/u_ram/rd_out[102] (fakeram7_256x256)
+    ...
+     804.5  804.5   clock network delay (propagated)
+           -18.9   slack (VIOLATED)
+
+==========================  ========  =========  ========  ===========
+Stage                       Setup     TNS        Hold      Cells
+==========================  ========  =========  ========  ===========
+5_gplace                    -132.5    -252.8     +8.9      99,112
+6_dplace                    -108.8    -190.9     +8.9      99,112
+7_cts                       -128.9    -303.8     -17.1     114,573
+8_groute, before repair     -503.1    not kept   -117.0    114,573
+8_groute                    -1.2      -2.2       -18.9     117,803
+==========================  ========  =========  ========  ===========
+
+Figures in ps, at SS for setup and at the worst corner for hold. Up to the clock
+tree the scan outputs had 550 ps in the functional mode; from the global route on
+100 ps.
 

@@ -36,22 +36,32 @@ row L8), a second frame counter in each record bank for its prior side (run top-
 placement, reviewed in row L9), and the refresh queue's merge check ahead of the
 grant (finding L6, confirmed at run top-15's placement, reviewed in row L10).
 
-Since top-13 no top run has reached the router. Run top-14 ended in its global
-route's hold repair (runs/top-14.rst). Run top-15, the first on the L4 RTL, was
-placed twice (runs/top-15.rst): with the scan pins under the east column,
+Since top-13 no top run has reached the detailed router. Run top-14 ended in its
+global route's hold repair (runs/top-14.rst). Run top-15, the first on the L4 RTL,
+was placed twice (runs/top-15.rst): with the scan pins under the east column,
 scan_out[13] missed by 325 ps, and with the pins back under the tiles, setup was
 -224.2 ps after global placement, on a record bank's enable whose path crossed the
-die four times, and the refresh queue's entry enables missed by up to 103.5 ps
-(review row L6). Run top-16's global placement, with the banks' second counter,
-reached -167.2 ps with no bank path among the worst, on scan_out[13] and the
-queue's entry enables (runs/top-16.rst). The queue change came after it, so the
-next top run starts from synthesis again.
+die four times. Run top-16's global placement, with the banks' second counter,
+reached -167.2 ps on scan_out[13] and the queue's entry enables (runs/top-16.rst).
+
+Run top-17 is the first top on the current RTL (runs/top-17.rst). After detailed
+placement only three scan outputs of the north tiles' chains fail, and the queue's
+entry enables pass (+5.2 ps on the placement's estimate, against -119.5 ps in
+top-16). Those scan outputs cannot meet 550 ps in the functional mode, where
+nothing samples them, so their budget is now set by mode (550 ps in shift, 100 ps
+in func). Its global route has no overflow, and setup repair met setup on the
+router's parasitics (+0.025 ps), a first for the top. Hold repair took 1,190 and
+more iterations over 1,001 endpoints, most of them delta row 3's result registers,
+whose gated subtree spans 160 um. A port buffer stopped the first try of that
+stage (RSZ-3006), and design repair now releases the dont_touch port buffers while
+it runs. The stages before the global route were built with the old scan budget,
+so the next top run starts from synthesis again.
 
 Run commits: tile-8 from the flow of commit 54ff35e, rebuilt and signed off at
 a003817 (its database unchanged through ef4aa53), top-13 from RTL d3dfb72 with the
 flow of 3aa2b11 and sign-off inputs of f2a0eaf, top-14 from RTL and synthesis
 settings of cf1f117, top-15 from RTL 7ad2c40, top-16 from RTL 95b52fc with the
-flow of ef4aa53.
+flow of ef4aa53, top-17 from RTL and flow of dd336db, its global route from 73b391e.
 
 RTL freeze is declared at commit d3dfb72. From there on the RTL changes only for a
 reason from a report, a review finding or a failing test.
@@ -95,6 +105,9 @@ rests on them is an estimate.
 | Top global route, poor-access cells barred | no overflow | no overflow after 20 rip-up rounds; design repair fixed 848 slew violations, setup -19.6 ps after repair, stopped in hold repair (1,844 endpoints); no database | top-14 |
 | Top setup WNS after global placement, L4 RTL, flow's estimate | met | -325.0 ps with the scan pins under the east column; -224.2 ps with them under the tiles, on a record bank's enable crossing the die four times (missed) | top-15 |
 | Refresh queue entry enables after global placement (review row L6) | met | -103.5 ps, 27 cells from the queue's waiting count through the issue choice (missed) | top-15 |
+| Top setup WNS after detailed placement, current RTL, flow's estimate | met | -108.8 ps on three scan outputs in func with 550 ps (missed; their func budget is now 100 ps), queue entry enables +5.2 ps | top-17 |
+| Top clock tree, current RTL | met | setup -128.9 ps (scan outputs), hold -17.1 ps after repair, 5,313 hold buffers (missed) | top-17 |
+| Top global route, current RTL | no overflow | no overflow after 18 rip-up rounds; setup +0.025 ps after repair on the router's parasitics; hold repair over 1,001 endpoints past 1,190 iterations | top-17 |
 | Top detailed route | no violation | stopped after one round with 36,463 violations, from the overflowing global route | top-5 |
 | Top detailed route, padded placement | no violation | stopped after one round with 47,177 violations (38,372 in top-7); the padding had been lost after placement | top-11 |
 | Top detailed route, frozen RTL, padding kept | no violation | first session (rounds 0 to 2, 4.2 hours on 14 threads): 38,281, 5,631 and 4,131 violations; second session (two steps, 2.5 hours): 5,203, then 348 left (missed) | top-13 |
@@ -137,13 +150,12 @@ and the floorplan check on its final netlist and database.
 Open (each with its figure in signoff/pending):
 
 - The top's routing. Run top-13's detailed route ran in two working sessions
-  (runs/top-13.rst): the router's rounds 0 to 2 (4.2 hours, 4,131 violations
-  left), then flow/detail_route_resume.tcl from that database, one round at a
-  time and bounded to three hours: a round for open nets (5,203 violations
-  found) and one at the violations (348 left). 318 of them lie in the west
-  strip, most around the issue logic's side clocks and the refresh queue. Each
-  round on the top takes over an hour on 14 threads, so the next run needs a
-  global route that leaves fewer violations there, and more rounds.
+  (runs/top-13.rst) and left 348 violations, 318 of them in the west strip, most
+  around the issue logic's side clocks and the refresh queue. Both levels now route
+  in one session with the router's own rounds (the Makefile says why). No top
+  global route since top-13 has gone on to the detailed router: top-17's global
+  route, with the west strip's fixes, has no overflow, but its detailed route has
+  not run.
 - The top's timing: setup -23.6 ps in func at SS and hold -15.8 ps at SS in run
   top-13, all between branches of the clock tree 70 to 250 ps apart, and 235 pins
   over the 320 ps slew limit at SS, 140 of them on the scan enable tree, which only
@@ -174,8 +186,9 @@ Open (each with its figure in signoff/pending):
   through the issue choice to the entry enables (row L6). That path missed by
   103.5 ps after run top-15's global placement. The queue now compares the
   banks' next buffer entries before the grant is known (row L10), which takes
-  the path from 868.9 ps to 649.4 ps in a synthesis without wires, but no top has
-  been placed with this change yet.
+  the path from 868.9 ps to 649.4 ps in a synthesis without wires. In run top-17
+  the entry enables pass after detailed placement (+5.2 ps) and after the global
+  route's repair.
 - The top's IR drop: 6.34% on VSS and 3.33% on VDD at the east SRAM column in run
   top-13, against 2.5%. With the revised bump plan the same database drops 3.73% and
   3.42% (runs/ir-1.rst), and the next top run doubles the M8 and M9 straps, estimated
