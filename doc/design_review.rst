@@ -391,8 +391,11 @@ Later findings
        queue one and two cycles before its entry's grant, in 12 pairs each,
        and 216 ticks reach the queue while a load of their option waits. The
        leaving_match_next mutant fails its read-backs of the pairs compared
-       one cycle before the grant. Open: the next top run's placement for the
-       lengthened start points.
+       one cycle before the grant. In run top-17 the entry enables pass after
+       detailed placement (+5.2 ps on the placement's estimate, against
+       -119.5 ps in top-16) and after the global route's repair, where no
+       endpoint of the clock fails setup by more than 1.2 ps. They have not
+       been timed on a routed top.
      - old and new merge_next and allocate_next compared in every cycle of
        the twelve bench runs (about 458,000 cycles, no mismatch, no multi-hot
        next_match); a SAT check of the merge logic against the old one under

@@ -113,7 +113,7 @@ placed with them; the delta rows' result registers do not form one group yet.
 The repair ended with 1,784 hold buffers, the incremental route with no overflow and
 the antenna check with no violation. The stage took 126 minutes from its start to
 its database: 23 of routing, about 50 of design and setup repair and about 50 of
-hold repair, which runs on one thread. At its end, on the
+hold repair. At its end, on the
 router's parasitics, setup is -1.2 ps (TNS -2.2 ps) and hold -18.9 ps, on 117,803
 cells at 66.0%. The hold miss is at SS, from record SRAM 3's read port into bank 3's
 read buffer, whose register clock arrives 271.2 ps after the SRAM's::
