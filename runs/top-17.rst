@@ -139,3 +139,55 @@ Figures in ps, at SS for setup and at the worst corner for hold. Up to the clock
 tree the scan outputs had 550 ps in the functional mode; from the global route on
 100 ps.
 
+Detailed route
+--------------
+
+The detailed route ran from the global route in one session with the router's own
+rounds (14 threads), as the tile does. Its first rounds compare with top-13's first
+session as follows:
+
+=====  ==============================  ==============================
+Round  top-13                          top-17
+=====  ==============================  ==============================
+0      38,281 in 79 min, 37.6 GB       35,961 in 21.4 min, 18.6 GB
+1      5,631                           5,278 in 17.9 min, 20.1 GB
+2      4,131 (4.2 h for rounds 0-2)    4,475 in 7.8 min
+3      5,203, then 348 in a second     149 in 3.2 min
+       session of 2.5 h
+4 to 6 not run                         43, 5, then no violation
+=====  ==============================  ==============================
+
+The route ended with no violation after seven rounds, in 51.6 minutes of routing and
+55 minutes for the stage, with a peak of 20.1 GB, and the antenna check found none::
+
+    [INFO DRT-0199]   Number of violations = 0.
+    [INFO DRT-0267] cpu time = 09:49:48, elapsed time = 00:51:35, memory = 15787.62 (MB), peak = 20145.53 (MB)
+    [INFO ANT-0002] Found 0 net violations.
+    droute_resume: routed from 8_groute in try 1
+
+This is the first top route without violations, and it is well inside the budget of
+about two hours and 40 GB. Round 0 still leaves almost as many violations as
+top-13's, but the rounds take a quarter of the time and the later rounds clear them.
+runs/grk_top17_droute.png is the routed layout. Most of round 0's are on M2 and M3 (eolKeepOut 7,857 and
+shorts 3,392 on M2, metal spacing 2,208 on M3)::
+
+    Viol/Layer          M1     V1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+    Metal Spacing      193      0    800      0   2208      0    317      0     24      0      6      0     12
+    Short                0      4   3392    138   1370     46    467     15    200      3     59      0     31
+    eolKeepOut           0      0   7857      0   1873      0   1211      0    112      0      6      0      0
+
+runs/grk_top17_route_demand.png shows the global route's guide length on M4 to M7
+in 5 um bins, drawn as runs/grk_top13_route_demand.png was for top-13 (black at
+40 um per um2, at most 63.9 here). The densest demand is still in the middle of the
+west strip, at y 100 to 170 um, so the fixes of the last runs (barred cells, no
+clock-net rule, repeaters only in the gaps) have not taken the west strip's route
+demand down.
+
+What was not run
+----------------
+
+The detailed route's database was saved at the end of the working session, and
+there was no time for the stages after it. So 10_repair (with the hold miss of
+-18.9 ps at SS left by the global route), fill, GDS, views, bumps, sign-off, flat
+timing, the final scan shift and the floorplan check did not run on this top, and
+the route is not yet judged by sign-off's routing, DRC and LVS checks.

@@ -50,7 +50,10 @@ entry enables pass (+5.2 ps on the placement's estimate, against -119.5 ps in
 top-16). Those scan outputs cannot meet 550 ps in the functional mode, where
 nothing samples them, so their budget is now set by mode (550 ps in shift, 100 ps
 in func). Its global route has no overflow, and setup repair met setup on the
-router's parasitics (+0.025 ps), a first for the top. Hold repair took 1,190 and
+router's parasitics (+0.025 ps), a first for the top. Its detailed route, in one
+session on 14 threads, ended with no violation after seven rounds in 55 minutes at
+a peak of 20.1 GB (top-13: 348 left after two sessions of 6.7 hours and 45.4 GB).
+The stages after the route have not run on it. Hold repair took 1,190 and
 more iterations over 1,001 endpoints, most of them delta row 3's result registers,
 whose gated subtree spans 160 um. A port buffer stopped the first try of that
 stage (RSZ-3006), and design repair now releases the dont_touch port buffers while
@@ -108,6 +111,7 @@ rests on them is an estimate.
 | Top setup WNS after detailed placement, current RTL, flow's estimate | met | -108.8 ps on three scan outputs in func with 550 ps (missed; their func budget is now 100 ps), queue entry enables +5.2 ps | top-17 |
 | Top clock tree, current RTL | met | setup -128.9 ps (scan outputs), hold -17.1 ps after repair, 5,313 hold buffers (missed) | top-17 |
 | Top global route, current RTL | no overflow | no overflow after 18 rip-up rounds; setup +0.025 ps after repair on the router's parasitics; hold repair over 1,001 endpoints past 1,190 iterations | top-17 |
+| Top detailed route, current RTL, one session | no violation | no violation after 7 rounds (35,961, 5,278, 4,475, 149, 43, 5, 0), 55 minutes on 14 threads, 20.1 GB peak; not yet judged by sign-off | top-17 |
 | Top detailed route | no violation | stopped after one round with 36,463 violations, from the overflowing global route | top-5 |
 | Top detailed route, padded placement | no violation | stopped after one round with 47,177 violations (38,372 in top-7); the padding had been lost after placement | top-11 |
 | Top detailed route, frozen RTL, padding kept | no violation | first session (rounds 0 to 2, 4.2 hours on 14 threads): 38,281, 5,631 and 4,131 violations; second session (two steps, 2.5 hours): 5,203, then 348 left (missed) | top-13 |
@@ -152,10 +156,9 @@ Open (each with its figure in signoff/pending):
 - The top's routing. Run top-13's detailed route ran in two working sessions
   (runs/top-13.rst) and left 348 violations, 318 of them in the west strip, most
   around the issue logic's side clocks and the refresh queue. Both levels now route
-  in one session with the router's own rounds (the Makefile says why). No top
-  global route since top-13 has gone on to the detailed router: top-17's global
-  route, with the west strip's fixes, has no overflow, but its detailed route has
-  not run.
+  in one session with the router's own rounds (the Makefile says why). Run
+  top-17's route ended with no violation in 55 minutes (runs/top-17.rst), but
+  sign-off's routing, DRC and LVS checks have not run on it.
 - The top's timing: setup -23.6 ps in func at SS and hold -15.8 ps at SS in run
   top-13, all between branches of the clock tree 70 to 250 ps apart, and 235 pins
   over the 320 ps slew limit at SS, 140 of them on the scan enable tree, which only
