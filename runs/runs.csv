@@ -60,3 +60,4 @@ top-17,grk_top,6_dplace,-108.8,-190.9,8.9,not run,not run,99112,15673.3,64.6,top
 top-17,grk_top,7_cts,-128.9,-303.8,-17.1,not run,not run,114573,17298.4,65.7,top-17.rst
 top-17,grk_top,8_groute (scan outputs at 100 ps in func),-1.2,-2.2,-18.9,0,not run,117803,17726.5,66.0,top-17.rst
 top-17,grk_top,9_droute (router: no violation in 7 rounds; 51.6 min; 20.1 GB),not reported,not reported,not reported,0,not run,not reported,not reported,not reported,top-17.rst
+top-17,grk_top,10_repair (failed: RSZ-3017 at output port greek3_data[107]),-44.5 before; +0.3 after setup repair,not reported,-31.2 before,not run,not run,not reported,not reported,not reported,top-17.rst

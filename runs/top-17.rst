@@ -183,11 +183,31 @@ west strip, at y 100 to 170 um, so the fixes of the last runs (barred cells, no
 clock-net rule, repeaters only in the gaps) have not taken the west strip's route
 demand down.
 
-What was not run
-----------------
+Repair after the route
+----------------------
 
-The detailed route's database was saved at the end of the working session, and
-there was no time for the stages after it. So 10_repair (with the hold miss of
--18.9 ps at SS left by the global route), fill, GDS, views, bumps, sign-off, flat
-timing, the final scan shift and the floorplan check did not run on this top, and
-the route is not yet judged by sign-off's routing, DRC and LVS checks.
+Stage 10_repair was started on the routed database. On its extracted parasitics,
+before any repair, the routed top has::
+
+    REPAIR before slow: setup -44.5 ps, hold -31.2 ps (scan enable held low)
+    REPAIR before fast: setup 164.6 ps, hold -21.1 ps (scan enable held low)
+    REPAIR before: 6 slew, 0 capacitance, 0 fanout violations
+    REPAIR before: setup -44.5 ps (margin 0 ps), 408 endpoints under 5 ps of hold
+
+The worst slew is 531.1 ps at a bank's scan input (g_bank[4].u_bank/result_step[2]),
+and the result gate of delta row 3's first tile has 352.2 ps at its clock pin.
+Design repair inserted 9 buffers in 11 nets and gave no port buffer a new master.
+Setup repair then took setup from -44.5 ps to +0.3 ps, with 63 cells resized, one
+clone and no buffer. Hold repair found 408 endpoints under its 5 ps margin and
+stopped on the first output port among them::
+
+    REPAIR: hold pass 1, 408 endpoints under 5 ps
+    [ERROR RSZ-3017] insertBufferBeforeLoad: Failed to insert buffer before load for load pin 'greek3_data[107]'
+
+flow/repair.tcl puts its hold buffers in front of the failing pin, and for an output
+port that pin is the port itself. The port nets are dont_touch from global
+placement on (flow/port_buffers.tcl), so no buffer can go there. Its hold buffers
+belong in front of the port buffer's input. The stage failed as it should, so there
+is no 10_repair database. Fill, GDS, views, bumps, sign-off, flat timing, the final
+scan shift and the floorplan check did not run on this top, and sign-off's routing,
+DRC and LVS checks have not judged its route.
