@@ -53,7 +53,9 @@ in func). Its global route has no overflow, and setup repair met setup on the
 router's parasitics (+0.025 ps), a first for the top. Its detailed route, in one
 session on 14 threads, ended with no violation after seven rounds in 55 minutes at
 a peak of 20.1 GB (top-13: 348 left after two sessions of 6.7 hours and 45.4 GB).
-The stages after the route have not run on it. Hold repair took 1,190 and
+Its repair after the route met setup (-44.5 ps to +0.3 ps on extracted
+parasitics) and then stopped in hold repair at an output port, whose net is
+dont_touch (RSZ-3017), so fill, GDS and sign-off have not run on it. Hold repair took 1,190 and
 more iterations over 1,001 endpoints, most of them delta row 3's result registers,
 whose gated subtree spans 160 um. A port buffer stopped the first try of that
 stage (RSZ-3006), and design repair now releases the dont_touch port buffers while
