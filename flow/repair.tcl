@@ -110,6 +110,36 @@ if {[sta::time_sta_ui [sta::worst_slack_cmd max]] < $setup_margin} {
 # and endpoints still short get more, for three passes at most. The incremental
 # global route gives the new nets guides, without which the detailed router leaves
 # them open (runs/eco-2.rst).
+#
+# An output port's net is dont_touch (flow/port_buffers.tcl), so the buffers for a
+# port's miss go in front of its port buffer's input: in run top-17 the resizer
+# refused the port itself (RSZ-3017 at greek3_data[107]). A port without a port
+# buffer stops the stage.
+proc port_buffer_input {block port} {
+  set name [get_full_name $port]
+  set net [[$block findBTerm $name] getNet]
+  set drivers {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      lappend drivers [$iterm getInst]
+    }
+  }
+  if {[llength $drivers] != 1 || [llength [$net getITerms]] != 1} {
+    error "REPAIR: port $name misses hold and has no port buffer that drives it alone"
+  }
+  set inst [lindex $drivers 0]
+  set cell [lindex [get_lib_cells -quiet */[[$inst getMaster] getName]] 0]
+  if {$cell eq "" || ![get_property $cell is_buffer]} {
+    error "REPAIR: output port $name is driven by [$inst getName], not a buffer"
+  }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal]} {
+      return [sta::find_pin [$inst getName]/[[$iterm getMTerm] getName]]
+    }
+  }
+  error "REPAIR: port buffer [$inst getName] of $name has no input"
+}
+
 set dbu [$block getDbUnitsPerMicron]
 set buffers 0
 for {set pass 1} {$pass <= 3} {incr pass} {
@@ -121,16 +151,20 @@ for {set pass 1} {$pass <= 3} {incr pass} {
   foreach miss $misses {
     lassign $miss pin slack
     if {[$pin is_top_level_port]} {
-      set box [[$block findBTerm [get_full_name $pin]] getBBox]
-    } else {
-      set box [[sta::sta_to_db_pin $pin] getBBox]
+      set pin [port_buffer_input $block $pin]
     }
+    set box [[sta::sta_to_db_pin $pin] getBBox]
     set location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
     set count [expr {int(ceil(($hold_margin - $slack) / $::env(REPAIR_BUFFER_DELAY_PS)))}]
+    # The resizer inserts before no pin of a dont_touch cell, such as a port buffer
+    set inst [[sta::sta_to_db_pin $pin] getInst]
+    set held [$inst isDoNotTouch]
+    $inst setDoNotTouch 0
     for {set i 0} {$i < $count} {incr i} {
       insert_buffer -buffer_cell $::env(REPAIR_BUFFER_CELL) -load_pins $pin -location $location -buffer_name repair_hold_$buffers
       incr buffers
     }
+    $inst setDoNotTouch $held
   }
 }
 puts "REPAIR: $buffers hold buffers inserted, [llength [hold_misses $hold_margin]] endpoints left under $hold_margin ps"

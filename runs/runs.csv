@@ -61,3 +61,4 @@ top-17,grk_top,7_cts,-128.9,-303.8,-17.1,not run,not run,114573,17298.4,65.7,top
 top-17,grk_top,8_groute (scan outputs at 100 ps in func),-1.2,-2.2,-18.9,0,not run,117803,17726.5,66.0,top-17.rst
 top-17,grk_top,9_droute (router: no violation in 7 rounds; 51.6 min; 20.1 GB),not reported,not reported,not reported,0,not run,not reported,not reported,not reported,top-17.rst
 top-17,grk_top,10_repair (failed: RSZ-3017 at output port greek3_data[107]),-44.5 before; +0.3 after setup repair,not reported,-31.2 before,not run,not run,not reported,not reported,not reported,top-17.rst
+top-17,grk_top,10_repair second attempt (hold at port buffers; route: no violation; 55.7 min on 6 threads),-44.5 before; +0.3 after repair,not reported,-31.2 before; +5.0 after repair (before its route),0,0 (router),not reported,not reported,not reported,top-17.rst

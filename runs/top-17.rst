@@ -211,3 +211,35 @@ belong in front of the port buffer's input. The stage failed as it should, so th
 is no 10_repair database. Fill, GDS, views, bumps, sign-off, flat timing, the final
 scan shift and the floorplan check did not run on this top, and sign-off's routing,
 DRC and LVS checks have not judged its route.
+
+Repair after the route, second attempt
+--------------------------------------
+
+flow/repair.tcl now takes an output port's hold miss to the input of the port's own
+buffer, the cell that drives the port alone, and inserts the hold buffers there. The
+resizer also refuses to insert before a pin of a dont_touch cell (RSZ-3017 again, at
+output1267/A, the buffer of greek3_data[107]), so the stage releases the cell while
+it inserts and holds it again after. A port that misses hold without a port buffer
+of its own stops the stage; on this database an input port (presetn) given to the
+same procedure stopped it with::
+
+    REPAIR: port presetn misses hold and has no port buffer that drives it alone
+
+The stage ran again on top-17's routed database and parasitics, in a copy of the
+build folder, with 4 threads for the repair and 6 for its route::
+
+    REPAIR: hold pass 1, 408 endpoints under 5 ps
+    REPAIR: hold pass 2, 50 endpoints under 5 ps
+    REPAIR: hold pass 3, 0 endpoints under 5 ps
+    REPAIR: 727 hold buffers inserted, 0 endpoints left under 5 ps
+    REPAIR: 1355 nets to route again
+    REPAIR after, before its route, slow: setup 0.3 ps, hold 8.8 ps (scan enable held low)
+    REPAIR after, before its route, fast: setup 217.6 ps, hold 5.0 ps (scan enable held low)
+    REPAIR ROUTE PASS no violation, every net routed, no antenna violation
+
+The repair took 8 minutes up to its route. The route of the 1,355 changed nets
+(flow/repair_route.tcl) took 55.7 minutes on 6 threads at an 18.3 GB peak: its first
+round, which checks the whole top, took 26.6 minutes and found 1,666 violations, the
+second 28.0 minutes (92 left), and four short rounds reached none. Figures after the
+route are for the next top run, which carries this fix; top-17 goes no further,
+since its stages before the global route were built with the old scan budget.
