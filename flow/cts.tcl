@@ -55,9 +55,124 @@ clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L {*}$tree_options \
   -sink_clustering_max_diameter $cluster_diameter \
   -repair_clock_nets
 
+# Leaf buffers stand with their registers. Where CTS_LEAF_SPAN (um) is set, a leaf net
+# whose loads spread wider than that, or that has more than the fanout limit of 24, is
+# split by halves along its longer side, each half on a twin of the leaf buffer, and
+# every leaf buffer goes to the middle of its own loads. In run top-17 the builder had put the leaf buffers of delta row 3's result
+# tree at their gate, and a leaf net there ran 90 um to its 14 registers: 267.2 ps of
+# clock slew at TT on the routed top, against sign-off's 60 ps. The bank write trees'
+# leaves spanned up to 88 um (252.6 ps).
+proc leaf_groups {loads span most} {
+  set xs {}
+  set ys {}
+  foreach load $loads {
+    lassign [$load getAvgXY] found x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set xs [lsort -integer $xs]
+  set ys [lsort -integer $ys]
+  set width [expr {[lindex $xs end] - [lindex $xs 0]}]
+  set height [expr {[lindex $ys end] - [lindex $ys 0]}]
+  if {[llength $loads] < 2 || ($width + $height <= $span && [llength $loads] <= $most)} {
+    return [list $loads]
+  }
+  set axis [expr {$width >= $height ? 1 : 2}]
+  set sorted [lsort -command [list apply {{axis a b} {
+    expr {[lindex [$a getAvgXY] $axis] - [lindex [$b getAvgXY] $axis]}
+  }} $axis] $loads]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [leaf_groups [lrange $sorted 0 [expr {$half - 1}]] $span $most] \
+    [leaf_groups [lrange $sorted $half end] $span $most]]
+}
+
+proc place_at_loads {inst loads} {
+  set sum_x 0
+  set sum_y 0
+  foreach load $loads {
+    lassign [$load getAvgXY] found x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  set master [$inst getMaster]
+  set x [expr {$sum_x / [llength $loads] - [$master getWidth] / 2}]
+  set y [expr {$sum_y / [llength $loads] - [$master getHeight] / 2}]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+}
+
+if {[info exists ::env(CTS_LEAF_SPAN)]} {
+  set span [expr {round($::env(CTS_LEAF_SPAN) * $dbu)}]
+  set leaves {}
+  foreach inst [$block getInsts] {
+    if {[string match clkbuf* [$inst getName]]} {
+      lappend leaves $inst
+    }
+  }
+  set moved 0
+  set split 0
+  set twins 0
+  foreach inst $leaves {
+    set net [[$inst findITerm Y] getNet]
+    if {$net eq "NULL"} continue
+    set loads {}
+    set leaf 1
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      if {[string match clkbuf* [[$iterm getInst] getName]]} {
+        set leaf 0
+        break
+      }
+      lappend loads $iterm
+    }
+    if {!$leaf || [llength $loads] == 0} continue
+    set groups [leaf_groups $loads $span 24]
+    place_at_loads $inst [lindex $groups 0]
+    incr moved
+    if {[llength $groups] == 1} continue
+    incr split
+    set input [[$inst findITerm A] getNet]
+    set share 0
+    foreach group [lrange $groups 1 end] {
+      incr share
+      set twin_net [odb::dbNet_create $block [$net getName]_near$share]
+      $twin_net setSigType CLOCK
+      set twin [odb::dbInst_create $block [$inst getMaster] [$inst getName]_near$share]
+      [$twin findITerm A] connect $input
+      [$twin findITerm Y] connect $twin_net
+      foreach load $group {
+        $load disconnect
+        $load connect $twin_net
+      }
+      place_at_loads $twin $group
+      incr twins
+    }
+  }
+  puts "Clock tree: $moved leaf buffers at the middle of their loads, $split leaf nets over [expr {$span / double($dbu)}] um split by $twins twins"
+}
+
 # Each SRAM clock pin joins the nearest leaf net of its own clock's register tree, and the
-# long leaf wires that this leaves get their buffers
+# long leaf wires that this leaves get their buffers. Leaves that clock a tile are part of
+# the builder's macro tree, which arrives early for the tiles' own insertion delay, and
+# are passed over. Where CTS_SRAM_BUFFER names a buffer, the SRAM takes one of its own
+# beside its clock pin, fed beside the leaf buffer from the leaf's input net: in run
+# top-17 the leaf nets ran up to 168.7 um to the SRAM pins, with up to 309.3 ps of clock
+# slew at TT on the routed top.
+proc drives_block {inst} {
+  set net [[$inst findITerm Y] getNet]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] getType] eq "BLOCK"} {
+      return 1
+    }
+  }
+  return 0
+}
+
 if {[llength $sram_clock_pins] > 0} {
+  set sram_buffer ""
+  if {[info exists ::env(CTS_SRAM_BUFFER)]} {
+    set sram_buffer [[ord::get_db] findMaster $::env(CTS_SRAM_BUFFER)]
+  }
   foreach entry $sram_clock_pins {
     lassign $entry iterm net_name
     set pin_box [$iterm getBBox]
@@ -66,8 +181,9 @@ if {[llength $sram_clock_pins] > 0} {
     set best ""
     set best_distance 1e18
     foreach inst [$block getInsts] {
-      set name [$inst getName]
+      regsub {_near\d+$} [$inst getName] {} name
       if {![string match clkbuf_leaf_* $name] || ![regexp {^clkbuf_leaf_\d+_(.*)$} $name -> root] || $root ne $net_name} continue
+      if {$sram_buffer ne "" && [drives_block $inst]} continue
       lassign [$inst getLocation] lx ly
       set distance [expr {abs($lx - $px) + abs($ly - $py)}]
       if {$distance < $best_distance} {
@@ -78,9 +194,24 @@ if {[llength $sram_clock_pins] > 0} {
     if {$best eq ""} {
       error "clock tree: no leaf buffer of $net_name for [[$iterm getInst] getName]"
     }
-    $iterm connect [[$best findITerm Y] getNet]
-    puts [format "Clock tree: %s clk on %s, %.1f um away" [[$iterm getInst] getName] [[[$best findITerm Y] getNet] getName] [expr {$best_distance / double($dbu)}]]
+    set sram [[$iterm getInst] getName]
+    if {$sram_buffer eq ""} {
+      $iterm connect [[$best findITerm Y] getNet]
+      puts [format "Clock tree: %s clk on %s, %.1f um away" $sram [[[$best findITerm Y] getNet] getName] [expr {$best_distance / double($dbu)}]]
+    } else {
+      set own_net [odb::dbNet_create $block clknet_sram_[string map {/ _} $sram]]
+      $own_net setSigType CLOCK
+      set own [odb::dbInst_create $block $sram_buffer clkbuf_sram_[string map {/ _} $sram]]
+      [$own findITerm A] connect [[$best findITerm A] getNet]
+      [$own findITerm Y] connect $own_net
+      $iterm connect $own_net
+      $own setLocation [expr {$px - [$sram_buffer getWidth] - $dbu}] [expr {$py - [$sram_buffer getHeight] / 2}]
+      $own setPlacementStatus PLACED
+      puts [format "Clock tree: %s clk on its own %s beside %s, %.1f um away" $sram [$sram_buffer getName] [$best getName] [expr {$best_distance / double($dbu)}]]
+    }
   }
+}
+if {[llength $sram_clock_pins] > 0 || [info exists ::env(CTS_LEAF_SPAN)]} {
   estimate_parasitics -placement
   repair_clock_nets
 }

@@ -83,3 +83,10 @@ export ROUTE_REPAIR_TIMING = 1
 # Detailed route rounds
 export DROUTE_END_ITER = 64
 export ANTENNA_ROUNDS = 3
+
+# Leaf buffers at the middle of their loads, and a leaf net whose loads spread wider
+# than this (um, width plus height) split between twins (flow/cts.tcl)
+export CTS_LEAF_SPAN = 40
+
+# Each SRAM's clock pin on a buffer of its own beside it (flow/cts.tcl)
+export CTS_SRAM_BUFFER = BUFx4_ASAP7_75t_L
