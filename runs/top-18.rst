@@ -1,0 +1,91 @@
+top-18: the top from synthesis with the scan outputs' budgets by mode
+====================================================================
+
+Run top-18 builds the top from synthesis at commit 9c9b3e2 (RTL of dd336db), the
+first top run whose every stage has the scan outputs' budgets by mode (100 ps in the
+functional mode, 550 ps in shift). It was started by `make signoff-top` with
+`RECORD=--record`; the tile is run tile-8's (its stages were current, and its repair
+stage ran again on the new flow/repair.tcl and copied its route through unchanged).
+Threads: 8 for every stage up to the global route.
+
+Synthesis and placement
+-----------------------
+
+Synthesis gives 93,644 cells, as in top-17. Global placement took 66 minutes
+(top-17: 40; a route of 6 threads ran beside it) and detailed placement 2, for
+the same cell count::
+
+    Stage      Setup (ps)  TNS (ps)  Hold (ps)  Cells     Utilization
+    5_gplace   -56.4       -232.0    +8.7       100,984   65.0%
+    6_dplace   -23.8       -23.8     +8.7       100,979   65.0%
+
+On the placement's estimate the scan outputs now pass in the functional mode
+(top-17: -108.8 ps at 6_dplace, with 550 ps there).
+
+Clock tree and the first global route
+-------------------------------------
+
+The clock tree stage (18 minutes) ended with setup -112.3 ps (TNS -157.3 ps) and
+hold -12.7 ps, on 117,685 cells at 66.1%. Its hold repair found 5,652 endpoints and
+reported 13,308 hold buffers inserted.
+
+The global route then failed after its 20 extra rounds, with 46 units of overflow
+left on M6 and 2,122,172 um of wire (top-17: none, 2,002,664 um)::
+
+    M6             2759301        639138           23.16%             1 /  0 / 46
+    [ERROR GRT-0116] Global routing finished with congestion. Check the congestion regions in the DRC Viewer.
+
+The stage stopped as it should, 31 minutes in, and make stopped with it.
+
+The clock tree against the clocks check
+---------------------------------------
+
+Sign-off's clocks check holds the clock slew at every clock pin to 60 ps at TT, and
+run top-13 broke it at 569 of 19,588 pins. Top-17's routed database, with its
+extracted parasitics at TT, still had 117 clock pins over 60 ps on 27 nets. Their
+causes, from the nets' loads and drivers:
+
+- The SRAM clock pins hung on the nearest leaf net of the register tree, 14.7 to
+  168.7 um from its buffer: up to 309.3 ps at record SRAM 1.
+- The builder had put the leaf buffers of gated subtrees at their gate. A leaf net of
+  delta row 3's result tree ran from its buffer at x = 230 um to its 14 registers at
+  x = 317 to 328 um (267.2 ps); the bank write trees' leaves spread up to 88 um
+  (252.6 ps at bank 3).
+- Leaves of the builder's macro tree joined tiles 100 um apart (142.4 ps at tile 3's
+  clock pin).
+
+flow/cts.tcl now, at the top (flow/grk_top/route.mk), puts every leaf buffer at the
+middle of its loads, and splits a leaf net whose loads spread wider than 40 um
+(width plus height) or number more than 24 by halves along its longer side, each half
+on a twin of the leaf buffer. Each SRAM's clock pin takes a BUFx4 of its own beside
+it, fed from the input net of the nearest leaf buffer of the register tree, with the
+macro tree's leaves passed over. The long input wires that this leaves get their
+buffers from the builder's clock net repair. The tile's path through the script is
+unchanged.
+
+The new tree was built from top-18's detailed placement in a separate build folder
+(2 threads), without the 24-load split, and both trees were routed globally without
+any repair, with the global route's own settings; timing is on the router's
+parasitics, and the clock slew at TT on the same parasitics written as SPEF:
+
+    ========================================  ==================  ==================
+    Global route of the tree, no repair       Stock tree          Leaves at loads
+    ========================================  ==================  ==================
+    Hold buffers of the tree stage            13,308              9,167
+    Cells after the tree stage                117,685             115,261
+    Overflow after 20 extra rounds            46 (M6)             none
+    Setup at SS                               -296.0 ps           -280.9 ps
+    Setup endpoints under 0                   233                 295
+    Hold at SS / FF                           -62.9 / -90.1 ps    -43.4 / -52.2 ps
+    Hold endpoints under 0, shift included    596 (-7,702.0 ps)   796 (-10,517.4 ps)
+    Clock pins over 60 ps at TT               109 on 24 nets      2 on 2 nets
+    Worst clock slew at TT                    465.2 ps (SRAM)     126.9 ps
+    ========================================  ==================  ==================
+
+The worst remaining slew was at a twin of the fanout step on bank 7's write tree,
+which splits its loads by count in order of x, so one twin's loads stood far apart;
+the leaf step now also splits any leaf over 24 loads, by place, before the fanout
+step. The new tree gives more hold endpoints under zero at global route, but the
+worst of them are 20 and 38 ps better, and the tree stage's hold repair needed a
+third fewer buffers. The tree change went into the flow (commit 0019925), and the
+top runs again from its clock tree.
