@@ -259,7 +259,21 @@ Later findings
        banks' read gates and the refresh queue's entry gates now take their
        enables from registers beside them as well. No top has been placed with
        this change yet. Its review is in rows L5 to L7.
-     - runs top-4 to top-13; the enable assertions in grk_delta, grk_bank and
+       Run top-17 placed that RTL and met setup after its global route's
+       repair, but its routed tree still had 117 clock pins over 60 ps at TT:
+       the builder had left the leaf buffers of gated subtrees at their gate
+       (a leaf of delta row 3's result tree ran 90 um to its registers), and
+       the SRAM clock pins hung on leaves up to 168.7 um away. From run top-18
+       on, the top's leaf buffers stand at the middle of their registers, leaf
+       nets wider than 40 um or over 24 loads are split between twins, and each
+       SRAM has a clock buffer of its own (flow/cts.tcl). On top-18's placement,
+       at global route before repair, that took the clock pins over 60 ps at TT
+       from 109 to 2 (runs/top-18.rst). Still open: one gate for each physical
+       group of registers. Delta row 3's first tile has its 120 result
+       registers on one gate over 160 um (run top-17: 638.1 ps at FF against
+       340.9 ps at tile 6's clock pin), which cost top-17's global route about
+       50 minutes of hold repair.
+     - runs top-4 to top-18; the enable assertions in grk_delta, grk_bank and
        grk_refresh_queue; spot_refresh
    * - L5
      - Review of the L4 change. The tick port now reaches 241 registers in one

@@ -89,3 +89,26 @@ step. The new tree gives more hold endpoints under zero at global route, but the
 worst of them are 20 and 38 ps better, and the tree stage's hold repair needed a
 third fewer buffers. The tree change went into the flow (commit 0019925), and the
 top runs again from its clock tree.
+
+Clock tree again, and the global route
+--------------------------------------
+
+The top's tree was built again from top-18's detailed placement with commit
+0019925, 8 threads, in 16 minutes. The leaf step moved 1,666 leaf buffers and split
+121 leaf nets by 156 twins. The SRAMs' own buffers stand 17.1 to 117.1 um from the
+leaf buffer beside which they are fed (record SRAM 3 the farthest). After the tree
+and its repairs, setup is -157.7 ps (TNS -205.1 ps, the refresh queue's match and
+entry enables before the global route's repair) and hold -27.6 ps, with 9,141 hold
+buffers for 5,370 endpoints, on 115,235 cells at 66.0%.
+
+The global route needed 14 of its 20 extra rounds and ended with no overflow, 18.6
+minutes in, on 2,116,734 um of wire. Before repair, on the router's parasitics,
+setup is -305.8 ps and hold -60.4 ps.
+
+The tile's stages from the clock tree were made again for the new flow/cts.tcl:
+its tree database came out byte for byte as before, so its global and detailed
+routes were not redone; its repair copied the route through, and its final
+database, netlist, abstract and views are run tile-8's (the GDS differs only in
+its date records, the SPEF in its date line).
+
+CI (.ci/run with an empty HOME) passed at commit e7d99c9 in 14 minutes.
