@@ -48,7 +48,7 @@ set_output_delay {*}$apb_edge -max 5000 $apb_outputs
 set_output_delay {*}$apb_edge -min 0 $apb_outputs
 
 # Scan and test controls, with chain 16 on pclk
-set core_scan_inputs {scan_en test_mode}
+set core_scan_inputs {}
 set core_scan_outputs {}
 for {set chain 0} {$chain < 16} {incr chain} {
   lappend core_scan_inputs "scan_in\[$chain\]"
@@ -56,12 +56,11 @@ for {set chain 0} {$chain < 16} {incr chain} {
 }
 set core_scan_inputs [get_ports $core_scan_inputs]
 set core_scan_outputs [get_ports $core_scan_outputs]
-set_input_delay {*}$core_edge -max 400 $core_scan_inputs
-set_input_delay {*}$core_edge -min 0 $core_scan_inputs
-set_input_delay {*}$apb_edge -max 400 [get_ports {scan_in[16]}]
-set_input_delay {*}$apb_edge -min 0 [get_ports {scan_in[16]}]
+set_input_delay {*}$core_edge -max 400 [get_ports {scan_en test_mode}]
+set_input_delay {*}$core_edge -min 0 [get_ports {scan_en test_mode}]
 
-# The scan outputs' budgets depend on the mode: see grk_top.func.sdc and grk_top.shift.sdc.
+# The scan inputs' and outputs' budgets depend on the mode: see grk_top.func.sdc and
+# grk_top.shift.sdc.
 
 # Resets
 set_input_delay {*}$core_edge 0 [get_ports rst_core_n]

@@ -22,7 +22,11 @@ set_input_delay {*}$core_edge -min 200 [get_ports rst_core_n]
 set_input_delay {*}$apb_edge -max 200 [get_ports presetn]
 set_input_delay {*}$apb_edge -min 200 [get_ports presetn]
 
-# Scan outputs
+# Scan inputs and outputs, with the tester's budgets
+set_input_delay {*}$core_edge -max 400 $core_scan_inputs
+set_input_delay {*}$core_edge -min 0 $core_scan_inputs
+set_input_delay {*}$apb_edge -max 400 [get_ports {scan_in[16]}]
+set_input_delay {*}$apb_edge -min 0 [get_ports {scan_in[16]}]
 set_output_delay {*}$core_edge -max 550 $core_scan_outputs
 set_output_delay {*}$core_edge -min 0 $core_scan_outputs
 set_output_delay {*}$apb_edge -max 550 [get_ports {scan_out[16]}]

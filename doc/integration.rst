@@ -107,9 +107,9 @@ tick_*                     clk_core  400 ps in               400 ps in         B
 greek*                     clk_core  550 ps out              550 ps out        10 fF
 apb_* inputs               pclk      5 ns in                 5 ns in           BUFx4
 apb_* outputs              pclk      5 ns out                5 ns out          4 fF
-scan_in[15:0]              clk_core  400 ps in               400 ps in         BUFx4
+scan_in[15:0]              clk_core  100 ps in               400 ps in         BUFx4
 scan_out[15:0]             clk_core  100 ps out              550 ps out        4 fF
-scan_in[16]                pclk      400 ps in               400 ps in         BUFx4
+scan_in[16]                pclk      100 ps in               400 ps in         BUFx4
 scan_out[16]               pclk      100 ps out              550 ps out        4 fF
 scan_en, test_mode         clk_core  held at 0               held at 1         BUFx4
 rst_core_n                 clk_core  1 ns to synchroniser    200 ps in         BUFx4
@@ -117,10 +117,11 @@ presetn                    pclk      1 ns to synchroniser    200 ps in         B
 clk_core, pclk             none      none                    none              BUFx4
 =========================  ========  ======================  ================  ==========
 
-The scan outputs carry test data only in the shift mode, where the tester's
-550 ps budget applies. In the functional mode each shows the last register of its
-chain, which nothing samples, so its budget only leaves 100 ps for the chip's test
-multiplexer. The driving cell is BUFx4_ASAP7_75t_L. In the functional mode each reset pin
+The scan inputs and outputs carry test data only in the shift mode, where the
+tester's budgets apply (400 ps in, 550 ps out). In the functional mode each scan
+output shows the last register of its chain, which nothing samples, and scan_en
+holds every scan multiplexer on its functional input, so both only have to settle
+within the cycle, with 100 ps for the chip's test multiplexer. The driving cell is BUFx4_ASAP7_75t_L. In the functional mode each reset pin
 must reach its synchroniser within 1 ns with the clock latency ignored, and it
 has no hold check, because the synchroniser times the release. In the shift mode
 the synchronisers are bypassed, and the tester must change both resets 200 ps after

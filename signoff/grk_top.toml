@@ -24,9 +24,9 @@ name = "fakeram_256x128"
 
 [[macro]]
 name = "grk_tile"
-lef = "build/grk_tile/abstract/grk_tile.lef"
+lef = "handoff/grk_tile/grk_tile.lef"
 gds = "build/grk_tile/final.gds"
-lib = { slow = "build/grk_tile/abstract/grk_tile_slow.lib", typical = "build/grk_tile/abstract/grk_tile_typical.lib", fast = "build/grk_tile/abstract/grk_tile_fast.lib" }
+lib = { slow = "handoff/grk_tile/grk_tile_ss.lib", typical = "handoff/grk_tile/grk_tile_tt.lib", fast = "handoff/grk_tile/grk_tile_ff.lib" }
 
 # Ports that the locked limits leave open
 [[timing.port]]
@@ -65,12 +65,20 @@ driver = "BUFx4_ASAP7_75t_L"
 name = "test_mode"
 driver = "BUFx4_ASAP7_75t_L"
 
+# The scan inputs and outputs carry test data in the shift mode only
+# (constraints/grk_top.func.sdc)
 [[timing.port]]
 name = "scan_in*"
+modes = ["shift"]
 input_ns = [0.0, 0.40]
 driver = "BUFx4_ASAP7_75t_L"
 
-# The scan outputs carry test data in the shift mode only (constraints/grk_top.func.sdc)
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_ns = [0.0, 0.1]
+driver = "BUFx4_ASAP7_75t_L"
+
 [[timing.port]]
 name = "scan_out*"
 modes = ["shift"]
