@@ -75,8 +75,10 @@ $(BUILD)/%/1_synth.v: $(BUILD)/%/stamps/1_synth
 
 # Floorplan, power grid, scan swap, global and detailed placement
 LEVEL_INPUTS_grk_tile :=
-TILE_VIEWS := $(foreach corner,slow typical fast,$(BUILD)/grk_tile/abstract/grk_tile_$(corner).lib)
-LEVEL_INPUTS_grk_top := $(BUILD)/grk_tile/abstract/grk_tile.lef $(TILE_VIEWS)
+# The top takes the tile's committed hand-off views (flow/common.tcl), so that the two
+# levels build side by side; the tile's sign-off holds them equal to its own build.
+TILE_VIEWS := $(foreach corner,ss tt ff,handoff/grk_tile/grk_tile_$(corner).lib)
+LEVEL_INPUTS_grk_top := handoff/grk_tile/grk_tile.lef $(TILE_VIEWS)
 STAGE_COMMON := flow/common.tcl flow/$$*/config.mk constraints/$$*.func.sdc constraints/$$*.sdc
 CLOCKED_COMMON := $(STAGE_COMMON) flow/clocked.tcl flow/$$*/route.mk
 
@@ -189,7 +191,7 @@ PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 CELL_LEFS := $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
 CELL_GDS := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
 MACRO_LEFS_grk_tile :=
-MACRO_LEFS_grk_top := $(PLATFORM_DIR)/lef/fakeram7_256x256.lef $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(abspath $(BUILD)/grk_tile/abstract/grk_tile.lef)
+MACRO_LEFS_grk_top := $(PLATFORM_DIR)/lef/fakeram7_256x256.lef $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(abspath handoff/grk_tile/grk_tile.lef)
 MACRO_GDS_grk_tile :=
 MACRO_GDS_grk_top := $(abspath $(BUILD)/grk_tile/final.gds)
 
@@ -213,7 +215,7 @@ route-top: $(BUILD)/grk_top/final.odb
 gds-top: $(BUILD)/grk_top/final.gds
 
 # Abstract of a routed level: LEF, and one Liberty view a corner, each in its own session.
-# The top floorplan reads the tile's.
+# The tile's are committed as its hand-off views (handoff/grk_tile), which the top reads.
 $(BUILD)/%/stamps/abstract: $(BUILD)/%/final.odb flow/abstract.tcl flow/write_model.tcl flow/common.tcl FORCE
 	@$(PYTHON) scripts/stamp.py $@ $(filter-out FORCE,$^)
 
@@ -229,11 +231,10 @@ $(BUILD)/grk_top/abstract/grk_top.lef: $(BUILD)/grk_top/stamps/abstract
 	  $(call stage_env,grk_top) ABSTRACT_VIEW=$$view $(OPENROAD) flow/abstract.tcl 2>&1 | tee $(@D)/$$view.log; \
 	done
 
-$(TILE_VIEWS): $(BUILD)/grk_tile/abstract/grk_tile.lef
 
 # Hand-off views of a routed level: GDS, LEF, the synthesized and final netlists, SPEF,
-# SDC by mode with the budgets resolved on the built tree, and Liberty at SS and FF.
-# LEVEL_ss.lib and LEVEL_ff.lib are the abstract's, written with the clocks alone, so
+# SDC by mode with the budgets resolved on the built tree, and Liberty at SS, TT and FF.
+# LEVEL_ss.lib, LEVEL_tt.lib and LEVEL_ff.lib are the abstract's, written with the clocks alone, so
 # they hold the arcs of both modes at once; LEVEL.MODE_ss.lib and LEVEL.MODE_ff.lib
 # hold one mode's, each written in a session of its own (flow/mode_model.tcl).
 .PHONY: views views-tile views-top
@@ -253,6 +254,7 @@ $(BUILD)/%/views/done: $(BUILD)/%/final.gds $(BUILD)/%/1_synth.v $(BUILD)/%/abst
 	cp $(BUILD)/$*/final.v $(@D)/$*.v
 	cp $(BUILD)/$*/final.spef $(@D)/$*.spef
 	cp $(BUILD)/$*/abstract/$*_slow.lib $(@D)/$*_ss.lib
+	cp $(BUILD)/$*/abstract/$*_typical.lib $(@D)/$*_tt.lib
 	cp $(BUILD)/$*/abstract/$*_fast.lib $(@D)/$*_ff.lib
 	for mode in $(VIEW_MODES); do \
 	  $(call stage_env,$*) NUM_CORES=$(VIEW_THREADS) SDC_MODE=$$mode SDC_OUT=$(@D)/$*.$$mode.sdc \
@@ -338,14 +340,18 @@ check-floorplan: $(BUILD)/grk_tile/6_dplace.odb $(BUILD)/grk_top/6_dplace.odb
 
 # Sign-off of both routed levels, the tile first, since the top's check of levels reads
 # the tile's run. RECORD=--record renews runs/signoff.csv.
+# The tile's run takes 6 jobs, since the top's stages (8 threads) run beside it in
+# `make signoff`; the top's runs alone and takes 12.
 .PHONY: signoff signoff-tile signoff-top flat-timing bumps
-SIGNOFF_FULL := timeout 14400 signoff run -j 8
+SIGNOFF_FULL = timeout 14400 signoff run -j $(SIGNOFF_JOBS_$(1))
+SIGNOFF_JOBS_grk_tile := 6
+SIGNOFF_JOBS_grk_top := 12
 
 signoff-tile: $(BUILD)/grk_tile/final.gds $(BUILD)/grk_tile/views/done
-	$(SIGNOFF_FULL) signoff/grk_tile.toml $(RECORD) --out $(BUILD)/signoff/grk_tile
+	$(call SIGNOFF_FULL,grk_tile) signoff/grk_tile.toml $(RECORD) --out $(BUILD)/signoff/grk_tile
 
 signoff-top: $(BUILD)/grk_top/final.gds $(BUILD)/grk_top/views/done
-	$(SIGNOFF_FULL) signoff/grk_top.toml $(RECORD) --out $(BUILD)/signoff/grk_top
+	$(call SIGNOFF_FULL,grk_top) signoff/grk_top.toml $(RECORD) --out $(BUILD)/signoff/grk_top
 
 # Flat timing of the whole block from both runs' netlists and parasitics
 FLAT_CASES := func.slow func.fast shift.slow shift.fast
@@ -378,8 +384,17 @@ bumps: $(BUILD)/grk_top/final.odb
 	  > $(BUILD)/bad_bumps.log 2>&1; then echo "bumps: the bad case ran through"; false; fi
 	grep -q "VDD has no M9 straps" $(BUILD)/bad_bumps.log
 
-# Every level from a clean checkout to GDS, both sign-off runs and the project's own checks
-signoff: signoff-tile signoff-top check-final scan-shift-tile scan-shift-top scan-shift-bad flat-timing
+# Every level from a clean checkout to GDS, both sign-off runs and the project's own checks.
+# The top reads the tile's committed views, so the tile's whole run and the top's stages
+# up to its views go side by side; then the top's sign-off, the checks on both routed
+# levels, and flat timing, which reads both sign-off runs. Every step runs even where
+# an earlier one failed, and the target fails if any did.
+signoff:
+	status=0; \
+	$(MAKE) -k -j2 signoff-tile views-top || status=1; \
+	$(MAKE) -k signoff-top check-final scan-shift-tile scan-shift-top scan-shift-bad || status=1; \
+	$(MAKE) flat-timing || status=1; \
+	exit $$status
 
 # The same targets on both routed levels, with SLVT share, channels and routing layers
 .PHONY: check-final

@@ -26,7 +26,7 @@ proc read_timing_corners {} {
     if {$level eq "grk_top"} {
       read_liberty -corner $corner $platform/lib/NLDM/fakeram7_256x256.lib
       read_liberty -corner $corner $platform/lib/NLDM/fakeram_256x128.lib
-      read_liberty -corner $corner build/grk_tile/abstract/grk_tile_$corner.lib
+      read_liberty -corner $corner [tile_view $corner]
     }
   }
 }

@@ -19,6 +19,13 @@ proc read_settings {path} {
 read_settings flow/$level/config.mk
 
 # Views
+# The top reads the tile's committed hand-off views (handoff/grk_tile), so that it can be
+# built beside the tile. The tile's sign-off holds each of them equal to the one that its
+# own run has just built ([[rebuilt]] in signoff/grk_tile.toml).
+proc tile_view {corner} {
+  return handoff/grk_tile/grk_tile_[dict get {slow ss typical tt fast ff} $corner].lib
+}
+
 proc read_physical_views {} {
   global platform build level
   read_lef $platform/lef/asap7_tech_1x_201209.lef
@@ -28,7 +35,7 @@ proc read_physical_views {} {
   if {$level eq "grk_top"} {
     read_lef $platform/lef/fakeram7_256x256.lef
     read_lef $platform/lef/fakeram_256x128.lef
-    read_lef build/grk_tile/abstract/grk_tile.lef
+    read_lef handoff/grk_tile/grk_tile.lef
   }
 }
 
@@ -45,7 +52,7 @@ proc read_timing_views {corner} {
   if {$level eq "grk_top"} {
     read_liberty $platform/lib/NLDM/fakeram7_256x256.lib
     read_liberty $platform/lib/NLDM/fakeram_256x128.lib
-    read_liberty build/grk_tile/abstract/grk_tile_$corner.lib
+    read_liberty [tile_view $corner]
   }
 }
 

@@ -11,8 +11,8 @@ export SDC_FILE = constraints/grk_top.func.sdc
 export SYNTH_HDL_FRONTEND = slang
 
 # Macros
-# The tile is hardened on its own, so synthesis keeps it as a black box. Floorplan and
-# placement take its abstract from the tile's build.
+# The tile is hardened on its own, so synthesis keeps it as a black box. The stages from
+# the floorplan on take its committed hand-off views (handoff/grk_tile).
 export SYNTH_BLACKBOXES = grk_tile
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram7_256x256.lef $(PLATFORM_DIR)/lef/fakeram_256x128.lef
 export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x256.lib $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib

@@ -227,9 +227,9 @@ Verilog, KLayout and Python 3 with pytest.
 | `make place-tile`, `make place-top` | synthesis and placement of one level |
 | `make route-tile`, `make route-top` | clock tree, routing, repair after the route, fill and extraction of one level |
 | `make gds-tile`, `make gds-top` | the GDS of one level |
-| `make views` (`make views-tile`, `make views-top`) | hand-off views of both routed levels in build/LEVEL/views/: GDS, LEF, synthesized and final netlists, SPEF, SDC by mode, and Liberty at SS and FF for each mode and with the clocks alone |
+| `make views` (`make views-tile`, `make views-top`) | hand-off views of both routed levels in build/LEVEL/views/: GDS, LEF, synthesized and final netlists, SPEF, SDC by mode, Liberty at SS and FF for each mode, and Liberty at SS, TT and FF with the clocks alone |
 | `make check-views` | each level's ports timed with its Liberty views and with its netlist and SPEF, by mode and corner, within 5 ps, and its bad cases (runs/views-1.rst) |
-| `make signoff` | every level from a clean checkout to GDS, both sign-off runs, and the project's own checks |
+| `make signoff` | every level from a clean checkout to GDS, both sign-off runs, and the project's own checks; the tile's whole run goes beside the top's stages, which read the tile's committed views in handoff/ |
 | `make signoff-tile`, `make signoff-top` | one level's whole sign-off run; `RECORD=--record` renews runs/signoff.csv |
 | `make check-final` | floorplan, SLVT, channel, keep-out and layer targets on both routed levels |
 | `make scan-shift-tile`, `make scan-shift-top`, `make scan-shift-bad` | scan shift simulation of each level's final netlist, and its failing case |
@@ -257,7 +257,7 @@ the sequential libraries is missing.
 | flow/ | ORFS settings and the project's own Tcl stages |
 | scripts/ | flow helpers, the floorplan check, scan shift simulation, flat timing, bump feed points |
 | signoff/ | sign-off configurations, locked limits and the pending list |
-| handoff/ | committed hand-off views of the tile |
+| handoff/ | committed hand-off views of the tile, which the top's stages read; the tile's sign-off holds them equal to its own build |
 | doc/ | specification, interface, integration notes, design review, verification |
 | runs/ | run table, run records, sign-off figures and layout pictures |
 | tests/ | model tests, unit benches, the four-state check, scan shift bench and bad cases |
