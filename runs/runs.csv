@@ -62,3 +62,10 @@ top-17,grk_top,8_groute (scan outputs at 100 ps in func),-1.2,-2.2,-18.9,0,not r
 top-17,grk_top,9_droute (router: no violation in 7 rounds; 51.6 min; 20.1 GB),not reported,not reported,not reported,0,not run,not reported,not reported,not reported,top-17.rst
 top-17,grk_top,10_repair (failed: RSZ-3017 at output port greek3_data[107]),-44.5 before; +0.3 after setup repair,not reported,-31.2 before,not run,not run,not reported,not reported,not reported,top-17.rst
 top-17,grk_top,10_repair second attempt (hold at port buffers; route: no violation; 55.7 min on 6 threads),-44.5 before; +0.3 after repair,not reported,-31.2 before; +5.0 after repair (before its route),0,0 (router),not reported,not reported,not reported,top-17.rst
+top-18,grk_top,1_synth,not run,not run,not run,not run,not run,93644,13163.4,not reported,top-18.rst
+top-18,grk_top,5_gplace,-56.4,-232.0,8.7,not run,not run,100984,16157.8,65.0,top-18.rst
+top-18,grk_top,6_dplace,-23.8,-23.8,8.7,not run,not run,100979,16157.4,65.0,top-18.rst
+top-18,grk_top,7_cts (stock tree),-112.3,-157.3,-12.7,not run,not run,117685,17880.1,66.1,top-18.rst
+top-18,grk_top,8_groute (stock tree; failed: 46 overflow on M6),not reported,not reported,not reported,46,not run,not reported,not reported,not reported,top-18.rst
+top-18,grk_top,7_cts (leaves at their loads),-157.7,-205.1,-27.6,not run,not run,115235,17711.7,66.0,top-18.rst
+top-18,grk_top,8_groute (leaves at their loads),-156.8,-173.4,-1.2,0,not run,118637,18143.3,66.3,top-18.rst

@@ -105,6 +105,22 @@ The global route needed 14 of its 20 extra rounds and ended with no overflow, 18
 minutes in, on 2,116,734 um of wire. Before repair, on the router's parasitics,
 setup is -305.8 ps and hold -60.4 ps.
 
+Design repair fixed 1,195 slew violations with 1,405 buffers and 363 resized cells,
+and gave no port buffer a new master. Setup repair left one endpoint failing
+(-156.8 ps, see below). Hold repair found 1,703 endpoints. Its worst stayed at
+-22.9 ps (a scan hop into bank 7's write_record[161]) from the start, and its total
+at -160.1 ps from iteration 480 to 1,600 while it inserted about 1,100 more
+buffers; it then ended with every endpoint met (+10.0 ps on its own estimate) and
+1,993 hold buffers. The incremental routes left no overflow and the antenna check
+no violation. The stage took 128 minutes (top-17: 126), about 60 of them in hold
+repair. On the router's parasitics at its end::
+
+    Stage              Setup (ps)  TNS (ps)  Hold (ps)  Cells     Utilization
+    7_cts              -157.7      -205.1    -27.6      115,235   66.0%
+    8_groute           -156.8      -173.4    -1.2       118,637   66.3%
+
+The detailed route started from it at 08:10, on 14 threads.
+
 The tile's stages from the clock tree were made again for the new flow/cts.tcl:
 its tree database came out byte for byte as before, so its global and detailed
 routes were not redone; its repair copied the route through, and its final
@@ -112,3 +128,30 @@ database, netlist, abstract and views are run tile-8's (the GDS differs only in
 its date records, the SPEF in its date line).
 
 CI (.ci/run with an empty HOME) passed at commit e7d99c9 in 14 minutes.
+
+Changes for the next top run
+----------------------------
+
+The global route's setup repair left one endpoint failing, at -156.8 ps: scan_in[10]
+into u_refresh_queue/match[41]'s scan input, in the functional mode. Chain 10 begins
+in the refresh queue, about 300 um of route from its pin, through a port buffer and
+four repeaters (536 ps of wire and cells), against the input's 400 ps budget. In the
+functional mode scan_en holds every scan multiplexer on its functional input, as it
+does for the scan outputs, whose budget was split by mode for the same reason (run
+top-17). The scan inputs now have 100 ps in the functional mode and the tester's
+400 ps in shift (constraints/grk_top.func.sdc and grk_top.shift.sdc,
+signoff/grk_top.toml, doc/integration.rst; commit 0f375b5). Sign-off's early run on
+the top's netlist passes with them (sdc 23 of 23, constrained 19 of 19, exceptions
+3 of 3).
+
+The run budget: top-18's stages took 6 minutes of synthesis, 66 of global
+placement, 2 of detailed placement, 16 of clock tree and about 100 of global route
+with its repairs, before the detailed route. In `make signoff` the top's floorplan
+also waited for the tile's whole run, about 70 minutes, since it read the tile's
+abstract from the tile's build. The top's stages now read the tile's committed
+hand-off views (handoff/grk_tile, with the TT view added), which the tile's sign-off
+holds equal to its own build, and `make signoff` runs the tile's whole run beside the
+top's stages, then the top's sign-off on 12 jobs (the tile's on 6), the checks on
+both routed levels and flat timing (commit ddc16fe). The top's floorplan from the
+committed views is byte for byte the one from the tile's build, and the early run
+above found the tile's Liberty there.
