@@ -62,11 +62,28 @@ stage (RSZ-3006), and design repair now releases the dont_touch port buffers whi
 it runs. The stages before the global route were built with the old scan budget,
 so the next top run starts from synthesis again.
 
+Run top-18 builds the top from synthesis with the scan outputs' budgets by mode in
+every stage (runs/top-18.rst). With the stock clock tree its global route failed
+with 46 units of overflow on M6 over record SRAM 1. The tree now puts each leaf
+buffer at the middle of its registers, splits leaf nets wider than 40 um or over 24
+loads, and gives each SRAM a clock buffer of its own: on the same placement, at
+global route before repair, that cut the clock pins over 60 ps at TT from 109 to 2,
+the tree's hold buffers from 13,308 to 9,167, and left no overflow. Top-18's global
+route with the new tree has no overflow, hold -1.2 ps and setup -156.8 ps at one
+endpoint, a scan input whose chain begins 300 um from its pin; the scan inputs'
+budgets are now set by mode as the outputs' are (100 ps in func, 400 ps in shift),
+for the next top run. Its detailed route runs from commit 0019925's flow. Repair
+after the route now puts an output port's hold buffers before its port buffer, and
+on top-17's routed database it then met hold with 727 buffers and routed clean.
+For the run budget the top's stages now read the tile's committed hand-off views,
+so `make signoff` builds the two levels side by side.
+
 Run commits: tile-8 from the flow of commit 54ff35e, rebuilt and signed off at
 a003817 (its database unchanged through ef4aa53), top-13 from RTL d3dfb72 with the
 flow of 3aa2b11 and sign-off inputs of f2a0eaf, top-14 from RTL and synthesis
 settings of cf1f117, top-15 from RTL 7ad2c40, top-16 from RTL 95b52fc with the
-flow of ef4aa53, top-17 from RTL and flow of dd336db, its global route from 73b391e.
+flow of ef4aa53, top-17 from RTL and flow of dd336db, its global route from 73b391e,
+top-18 from RTL dd336db with the flow of 9c9b3e2, its tree and routes from 0019925.
 
 RTL freeze is declared at commit d3dfb72. From there on the RTL changes only for a
 reason from a report, a review finding or a failing test.
@@ -113,6 +130,9 @@ rests on them is an estimate.
 | Top setup WNS after detailed placement, current RTL, flow's estimate | met | -108.8 ps on three scan outputs in func with 550 ps (missed; their func budget is now 100 ps), queue entry enables +5.2 ps | top-17 |
 | Top clock tree, current RTL | met | setup -128.9 ps (scan outputs), hold -17.1 ps after repair, 5,313 hold buffers (missed) | top-17 |
 | Top global route, current RTL | no overflow | no overflow after 18 rip-up rounds; setup +0.025 ps after repair on the router's parasitics; hold repair over 1,001 endpoints past 1,190 iterations | top-17 |
+| Top clock tree, leaves at their registers, SRAMs on own buffers | no clock pin over 60 ps at TT | 2 over 60 ps (109 with the stock tree), 9,167 hold buffers of the tree (13,308), no overflow at global route (46 on M6); judged at global route before repair on top-18's placement | top-18 |
+| Top global route, leaves at their registers | no overflow | no overflow after 14 rip-up rounds; hold -1.2 ps, setup -156.8 ps at one scan input after repair (missed; the scan inputs' func budget is now 100 ps); 128 minutes, 1,993 hold buffers | top-18 |
+| Top repair after the route, hold at port buffers | met | 727 hold buffers, no endpoint under 5 ps, route of 1,355 nets with no violation (55.7 minutes on 6 threads) | top-17's routed database, commit 143a5d4 |
 | Top detailed route, current RTL, one session | no violation | no violation after 7 rounds (35,961, 5,278, 4,475, 149, 43, 5, 0), 55 minutes on 14 threads, 20.1 GB peak; not yet judged by sign-off | top-17 |
 | Top detailed route | no violation | stopped after one round with 36,463 violations, from the overflowing global route | top-5 |
 | Top detailed route, padded placement | no violation | stopped after one round with 47,177 violations (38,372 in top-7); the padding had been lost after placement | top-11 |
