@@ -155,3 +155,7 @@ top's stages, then the top's sign-off on 12 jobs (the tile's on 6), the checks o
 both routed levels and flat timing (commit ddc16fe). The top's floorplan from the
 committed views is byte for byte the one from the tile's build, and the early run
 above found the tile's Liberty there.
+
+CI (.ci/run with an empty HOME) passed at commit 626bad4, with the changes above, in
+18 minutes beside the detailed route; its early sign-off of the top now finds the
+tile's Liberty (constrained 19 of 19 items, against 12 without it).
