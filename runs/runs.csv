@@ -69,3 +69,4 @@ top-18,grk_top,7_cts (stock tree),-112.3,-157.3,-12.7,not run,not run,117685,178
 top-18,grk_top,8_groute (stock tree; failed: 46 overflow on M6),not reported,not reported,not reported,46,not run,not reported,not reported,not reported,top-18.rst
 top-18,grk_top,7_cts (leaves at their loads),-157.7,-205.1,-27.6,not run,not run,115235,17711.7,66.0,top-18.rst
 top-18,grk_top,8_groute (leaves at their loads),-156.8,-173.4,-1.2,0,not run,118637,18143.3,66.3,top-18.rst
+top-18,grk_top,9_droute (stopped by hand in round 7 at 51 violations; 1 h 42 min; 21.2 GB),not reported,not reported,not reported,0,51 (router),not reported,not reported,not reported,top-18.rst

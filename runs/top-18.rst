@@ -159,3 +159,15 @@ above found the tile's Liberty there.
 CI (.ci/run with an empty HOME) passed at commit 626bad4, with the changes above, in
 18 minutes beside the detailed route; its early sign-off of the top now finds the
 tile's Liberty (constrained 19 of 19 items, against 12 without it).
+
+Detailed route, stopped at the session's end
+--------------------------------------------
+
+The detailed route (14 threads, from 08:10) gave 38,399 violations after round 0
+(30.8 minutes; top-17: 35,961 in 21.4), 6,499 after round 1 (28.3 minutes), then
+5,309, 550, 137, 75, 51 and 51. It was stopped by hand at the end of the working
+session, 1 hour 42 minutes in, in its eighth round, at a peak of 21.2 GB; it saved no
+database. A CI run beside it took about 3 of the 15 cores during rounds 0 and 1.
+Repair, fill, GDS, views and sign-off did not run on top-18. Its stages were built
+with the flow of 8f79ea3, before the scan inputs' budgets and the committed tile
+views, so the next top run starts from synthesis.

@@ -72,7 +72,8 @@ the tree's hold buffers from 13,308 to 9,167, and left no overflow. Top-18's glo
 route with the new tree has no overflow, hold -1.2 ps and setup -156.8 ps at one
 endpoint, a scan input whose chain begins 300 um from its pin; the scan inputs'
 budgets are now set by mode as the outputs' are (100 ps in func, 400 ps in shift),
-for the next top run. Its detailed route runs from commit 0019925's flow. Repair
+for the next top run. Its detailed route was stopped at the session's end in its
+eighth round with 51 violations left (1 hour 42 minutes, 21.2 GB), with no database. Repair
 after the route now puts an output port's hold buffers before its port buffer, and
 on top-17's routed database it then met hold with 727 buffers and routed clean.
 For the run budget the top's stages now read the tile's committed hand-off views,
