@@ -54,7 +54,13 @@ if {$::env(ROUTE_REPAIR_TIMING)} {
   if {$::env(HOLD_REPAIR_SHIFT)} {
     unset_case_analysis [get_ports scan_en]
   }
-  repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -verbose
+  # Where ROUTE_HOLD_ITERATIONS is set, hold repair stops after that many iterations and
+  # leaves what is left to the repair after the detailed route (flow/repair.tcl)
+  set hold_options {}
+  if {[info exists ::env(ROUTE_HOLD_ITERATIONS)]} {
+    lappend hold_options -max_iterations $::env(ROUTE_HOLD_ITERATIONS)
+  }
+  repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -verbose {*}$hold_options
   set_case_analysis 0 [get_ports scan_en]
   global_route -start_incremental
   detailed_placement {*}$legalise_options

@@ -80,6 +80,12 @@ export ROUTE_SLEW_MARGIN = 30
 # long wires that only the routed parasitics show.
 export ROUTE_REPAIR_TIMING = 1
 
+# Hold repair at global route stops after 600 iterations. In run top-18 its total
+# negative slack stood at -160.1 ps from iteration 480 to about 1,600, some 40 of the
+# stage's 128 minutes, and the repair after the detailed route met hold on run
+# top-17's routed database with 727 buffers.
+export ROUTE_HOLD_ITERATIONS = 600
+
 # Detailed route rounds
 export DROUTE_END_ITER = 64
 export ANTENNA_ROUNDS = 3
