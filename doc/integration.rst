@@ -40,10 +40,11 @@ Clocks and resets
 
 `clk_core` runs at 1.0 GHz and `pclk` at 100 MHz, with no phase relation. Both
 resets are active low and may be asserted asynchronously. Each must stay low for
-at least 8 `pclk` cycles (80 `clk_core` cycles). The tick port ignores ticks
-until 8 `clk_core` cycles after `rst_core_n` rises. In scan mode, `test_mode`
-high makes both reset pins act directly, and `scan_en` shifts 17 chains at
-100 MHz. A scan load leaves the banks' frame counters out of step with each
+at least 8 `pclk` cycles (80 `clk_core` cycles). Ticks sampled at the first 8
+`clk_core` edges after `rst_core_n` rises are ignored, and ticks from the tenth
+edge on are taken (the ninth may be either, by the synchroniser). In scan mode,
+`test_mode` high makes both reset pins act directly, and `scan_en` shifts 17
+chains at 100 MHz. A scan load leaves the banks' frame counters out of step with each
 other, so both resets must be asserted after scan and before functional use.
 
 Start-up
@@ -76,9 +77,10 @@ Outputs
 The four streams have no backpressure, so the quoting engine must take a word in
 every cycle that its valid is high. Stream s carries options 512s to 512s + 511.
 During a walk each stream is valid at most every other cycle. The first word of
-a walk leaves at most 45 cycles after a spot tick that finds the block idle (44
-in the testbench on the RTL of run top-15), and the option 256t + k leaves 4k + 2(t mod 2)
-cycles after the first. Options 0 and
+a walk leaves at most 44 cycles after a spot tick that finds the block idle
+(counted as in the Latency table of doc/spec.rst, and reached in the testbench's
+workload run), and the option 256t + k leaves 4k + 2(t mod 2) cycles after the
+first. Options 0 and
 2,047 always produce a word, with the not-loaded flag set when they are not
 loaded, so the first and last flags bound every walk.
 

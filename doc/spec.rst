@@ -265,7 +265,7 @@ Bits     Field      Format   Written by
 239:216  kdisc      Q18.6    refresh
 240      loaded     flag     load sets it, clear clears it
 241      put        flag     load
-255:242  zero
+255:242  zero                as zero, by every load, refresh and clear
 =======  =========  =======  ===============================================
 
 A tick refresh writes the loaded and put flags back as it read them. A load
@@ -306,7 +306,8 @@ Bits     Field
 95:72    theta change
 119:96   vanna change
 130:120  option index
-135:131  saturation flags: delta, gamma, vega, theta, vanna
+135:131  saturation flags, delta in bit 131, then gamma, vega,
+         theta and vanna in bit 135
 136      put
 137      first option of the walk (option 0)
 138      last option of the walk (option 2,047)
@@ -341,11 +342,15 @@ terms. The first spot terms after a core reset set the spot-valid bit.
 Walks
 ~~~~~
 
-A walk request is raised by new spot terms and by every finished refresh
-write-back. A walk starts at a frame boundary when a request is pending, walk
-enable is set, spot-valid is set, and either no walk runs or the running walk
-started 1,024 cycles earlier. The request is then cleared. Requests that arrive
-during a walk are merged into one, so the next walk uses the latest terms.
+A walk request is raised by new spot terms and by every finished refresh or
+load write-back. A walk starts at a frame boundary when a request is pending,
+walk enable is set, spot-valid is set, and either no walk runs or the running
+walk started 1,024 cycles earlier. The request is then cleared. Requests that
+arrive during a walk are merged into one, so the next walk uses the latest terms.
+Clearing walk enable stops no running walk and only holds off the next start. A
+walk can still start up to 4 `clk_core` cycles after the CTRL write that clears
+it completes, because walk enable crosses through a two-flop synchroniser and
+the start decision is registered.
 
 At every walk start the walk tag toggles and the current spot terms are sent to
 the tiles' spot bank of the new tag over two register stages, so every option of
@@ -448,15 +453,18 @@ Step                                                     Cycles
 port register, tick register and decode                  3
 wait for the spot issue slot                             0 to 3
 log and reciprocal (`FUNC_SPOT_LATENCY`)                 10
-wait for the walk-start frame boundary                   0 to 3
-record read                                              1
+walk start                                               1
+record read, SRAM to tile                                2
 tile, record in to result out (`TILE_LATENCY`)           22
 delta register, subtract and saturate                    2
 output register                                          1
-first option's change after the tick                     at most 45
+first option's change after the tick                     41 to 44
 =======================================================  ======
 
-The requirement is 48 cycles at most.
+The count runs from the `clk_core` edge that samples the tick to the edge that
+launches the first word, for a tick that finds the block idle. The spot terms
+return in slot 3, the slot in which the walk start is decided, and the walk
+starts at the next edge. The requirement is 48 cycles at most.
 
 
 Resets
@@ -473,8 +481,9 @@ stops a running walk. Words still in the pipeline are not sent, but the prior of
 a word due within a few cycles of the reset may already be written, because
 the prior write-back comes one cycle before the word leaves. The first walk
 after a core reset carries tag 1. CTRL lives in the `pclk` domain and keeps its
-value through a core reset. The tick port
-ignores ticks until 8 cycles after `rst_core_n` rises.
+value through a core reset. Ticks sampled at the first 8 `clk_core` edges after
+`rst_core_n` rises are ignored, and ticks from the tenth edge on are taken (the
+ninth may be either, by the synchroniser).
 
 `presetn` clears the APB registers and any open command request. The core always
 finishes a command that it has accepted. After `presetn` rises, the APB side

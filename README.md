@@ -99,7 +99,7 @@ rests on them is an estimate.
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Full-chain walk under back-to-back walks | 1,024 cycles | 1,024 cycles | bench `test=workload`, tile-8's sign-off (RTL of 7ad2c40) |
-| Spot tick to first change, idle block | at most 48 cycles | 44 cycles (45 by the specification's count) | bench `test=workload`, tile-8's sign-off (RTL of 7ad2c40) |
+| Spot tick to first change, idle block | at most 48 cycles | 44 cycles | bench `test=workload`, tile-8's sign-off (RTL of 7ad2c40) |
 | Bit-exact against the reference model | every word | every word of twelve runs | bench, all runs |
 | Coverage, lines and branches | 90% | tile 97.4% and 95.1%, top 98.4% and 97.5% | tile-8's sign-off, top on the RTL of 7ad2c40 |
 | Mutants caught (top) | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20 | doc/verification.rst |
