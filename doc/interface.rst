@@ -89,11 +89,15 @@ APB register map
 Offset   Register     Type  Fields
 =======  ===========  ====  ===================================================
 0x000    CTRL         RW    0: walk enable (reset 0)
-0x004    STATUS       RO    0: walk busy, 1: core in reset, 2: queue overflow
-                            (sticky), 3: command busy
-0x008    WALK_COUNT   RO    15:0: walks started since the core reset
+0x004    STATUS       RO    0: walk busy (from a walk's start until its last
+                            word has left, seen through a synchroniser),
+                            1: core in reset, 2: queue overflow (sticky),
+                            3: command busy
+0x008    WALK_COUNT   RO    15:0: walks started since the core reset, wraps
+                            from 65,535 to 0
 0x00C    DROP_COUNT   RO    15:0: ticks dropped since the core reset or the
-                            last clear-status command
+                            last clear-status command, wraps from 65,535 to 0
+                            (STATUS bit 2 stays set)
 0x010    INDEX        RW    10:0: option index of table commands
 0x014    COMMAND      WO    2:0: 1 load, 2 read-back, 3 clear table,
                             4 clear status
@@ -103,8 +107,9 @@ to 0x03C RECORD7            32w + 31 down to 32w
 to 0x05C to READBACK7
 =======  ===========  ====  ===================================================
 
-Other offsets read as zero and ignore writes. Every access completes with OKAY
-unless stated below. Reads of COMMAND return zero.
+Other offsets read as zero and ignore writes. Bits not listed read as zero and
+ignore writes. Every access completes with OKAY unless stated below. Reads of
+COMMAND return zero.
 
 A write to COMMAND holds PREADY low until the command has completed in the core,
 so the transfer's completion is the command's completion. Bits 31:3 of COMMAND
@@ -133,7 +138,12 @@ A command crosses to `clk_core` by a four-phase handshake.
 
 STATUS bit 3 reads the core's busy level (command open or acknowledge high),
 seen through a synchroniser, ORed with the APB side's open request. A command
-holds PREADY low for its execution time plus about five `pclk` cycles.
+holds PREADY low for its execution time plus at most 6 `pclk` cycles, two before
+the request rises and up to four after the acknowledge rises. The execution time
+runs from the `pclk` edge that raises the request to the `clk_core` edge that
+raises the acknowledge. It is at most 6 `clk_core` cycles for a clear-status, 13
+for a read-back and 1,034 for a clear. A command held off after `presetn` waits
+that much longer.
 
 These cases complete at once with PSLVERR, and change no register and raise no
 request:
@@ -144,7 +154,7 @@ request:
 
 Every other access completes with OKAY. INDEX and RECORD0 to RECORD7 live in the
 `pclk` domain and take writes while the core is in reset. STATUS bit 1 asserts within
-about three `pclk` cycles of `rst_core_n` falling and clears four cycles after
+3 `pclk` cycles of `rst_core_n` falling and clears within 5 `pclk` cycles after
 it rises.
 
 After `presetn` the APB side holds off writes to INDEX, RECORD0 to RECORD7 and
@@ -189,20 +199,36 @@ load for an option whose refresh is in      the load waits until the write-back
 flight                                      has landed, then overwrites it
 full queue and a tick for a new option      the tick is dropped and counted
 full queue and a load                       the command waits for a free entry
+clear-status and a tick drop                the drop is counted after the clear
+                                            or not at all (the order is free),
+                                            and DROP_COUNT and STATUS bit 2
+                                            agree
 walk read and refresh write of one record   the walk sees the whole old or the
                                             whole new record, by slot order
 spot terms ready at a walk-start boundary   that walk uses them
 spot terms ready after the boundary         they request the next walk
 clear command and queued tick entries       the entries are discarded
 clear command and refreshes in flight       their write-backs are cancelled
-ticks during a clear                        vol and rate ticks are ignored,
-                                            spot ticks are taken
+ticks during a clear                        vol and rate ticks sampled from 4
+                                            `pclk` cycles after the COMMAND
+                                            transfer starts (later if it is held
+                                            off after `presetn`) until 6 `pclk`
+                                            cycles before it completes are
+                                            ignored, and nearer either end the
+                                            order is free. Spot ticks are taken.
 read-back during a refresh of the option    the old or the new record, by slot
                                             order (the order is free)
-walk prior write-back and a load's prior    the clear comes after the write-back
-clear of one option
+walk prior write-back and a load's prior    the walk shows the old or the new
+clear of one option                         record. With the old one its prior
+                                            write-back lands before the clear,
+                                            and with the new one it reads the
+                                            cleared prior.
 table command while the core is in reset    completes at once with PSLVERR
 core reset during an open command           the transfer ends with PSLVERR
 presetn during an open command              the core finishes the command, and
-                                            the APB side holds off until it has
+                                            the APB side holds off until it has.
+                                            A read-back cut this way leaves
+                                            READBACK0 to READBACK7 as they were
+                                            or loads them with the record read
+                                            (the order is free).
 ==========================================  ====================================
