@@ -3,14 +3,16 @@
 // a flag for each that a tick replaced, or a load. An update or a load merges into
 // its option's entry until the function pipeline takes it, and a new entry whose
 // option still has a refresh in flight is held for six frames before its record
-// may be read. Each bank picks one ready entry per frame, round robin, and every
-// compare, candidate set and issue select is prepared one cycle ahead in registers,
-// as are the enables of the entries' clock gates.
+// may be read. Updates allocate from the tick entries through the queue's one write
+// port, and a load has an entry of its own beside them, so it never waits for a
+// cycle without an update. Each bank picks one ready entry per frame, round robin,
+// and every compare, candidate set and issue select is prepared one cycle ahead in
+// registers, as are the enables of the entries' clock gates.
 module grk_refresh_queue
   import grk_pkg::*;
 #(
   parameter  int FOLLOW = FUNC_REFRESH_LATENCY + 2 + TILES,
-  localparam int ENTRY_BITS = $clog2(REFRESH_DEPTH)
+  localparam int ENTRY_BITS = $clog2(REFRESH_DEPTH + 1)
 ) (
   input  logic                               clk,
   input  logic                               rst_n,
@@ -59,7 +61,10 @@ module grk_refresh_queue
   output logic [15:0]                        drop_count
 );
 
-  localparam int DEPTH = REFRESH_DEPTH;
+  // Tick entries, then the load entry
+  localparam int DEPTH = REFRESH_DEPTH + 1;
+  localparam int LOAD_ENTRY = REFRESH_DEPTH;
+  localparam logic [REFRESH_DEPTH:0] TICK_ENTRIES = {1'b0, {REFRESH_DEPTH{1'b1}}};
   localparam int GROUP = 8;
   localparam int GROUPS = (DEPTH + GROUP - 1) / GROUP;
 
@@ -181,14 +186,12 @@ module grk_refresh_queue
 
   assign leaving = leaving_select & {DEPTH{issue_valid}};
 
-  // Port, an update before a load
+  // Port
   // A load compares its index one cycle ahead like an update, so it is taken
   // from the second cycle of its request, once that compare has seen its index.
   logic        load_armed;
   logic        take_update;
   logic        take_load;
-  logic        op_valid;
-  logic [10:0] op_index;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -199,9 +202,7 @@ module grk_refresh_queue
   end
 
   assign take_update = update_valid & !clear_busy;
-  assign take_load = load_request & load_armed & !update_valid;
-  assign op_valid = take_update | take_load;
-  assign op_index = take_update ? update_index : load_index;
+  assign take_load = load_request & load_armed;
 
   // Matches for this cycle's update or load
   // An option has one entry at most, so one bit of match at most is set, and
@@ -219,8 +220,8 @@ module grk_refresh_queue
 
   assign match_any = match_groups != '0;
   assign leaving_match = issue_valid & match_any & (match_entry == leaving_entry);
-  assign merge = match & ~leaving & {DEPTH{op_valid}};
-  assign merge_found = op_valid & match_any & !leaving_match;
+  assign merge = match & ~leaving & {DEPTH{take_update}};
+  assign merge_found = take_update & match_any & !leaving_match;
   assign inflight_found = follow_hit | leaving_match;
 
   // Allocation and drop
@@ -230,11 +231,32 @@ module grk_refresh_queue
   logic              room;
   logic              drop;
 
-  assign free = ~entry_valid;
+  assign free = ~entry_valid & TICK_ENTRIES;
   assign room = free_groups != '0;
-  assign allocate = (op_valid & !merge_found & room) ? lowest(free, free_groups) : '0;
-  assign load_accepted = take_load & (merge_found | room);
+  assign allocate = (take_update & !merge_found & room) ? lowest(free, free_groups) : '0;
   assign drop = take_update & !merge_found & !room;
+
+  // Load placement
+  // A load goes with this cycle's update when that is for its option, else into
+  // its option's queued entry, else into the load entry, which the command's
+  // own ordering keeps free. The load entry is chosen a cycle ahead for its gate
+  // enable. If the option's entry leaves the queue in this cycle instead, the
+  // load waits one cycle and takes the load entry then.
+  logic [DEPTH-1:0] load_match;
+  logic             load_inflight;
+  logic             same_option;
+  logic             load_allocate;
+  logic [DEPTH-1:0] load_merge;
+  logic             load_merge_found;
+  logic [DEPTH-1:0] load_written;
+  logic [DEPTH-1:0] taken;
+
+  assign load_merge = load_match & ~leaving & {DEPTH{take_load & !same_option}};
+  assign load_merge_found = load_merge != '0;
+  assign load_written = same_option ? ((merge | allocate) & {DEPTH{take_load}})
+                                    : (load_merge | (DEPTH'(load_allocate) << LOAD_ENTRY));
+  assign load_accepted = take_load & (same_option ? (merge_found | room) : (load_merge_found | load_allocate));
+  assign taken = allocate | (DEPTH'(load_allocate) << LOAD_ENTRY);
 
   // Matches for the next cycle
   // The next operation's index is compared with the entries as they will stand
@@ -244,16 +266,22 @@ module grk_refresh_queue
   // one that enters the operation stage.
   logic [10:0]       next_index;
   logic              same_index;
+  logic              next_is_load;
   logic [DEPTH-1:0]  index_equal;
   logic [DEPTH-1:0]  next_match;
   logic [FOLLOW-1:0] follow_equal;
 
-  assign next_index = next_update_valid ? next_update_index : load_index;
-  assign same_index = op_index == next_index;
+  assign next_index = next_update_index;
+  assign same_index = update_index == next_index;
+  assign next_is_load = load_index == next_index;
 
   for (genvar i = 0; i < DEPTH; i++) begin : g_match
     assign index_equal[i] = entry_index[i] == next_index;
-    assign next_match[i] = (entry_valid[i] & !leaving[i] & index_equal[i]) | (allocate[i] & same_index);
+    if (i == LOAD_ENTRY) begin : g_load
+      assign next_match[i] = (entry_valid[i] & !leaving[i] & index_equal[i]) | (load_allocate & next_is_load);
+    end else begin : g_tick
+      assign next_match[i] = (entry_valid[i] & !leaving[i] & index_equal[i]) | (allocate[i] & same_index);
+    end
   end
 
   for (genvar j = 0; j < FOLLOW; j++) begin : g_follow
@@ -271,6 +299,40 @@ module grk_refresh_queue
       match_groups <= groups_set(next_match);
       match_entry <= encode(next_match);
       follow_hit <= (|follow_equal) | (|(leaving & index_equal));
+    end
+  end
+
+  // Matches for the load's option
+  // The load's index stays put while it waits, so these compares start from
+  // registers. They see the entries as they will stand in the next cycle, like the
+  // update's, with this cycle's update allocation included.
+  logic [DEPTH-1:0]  load_equal;
+  logic [DEPTH-1:0]  load_match_next;
+  logic [FOLLOW-1:0] follow_load_equal;
+  logic              update_is_load;
+
+  assign update_is_load = update_index == load_index;
+
+  for (genvar i = 0; i < DEPTH; i++) begin : g_load_match
+    if (i == LOAD_ENTRY) begin : g_own
+      assign load_equal[i] = 1'b0;
+    end else begin : g_tick
+      assign load_equal[i] = entry_index[i] == load_index;
+    end
+    assign load_match_next[i] = (entry_valid[i] & !leaving[i] & load_equal[i]) | (allocate[i] & update_is_load);
+  end
+
+  for (genvar j = 0; j < FOLLOW; j++) begin : g_follow_load
+    assign follow_load_equal[j] = follow_valid[j] & (follow_index[j] == load_index);
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || flush) begin
+      load_match <= '0;
+      load_inflight <= 1'b0;
+    end else begin
+      load_match <= load_match_next;
+      load_inflight <= (|follow_load_equal) | (|(leaving & load_equal));
     end
   end
 
@@ -429,12 +491,18 @@ module grk_refresh_queue
 
   // Entries waiting for a pick, by bank
   // backlog repeats waiting_count != 0 in a register, because the issue choice
-  // of the next grant starts from it.
+  // of the next grant starts from it. An update and a load can add an entry to
+  // one bank in the same cycle.
   logic [TILES-1:0]                 allocate_bank;
+  logic [TILES-1:0]                 load_bank;
   logic [TILES-1:0][ENTRY_BITS-1:0] waiting_count;
+  logic [TILES-1:0][ENTRY_BITS-1:0] count_next;
 
   for (genvar b = 0; b < TILES; b++) begin : g_backlog
-    assign allocate_bank[b] = (allocate != '0) & (op_index[10:8] == 3'(b));
+    assign allocate_bank[b] = (allocate != '0) & (update_index[10:8] == 3'(b));
+    assign load_bank[b] = load_allocate & (load_index[10:8] == 3'(b));
+    assign count_next[b] = waiting_count[b] + ENTRY_BITS'(allocate_bank[b]) + ENTRY_BITS'(load_bank[b])
+                           - ENTRY_BITS'(pick_new[b]);
   end
 
   always_ff @(posedge clk) begin
@@ -443,13 +511,8 @@ module grk_refresh_queue
       backlog <= '0;
     end else begin
       for (int b = 0; b < TILES; b++) begin
-        if (allocate_bank[b] && !pick_new[b]) begin
-          waiting_count[b] <= waiting_count[b] + 1'b1;
-          backlog[b] <= 1'b1;
-        end else if (!allocate_bank[b] && pick_new[b]) begin
-          waiting_count[b] <= waiting_count[b] - 1'b1;
-          backlog[b] <= waiting_count[b] != ENTRY_BITS'(1);
-        end
+        waiting_count[b] <= count_next[b];
+        backlog[b] <= count_next[b] != '0;
       end
     end
   end
@@ -457,7 +520,7 @@ module grk_refresh_queue
   // Entries
   logic [DEPTH-1:0] valid_next;
 
-  assign valid_next = (entry_valid & ~leaving) | allocate;
+  assign valid_next = (entry_valid & ~leaving) | taken;
 
   always_ff @(posedge clk) begin
     if (!rst_n || flush) begin
@@ -465,7 +528,7 @@ module grk_refresh_queue
       free_groups <= '1;
     end else begin
       entry_valid <= valid_next;
-      free_groups <= groups_set(~valid_next);
+      free_groups <= groups_set(~valid_next & TICK_ENTRIES);
     end
   end
 
@@ -477,7 +540,8 @@ module grk_refresh_queue
   logic                  kept;
   logic                  take_update_next;
   logic                  take_load_next;
-  logic                  op_valid_next;
+  logic                  same_option_next;
+  logic                  load_allocate_next;
   logic [DEPTH-1:0]      match_next;
   logic                  match_any_next;
   logic [ENTRY_BITS-1:0] match_entry_next;
@@ -495,8 +559,7 @@ module grk_refresh_queue
 
   assign kept = rst_n & !flush;
   assign take_update_next = rst_n & next_update_valid & !clear_busy_next;
-  assign take_load_next = rst_n & load_request & !load_accepted & !next_update_valid;
-  assign op_valid_next = take_update_next | take_load_next;
+  assign take_load_next = kept & load_request & !load_accepted;
 
   assign match_next = next_match & {DEPTH{kept}};
   assign match_any_next = kept & (next_match != '0);
@@ -511,13 +574,28 @@ module grk_refresh_queue
   end
 
   assign leaving_match_next = (issue_next_grant & bank_match_next) != '0;
-  assign merge_found_next = op_valid_next & match_any_next & !leaving_match_next;
-  assign merge_next = match_next & {DEPTH{op_valid_next & !leaving_match_next}};
+  assign merge_found_next = take_update_next & match_any_next & !leaving_match_next;
+  assign merge_next = match_next & {DEPTH{take_update_next & !leaving_match_next}};
 
-  assign free_next = ~valid_next | {DEPTH{!kept}};
+  assign free_next = (~valid_next | {DEPTH{!kept}}) & TICK_ENTRIES;
   assign free_groups_next = groups_set(free_next);
   assign room_next = free_groups_next != '0;
-  assign allocate_next = (op_valid_next & !merge_found_next & room_next) ? lowest(free_next, free_groups_next) : '0;
+  assign allocate_next = (take_update_next & !merge_found_next & room_next) ? lowest(free_next, free_groups_next) : '0;
+
+  // The load entry, for a load that finds no entry of its option and no update
+  // of it beside it
+  assign same_option_next = take_update_next & next_is_load;
+  assign load_allocate_next = take_load_next & !same_option_next & (load_match_next == '0);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      same_option <= 1'b0;
+      load_allocate <= 1'b0;
+    end else begin
+      same_option <= same_option_next;
+      load_allocate <= load_allocate_next;
+    end
+  end
 
   assign written_next = merge_next | allocate_next;
   assign write_vol_next = written_next & {DEPTH{take_update_next & !next_update_rate}};
@@ -537,6 +615,14 @@ module grk_refresh_queue
   always_ff @(posedge clk) begin
     if (reset_seen) begin
       assert ((next_match & (next_match - 1'b1)) == '0);
+      assert ((load_match_next & (load_match_next - 1'b1)) == '0);
+    end
+  end
+
+  // The load entry is free whenever a load takes it
+  always_ff @(posedge clk) begin
+    if (reset_seen && rst_n && load_allocate) begin
+      assert (take_load && !entry_valid[LOAD_ENTRY]);
     end
   end
 
@@ -550,6 +636,10 @@ module grk_refresh_queue
   end
 
   for (genvar i = 0; i < DEPTH; i++) begin : g_entry
+    logic        own_entry;
+    logic        held_found;
+    logic        opened_next;
+    logic [10:0] written_index;
     logic        write_vol;
     logic        write_rate;
     logic        reading_q;
@@ -571,23 +661,35 @@ module grk_refresh_queue
     logic [2:0]  bank_next;
     logic        on_turn;
 
+    // Tick entry or load entry
+    if (i == LOAD_ENTRY) begin : g_load
+      assign held_found = load_inflight;
+      assign opened_next = load_allocate_next;
+      assign written_index = load_index;
+    end else begin : g_tick
+      assign held_found = inflight_found;
+      assign opened_next = allocate_next[i];
+      assign written_index = update_index;
+    end
+
+    assign own_entry = taken[i];
     assign write_vol = take_update & !update_rate & (merge[i] | allocate[i]);
     assign write_rate = take_update & update_rate & (merge[i] | allocate[i]);
 
     // A load takes vol and rate from its staged record, so it clears the
-    // flags of older ticks. Later ticks set them again.
+    // flags of older ticks. A tick in the same cycle or later sets them again.
     always_ff @(posedge clk) begin
-      if (allocate[i]) begin
+      if (own_entry) begin
         reading_q <= 1'b0;
-        load_q <= take_load;
+        load_q <= load_written[i];
         new_vol_q <= write_vol;
         new_rate_q <= write_rate;
-        hold_q <= inflight_found ? HOLD_FRAMES : 3'd0;
+        hold_q <= held_found ? HOLD_FRAMES : 3'd0;
       end else begin
         if (picked[i]) begin
           reading_q <= 1'b1;
         end
-        if (merge[i] & take_load) begin
+        if (load_written[i]) begin
           load_q <= 1'b1;
           new_vol_q <= 1'b0;
           new_rate_q <= 1'b0;
@@ -607,9 +709,9 @@ module grk_refresh_queue
     // Candidate for its bank's turn in the next cycle
     // A pick in this cycle needs no term here, since the picked entry's bank
     // has no turn in the next cycle.
-    assign idle_next = allocate[i] | !reading_q;
-    assign released_next = allocate[i] ? !inflight_found : ((hold_q == 3'd0) | ((hold_q == 3'd1) & hold_step));
-    assign bank_next = allocate[i] ? op_index[10:8] : index_q[10:8];
+    assign idle_next = own_entry | !reading_q;
+    assign released_next = own_entry ? !held_found : ((hold_q == 3'd0) | ((hold_q == 3'd1) & hold_step));
+    assign bank_next = own_entry ? written_index[10:8] : index_q[10:8];
     assign on_turn = valid_next[i] & idle_next & released_next & turn_next[bank_next];
     assign candidate_next[0][i] = on_turn & !bank_next[1];
     assign candidate_next[1][i] = on_turn & bank_next[1];
@@ -621,7 +723,7 @@ module grk_refresh_queue
         vol_open <= 1'b0;
         rate_open <= 1'b0;
       end else begin
-        index_open <= allocate_next[i];
+        index_open <= opened_next;
         vol_open <= write_vol_next[i];
         rate_open <= write_rate_next[i];
       end
@@ -630,7 +732,7 @@ module grk_refresh_queue
     // Enable registers against the decodes they stand for
     always_ff @(posedge clk) begin
       if (reset_seen) begin
-        assert (index_open == allocate[i]);
+        assert (index_open == own_entry);
         assert (vol_open == write_vol);
         assert (rate_open == write_rate);
       end
@@ -658,7 +760,7 @@ module grk_refresh_queue
     );
 
     always_ff @(posedge index_clk) begin
-      index_q <= op_index;
+      index_q <= written_index;
     end
 
     always_ff @(posedge vol_clk) begin

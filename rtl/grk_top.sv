@@ -38,7 +38,7 @@ module grk_top
   output logic [16:0]  scan_out
 );
 
-  localparam int ENTRY_BITS = $clog2(REFRESH_DEPTH);
+  localparam int ENTRY_BITS = $clog2(REFRESH_DEPTH + 1);
   localparam int FOLLOW = FUNC_REFRESH_LATENCY + 2 + TILES;
 
   // Core reset

@@ -8,7 +8,7 @@
 module grk_top_issue
   import grk_pkg::*;
 #(
-  localparam int ENTRY_BITS = $clog2(REFRESH_DEPTH),
+  localparam int ENTRY_BITS = $clog2(REFRESH_DEPTH + 1),
   localparam int SIDE_STAGES = FUNC_REFRESH_LATENCY + 1,
   localparam int FOLLOW = 1 + SIDE_STAGES + TILES
 ) (
