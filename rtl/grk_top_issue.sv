@@ -1,6 +1,7 @@
 // Function pipeline issue and refresh write-back
 // The pending spot takes slot 0 of the frame, and every other slot goes to a bank
-// whose read buffer holds a record, round robin. A granted record passes through a
+// whose read buffer holds a record, round robin, with a record that has waited
+// more than a frame ahead of the others. A granted record passes through a
 // register stage in its row and an operation stage in the west strip before the
 // pipeline takes it, and the fields that the pipeline does not return travel
 // beside it in a side line. We shadow each bank's write buffer so the queue sees
@@ -166,10 +167,17 @@ module grk_top_issue
   // come from registers. Slot 3 stays free when a spot will be pending in slot 0.
   // Banks whose next record lands soonest go first, then banks with entries still
   // waiting in the queue, so that few landings find their buffer still full.
+  // Ahead of all of them go the banks whose record has waited OVERDUE_CYCLES in
+  // its buffer, because banks that land a record in every frame can fill every
+  // slot, and a bank with nothing more landing would then never be chosen.
+  localparam logic [2:0] OVERDUE_CYCLES = 3'd4;
+
   logic             spot_next;
   logic             spot_late;
   logic [TILES-1:0] choice;
   logic [TILES-1:0] request;
+  logic [TILES-1:0] urgent;
+  logic [TILES-1:0] overdue;
   logic [TILES-1:0] landing_soon;
   logic [TILES-1:0] landing_later;
   logic [TILES-1:0] landing_last;
@@ -187,9 +195,12 @@ module grk_top_issue
   assign landing_soon = request & landing_first;
   assign landing_later = request & read_go;
   assign landing_last = request & (read_waiting | backlog) & ~read_go;
+  assign urgent = overdue & {TILES{!spot_next}};
 
   always_comb begin
-    if (landing_soon != '0) begin
+    if (urgent != '0) begin
+      pool = urgent;
+    end else if (landing_soon != '0) begin
       pool = landing_soon;
     end else if (landing_later != '0) begin
       pool = landing_later;
@@ -225,6 +236,29 @@ module grk_top_issue
       last_grant <= '0;
     end else begin
       last_grant <= last_next;
+    end
+  end
+
+  // Waiting time of each buffered record
+  // overdue is registered for the next choice, without the bank chosen now,
+  // whose buffer is empty or holds a new record by then.
+  logic [TILES-1:0][2:0] wait_cycles;
+  logic [TILES-1:0][2:0] wait_next;
+
+  for (genvar b = 0; b < TILES; b++) begin : g_wait
+    assign wait_next[b] = (read_accept[b] | !full_next[b]) ? 3'd0 :
+                          (wait_cycles[b] == 3'd7) ? 3'd7 : wait_cycles[b] + 3'd1;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || cancel) begin
+      wait_cycles <= '0;
+      overdue <= '0;
+    end else begin
+      wait_cycles <= wait_next;
+      for (int b = 0; b < TILES; b++) begin
+        overdue[b] <= (wait_next[b] >= OVERDUE_CYCLES) & !grant_next[b];
+      end
     end
   end
 
