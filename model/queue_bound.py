@@ -443,6 +443,16 @@ def patterns(seeds):
     return result
 
 
+def write_trace(out, trace):
+    """One hex word a tick: kind in 31:30 (0 spot, 1 vol or rate), option in
+    29:19, cycle in 18:0, and all ones after the pattern"""
+    for cycle, kind, option in trace:
+        assert cycle < 1 << 19
+        word = (1 << 30 | option << 19) if kind == "tick" else 0
+        out.write("%08x\n" % (word | cycle))
+    out.write("ffffffff\n")
+
+
 def main(argv=None):
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("--frames", type=int, default=1500)
@@ -452,7 +462,11 @@ def main(argv=None):
     parser.add_argument("--issue-first", action="store_true",
                         help="an issue frees its entry before the same "
                              "cycle's enqueue")
+    parser.add_argument("--traces", metavar="FILE",
+                        help="write every pattern's ticks for the testbench's "
+                             "queue_replay run")
     args = parser.parse_args(argv)
+    traces = open(args.traces, "w") if args.traces else None
 
     print("REFRESH_DEPTH %d, in flight %d cycles, %d frames per pattern, %s"
           % (args.depth, IN_FLIGHT, args.frames,
@@ -468,6 +482,8 @@ def main(argv=None):
         queue, trace = simulate(pattern, args.frames, args.depth,
                                 args.issue_first)
         check_contract(trace)
+        if traces is not None:
+            write_trace(traces, trace)
         # Depth needed, same feed on an unbounded queue
         unbounded, _ = simulate(make(), args.frames, 1 << 30, args.issue_first)
         ticks = sum(1 for _, kind, _ in trace if kind == "tick")
@@ -477,6 +493,8 @@ def main(argv=None):
         worst = max(worst, queue.peak)
         worst_need = max(worst_need, unbounded.peak)
         any_drop = any_drop or queue.dropped > 0
+    if traces is not None:
+        traces.close()
     print("worst occupancy %d of %d, largest need %d, %s"
           % (worst, args.depth, worst_need,
              "ticks DROPPED" if any_drop else "no tick dropped"))

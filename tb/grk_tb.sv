@@ -6,6 +6,12 @@ module grk_tb;
   import grk_tb_pkg::*;
 
   localparam int APB_TIMEOUT = 400;
+
+  // Bounds under the feed contract (doc/spec.rst, Vol and rate ticks and Loads), and the command handshake of
+  // about five pclk cycles (doc/interface.rst) with three more for the clocks' phases
+  localparam int REFRESH_BOUND = 700;
+  localparam int LOAD_BOUND = 730;
+  localparam int HANDSHAKE_PCLK = 8;
   localparam int REFRESH_WINDOW = 400;
   localparam real PCLK_HALF_NS = 4.981;
   localparam longint NEVER = 64'h7FFF_FFFF_FFFF_FFFF;
@@ -136,7 +142,7 @@ module grk_tb;
   endfunction
 
   initial begin
-    watchdog_ns = 150000;
+    watchdog_ns = $test$plusargs("test=queue_replay") ? 600000 : 150000;
     void'($value$plusargs("watchdog_ns=%d", watchdog_ns));
     #(watchdog_ns * 1.0);
     fail($sformatf("watchdog: %s still running after %0d ns", test_name, watchdog_ns));
@@ -2280,7 +2286,7 @@ module grk_tb;
   localparam int GRANT_PAIRS = 3;
   localparam int GRANT_OFFSETS = 4;
   localparam int LOAD_TRAINS = 8;
-  localparam int TRAIN_CYCLES = 160;
+  localparam int TRAIN_CYCLES = 240;
   localparam int TRAIN_LEAD = 8;
   localparam int LOAD_ARRIVAL = 50;
 
@@ -2376,10 +2382,11 @@ module grk_tb;
     end
   endtask
 
-  // Ticks for an option while its load waits. A load is taken only in a cycle without an update, so a train with a
-  // tick in every cycle holds it until the train ends, and the option's ticks in every fourth cycle meet it. The
-  // load's request reaches the queue within LOAD_ARRIVAL cycles of the COMMAND write, and only ticks after that
-  // are counted. A later vol tick sets the expected record whichever way the train and the load met.
+  // Ticks for an option while its load waits. A train with a tick in every cycle runs from before the COMMAND write
+  // to after the load's end, so the option's ticks in every fourth cycle meet the load in the port, in its entry
+  // and in flight. The load's request reaches the queue within LOAD_ARRIVAL cycles of the COMMAND write, and only
+  // ticks after that are counted. A later vol tick sets the expected record whichever way the train and the load
+  // met.
   task automatic load_trains();
     int p;
     int v;
@@ -2418,9 +2425,13 @@ module grk_tb;
       end
       command_cyc = cyc;
       issue_load(p, v + 1);
-      if (cyc <= train_end) begin
-        fail($sformatf("load of option %0d completed at cycle %0d, inside the tick train that ends at cycle %0d",
+      if (cyc >= train_end) begin
+        fail($sformatf("load of option %0d completed at cycle %0d, after the tick train that ends at cycle %0d",
                        option_of(p), cyc, train_end));
+      end
+      if (cyc - command_cyc > LOAD_BOUND + 10 * HANDSHAKE_PCLK) begin
+        fail($sformatf("load of option %0d took %0d cycles against a tick train, bound %0d plus %0d pclk cycles",
+                       option_of(p), cyc - command_cyc, LOAD_BOUND, HANDSHAKE_PCLK));
       end
       for (longint landed = start + 3; landed <= train_end; landed += 4) begin
         if (landed >= command_cyc + LOAD_ARRIVAL && landed < cyc) begin
@@ -2766,6 +2777,318 @@ module grk_tb;
     expect_walk_count("test mode, WALK_COUNT");
   endtask
 
+  // Refresh path under a full-rate feed
+
+  localparam int FEED_FIRST = 10;
+  localparam int FEED_OPTIONS = 8;
+  localparam int LOAD_FEED_TICKS = 8000;
+  localparam int LOAD_AT = 600;
+  localparam int LOAD_OPTION = 1357;
+  localparam int LONE_PLACEMENTS = 16;
+  localparam int LONE_FIRST = 500;
+  localparam int LONE_SPACING = 1001;
+  localparam int LONE_ADDRESS = 200;
+
+  // One vol tick in every cycle, each of four banks at one tick in four cycles
+  function automatic int feed_option(int first_bank, int i);
+    return 256 * (first_bank + i % 4) + FEED_FIRST + (i / 4) % FEED_OPTIONS;
+  endfunction
+
+  function automatic logic [63:0] feed_tick(int first_bank, int i);
+    return tick_word(KIND_VOL, feed_option(first_bank, i), 24'($urandom_range(65536, 2097152)));
+  endfunction
+
+  // A load version of the vectors, for a record that the model has computed
+  function automatic int load_slot(int n);
+    int p;
+    p = GROUP_BASE[GROUP_WORK] + n;
+    if (event_of(p, 0) != EVENT_LOAD) begin
+      fail($sformatf("bench: version 0 of slot %0d is not a load", p));
+    end
+    return p;
+  endfunction
+
+  task automatic load_record(int option, int p);
+    stage_record(staged_mem[p * VERSIONS]);
+    apb_write(REG_INDEX, option);
+    command_ok(CMD_LOAD, $sformatf("load of option %0d", option));
+  endtask
+
+  // Case 1: a load of a bank 5 option while banks 0 to 3 take a tick in every cycle
+  task automatic test_load_feed();
+    int first;
+    int again;
+    longint start;
+    longint command_cyc;
+    longint waited;
+    bit error;
+    bit aborted;
+
+    bring_up();
+    first = load_slot(0);
+    again = load_slot(1);
+    for (int b = 0; b < 4; b++) begin
+      for (int k = 0; k < FEED_OPTIONS; k++) begin
+        load_record(256 * b + FEED_FIRST + k, first);
+      end
+    end
+    load_record(LOAD_OPTION, first);
+    push_spot(SPOT_WALK_FIRST, 1'b0, cyc + 1);
+    wait_cycles(2000);
+
+    start = cyc + 4;
+    for (int i = 0; i < LOAD_FEED_TICKS; i++) begin
+      push_tick(feed_tick(0, i), -1, -1, -1, 1'b0, start + i);
+    end
+    stage_record(staged_mem[again * VERSIONS]);
+    apb_write(REG_INDEX, LOAD_OPTION);
+    if (cyc >= start + LOAD_AT) begin
+      fail("bench: the load was staged too late");
+    end
+    while (cyc < start + LOAD_AT) begin
+      @(negedge clk_core);
+    end
+    command_cyc = cyc;
+    command(CMD_LOAD, error, aborted);
+    waited = cyc - command_cyc;
+    $display("load_feed: COMMAND = 1 held PREADY low for %0d clk_core cycles", waited);
+    $display("FIGURE load_wait_cycles %0d", waited);
+    if (error || aborted) begin
+      fail("load under the feed ended with PSLVERR");
+    end
+    if (waited > LOAD_BOUND + 10 * HANDSHAKE_PCLK) begin
+      fail($sformatf("load under the feed took %0d cycles, bound %0d plus %0d pclk cycles", waited, LOAD_BOUND,
+                     HANDSHAKE_PCLK));
+    end
+    if (cyc >= start + LOAD_FEED_TICKS) begin
+      fail("bench: the feed ended before the load did");
+    end
+
+    wait_quiet();
+    check_record(LOAD_OPTION, record_of(again, 0), "load under the feed");
+    apb_expect(REG_DROP_COUNT, 32'hFFFF_FFFF, 32'h0, "load_feed, DROP_COUNT");
+  endtask
+
+  // Case 2: a lone vol tick for a bank with nothing else queued, beside four banks at the contract's full rate,
+  // then the same with the roles of banks 0 to 3 and 4 to 7 swapped. Each lone tick takes a cycle of the feed,
+  // and its placement moves by one cycle each time, so that every bank of the other four meets every frame slot.
+  function automatic int lone_option(int role, int k);
+    return 256 * (4 * (1 - role) + (k / 4) % 4) + LONE_ADDRESS + k;
+  endfunction
+
+  function automatic logic [23:0] lone_vol(int role, int k);
+    return 24'h060000 + 24'((LONE_PLACEMENTS * role + k) * 4099);
+  endfunction
+
+  task automatic test_lone_tick();
+    longint start;
+    longint sampled;
+    longint begun;
+    longint feed_end;
+    longint slowest;
+    int ticks;
+    int option;
+    int k;
+    bit shown;
+    bit error;
+    bit aborted;
+    logic [31:0] word;
+
+    bring_up();
+    push_spot(SPOT_WALK_FIRST, 1'b0, cyc + 1);
+    wait_cycles(1500);
+    slowest = 0;
+    ticks = LONE_FIRST + LONE_PLACEMENTS * LONE_SPACING + REFRESH_BOUND + 500;
+
+    for (int role = 0; role < 2; role++) begin
+      wait_quiet();
+      start = cyc + 4;
+      feed_end = start + ticks;
+      k = 0;
+      for (int i = 0; i < ticks; i++) begin
+        if (k < LONE_PLACEMENTS && i == LONE_FIRST + LONE_SPACING * k) begin
+          push_tick(tick_word(KIND_VOL, lone_option(role, k), lone_vol(role, k)), -1, -1, -1, 1'b0, start + i);
+          k++;
+        end else begin
+          push_tick(feed_tick(4 * role, i), -1, -1, -1, 1'b0, start + i);
+        end
+      end
+
+      for (k = 0; k < LONE_PLACEMENTS; k++) begin
+        option = lone_option(role, k);
+        sampled = start + LONE_FIRST + LONE_SPACING * k + 1;
+        while (cyc < sampled) begin
+          @(negedge clk_core);
+        end
+        apb_write(REG_INDEX, option);
+        shown = 1'b0;
+        begun = cyc;
+        while (!shown && begun < sampled + REFRESH_BOUND) begin
+          begun = cyc;
+          command(CMD_READ_BACK, error, aborted);
+          apb_read(REG_READBACK + 12'd12, word);
+          if (error || aborted) begin
+            fail($sformatf("read-back of option %0d ended with PSLVERR", option));
+          end
+          shown = word[23:0] === lone_vol(role, k);
+        end
+        if (!shown) begin
+          fail($sformatf("vol tick for option %0d, sampled at cycle %0d, not in its record at a read-back begun %0d cycles later",
+                         option, sampled, begun - sampled));
+        end else if (begun - sampled > slowest) begin
+          slowest = begun - sampled;
+        end
+        if (cyc >= feed_end) begin
+          fail("bench: the feed ended before a lone tick was checked");
+        end
+      end
+      wait_ticks_sent();
+    end
+
+    $display("lone_tick: slowest lone tick shown by a read-back begun %0d cycles after it", slowest);
+    $display("FIGURE lone_tick_shown_cycles %0d", slowest);
+    wait_quiet();
+    apb_expect(REG_DROP_COUNT, 32'hFFFF_FFFF, 32'h0, "lone_tick, DROP_COUNT");
+  endtask
+
+  // Replay of model/queue_bound.py's patterns, written by tb/run.sh to the file given with +traces=. Each word
+  // holds the kind (0 spot, 1 vol or rate) in bits 31:30, the option in 29:19 and the pattern's cycle in 18:0, and
+  // all ones ends a pattern. Model cycle 0 is sampled in frame slot 1. We read the queue's occupancy and the
+  // write-back bus from inside the design, since neither shows at the ports.
+  localparam int QUEUE_DEPTH = grk_pkg::REFRESH_DEPTH;
+  localparam int QUEUE_MARGIN = 10;
+
+  bit replay_on;
+  int replay_peak;
+  int replay_pattern_peak;
+  longint replay_latency_max;
+  int replay_samples;
+  longint replay_pending [OPTIONS][$];
+  longint replay_issued [OPTIONS][$];
+
+  always @(negedge clk_core) begin
+    int occupancy;
+    int option;
+    if (replay_on) begin
+      occupancy = $countones(dut.u_refresh_queue.entry_valid[QUEUE_DEPTH-1:0]);
+      if (occupancy > replay_pattern_peak) begin
+        replay_pattern_peak = occupancy;
+      end
+
+      // Ticks merged before an entry leaves go with its refresh, later ones wait for the next
+      if (dut.u_refresh_queue.issue_valid) begin
+        for (int i = 0; i < $bits(dut.u_refresh_queue.leaving); i++) begin
+          if (dut.u_refresh_queue.leaving[i]) begin
+            option = int'(dut.u_refresh_queue.entry_index[i]);
+            replay_issued[option].push_back(replay_pending[option].size() > 0 ? replay_pending[option][0] : -1);
+            replay_pending[option].delete();
+          end
+        end
+      end
+      if (dut.u_refresh_queue.take_update) begin
+        replay_pending[int'(dut.u_refresh_queue.update_index)].push_back(cyc);
+      end
+
+      // The update reaches the queue two cycles after the tick is sampled
+      for (int b = 0; b < 8; b++) begin
+        if (dut.u_issue.writeback_valid[b]) begin
+          option = 256 * b + int'(dut.u_issue.writeback_address);
+          if (replay_issued[option].size() == 0) begin
+            fail($sformatf("replay: write-back of option %0d with no refresh issued", option));
+          end else if (replay_issued[option][0] >= 0) begin
+            if (cyc - replay_issued[option][0] + 2 > replay_latency_max) begin
+              replay_latency_max = cyc - replay_issued[option][0] + 2;
+            end
+            replay_samples++;
+            void'(replay_issued[option].pop_front());
+          end else begin
+            void'(replay_issued[option].pop_front());
+          end
+        end
+      end
+    end
+  end
+
+  task automatic test_queue_replay();
+    string path;
+    int fd;
+    int pattern;
+    int ticks;
+    int count;
+    longint base;
+    logic [31:0] word;
+    logic [31:0] drops;
+
+    bring_up();
+    replay_peak = 0;
+    replay_latency_max = 0;
+    replay_samples = 0;
+    if (!$value$plusargs("traces=%s", path)) begin
+      fail("replay: no trace file given with +traces=");
+      return;
+    end
+    fd = $fopen(path, "r");
+    if (fd == 0) begin
+      fail($sformatf("replay: cannot open %s", path));
+      return;
+    end
+
+    pattern = 0;
+    ticks = 0;
+    replay_on = 1'b1;
+    while (!$feof(fd)) begin
+      wait_quiet();
+      while (dut.frame != 2'd0) begin
+        @(negedge clk_core);
+      end
+      base = cyc;
+      count = 0;
+      while ($fscanf(fd, "%h", word) == 1 && word != 32'hFFFF_FFFF) begin
+        if (word[31:30] == 2'd0) begin
+          push_spot(SPOT_WALK_FIRST, 1'b0, base + longint'(word[18:0]));
+        end else begin
+          push_tick(tick_word(KIND_VOL, int'(word[29:19]), 24'h040000 + 24'(word[18:0])), -1, -1, -1, 1'b0,
+                    base + longint'(word[18:0]));
+          count++;
+        end
+      end
+      if (count == 0) begin
+        continue;
+      end
+      replay_pattern_peak = 0;
+      wait_ticks_sent();
+      wait_cycles(400);
+      apb_read(REG_DROP_COUNT, drops);
+      $display("replay: pattern %0d, %0d ticks, largest occupancy %0d, %0d dropped", pattern, count,
+               replay_pattern_peak, drops);
+      if (drops != 0) begin
+        fail($sformatf("replay: pattern %0d dropped %0d ticks", pattern, drops));
+        command_ok(CMD_CLEAR_STATUS, "clear status");
+      end
+      if (replay_pattern_peak > replay_peak) begin
+        replay_peak = replay_pattern_peak;
+      end
+      ticks += count;
+      pattern++;
+    end
+    $fclose(fd);
+    replay_on = 1'b0;
+
+    if (ticks == 0) begin
+      fail($sformatf("replay: no tick in %s", path));
+    end
+    if (replay_samples == 0) begin
+      fail("replay: no write-back seen");
+    end
+    if (replay_peak > QUEUE_DEPTH - QUEUE_MARGIN) begin
+      fail($sformatf("replay: occupancy %0d leaves less than %0d of %0d entries", replay_peak, QUEUE_MARGIN,
+                     QUEUE_DEPTH));
+    end
+    $display("replay: %0d patterns, %0d ticks, largest occupancy %0d of %0d, slowest write-back %0d cycles after its tick",
+             pattern, ticks, replay_peak, QUEUE_DEPTH, replay_latency_max);
+    $display("FIGURE queue_peak %0d refresh_cycles_max %0d", replay_peak, replay_latency_max);
+  endtask
+
   // Run
 
   initial begin
@@ -2872,9 +3195,11 @@ module grk_tb;
     traffic_bursts = 1'b0;
     traffic_percent = 0;
     traffic_cap = 0;
+    replay_on = 1'b0;
 
     if (!(test_name inside {"workload", "reset_core", "reset_apb", "reset_both", "reset_command", "table",
-                            "saturation", "contract", "races", "spot_refresh", "clear_ticks", "test_mode"})) begin
+                            "saturation", "contract", "races", "spot_refresh", "clear_ticks", "test_mode",
+                            "load_feed", "lone_tick", "queue_replay"})) begin
       fail($sformatf("unknown test %s", test_name));
       finish_run();
     end
@@ -3010,6 +3335,30 @@ module grk_tb;
     #(1.0);
     if (test_name == "test_mode") begin
       test_test_mode();
+      end_run();
+    end
+  end
+
+  initial begin
+    #(1.0);
+    if (test_name == "load_feed") begin
+      test_load_feed();
+      end_run();
+    end
+  end
+
+  initial begin
+    #(1.0);
+    if (test_name == "lone_tick") begin
+      test_lone_tick();
+      end_run();
+    end
+  end
+
+  initial begin
+    #(1.0);
+    if (test_name == "queue_replay") begin
+      test_queue_replay();
       end_run();
     end
   end

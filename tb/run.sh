@@ -6,7 +6,7 @@ cd "$(dirname "$0")/.."
 build=${GRK_TB_BUILD:-build/tb}
 jobs=${GRK_TB_JOBS:-3}
 period_ns=${GRK_TB_PERIOD_NS:-1}
-runs=(workload reset_core reset_apb reset_both reset_command table saturation contract races spot_refresh clear_ticks test_mode)
+runs=(workload reset_core reset_apb reset_both reset_command table saturation contract races spot_refresh clear_ticks test_mode load_feed lone_tick queue_replay)
 if [ $# -gt 0 ]; then
   runs=("$@")
 fi
@@ -41,12 +41,21 @@ if ! timeout 1200 verilator --binary --timing --timescale 1ns/1ps \
   exit 1
 fi
 
+# The queue_replay run replays model/queue_bound.py's patterns.
+traces="$build/queue_traces.hex"
+for run in "${runs[@]}"; do
+  if [ "$run" = queue_replay ] && ! python3 model/queue_bound.py --traces "$traces" > "$build/queue_bound.log" 2>&1; then
+    echo "build FAIL: model/queue_bound.py, see $build/queue_bound.log"
+    exit 1
+  fi
+done
+
 status=0
 total=0
 for run in "${runs[@]}"; do
   log="$build/$run.log"
   start=$(date +%s%N)
-  timeout 120 "$build/obj/grk_tb" +verilator+seed+1 "+test=$run" "+period_ns=$period_ns" > "$log" 2>&1
+  timeout 120 "$build/obj/grk_tb" +verilator+seed+1 "+test=$run" "+period_ns=$period_ns" "+traces=$traces" > "$log" 2>&1
   code=$?
   milliseconds=$(( ($(date +%s%N) - start) / 1000000 ))
   total=$(( total + milliseconds ))
