@@ -133,7 +133,10 @@ A command crosses to `clk_core` by a four-phase handshake.
 
 STATUS bit 3 reads the core's busy level (command open or acknowledge high),
 seen through a synchroniser, ORed with the APB side's open request. A command
-holds PREADY low for its execution time plus about five `pclk` cycles.
+holds PREADY low for its execution time plus about five `pclk` cycles. While the
+feed keeps to its contract, a load executes within 730 cycles of `clk_core`
+(doc/spec.rst, Loads), so a load's PREADY wait is bounded by that and the
+handshake, whatever the vol and rate ticks.
 
 These cases complete at once with PSLVERR, and change no register and raise no
 request:
@@ -188,7 +191,7 @@ tick for an option with a queued load       the tick's value replaces the load's
 load for an option whose refresh is in      the load waits until the write-back
 flight                                      has landed, then overwrites it
 full queue and a tick for a new option      the tick is dropped and counted
-full queue and a load                       the command waits for a free entry
+full queue and a load                       the load takes the queue's load entry
 walk read and refresh write of one record   the walk sees the whole old or the
                                             whole new record, by slot order
 spot terms ready at a walk-start boundary   that walk uses them

@@ -378,7 +378,7 @@ sit in at most two banks. `model/queue_bound.py` drives such a queue with
 adversarial patterns that keep to the contract and reports the largest
 occupancy. In the RTL an entry stays queued until the function pipeline takes
 it, one or two frames after its bank read, and the same 48 patterns replayed
-into the RTL fill 38 entries at most. We keep ten entries of margin above that. An entry holds the option index, a vol, a rate and two
+into the RTL (run queue_replay of tb/run.sh) fill 38 entries at most. We keep ten entries of margin above that. An entry holds the option index, a vol, a rate and two
 flags that say which of them the ticks replaced. A tick for an option already
 queued (and not yet issued) updates that entry, so the latest tick wins. A tick
 that finds the queue full, with no entry for its option, is dropped, counted and
@@ -399,14 +399,57 @@ never withdrawn once made. The issue logic and the refresh queue can therefore d
 every read buffer load and every queue entry write a cycle ahead, which the
 clock gates in front of those registers need (see Clocking).
 
+Each bank picks one ready entry per frame, round robin over the entries'
+positions in the queue, and reads its record into the bank's read buffer. The
+grant goes first to banks whose next record lands soonest, so that few landings
+find their buffer still full, but a record that has waited four cycles in its
+buffer goes ahead of every other, round robin over the banks. A landing that
+finds the buffer full is refused, and the bank reads the same entry again in its
+next frame.
+
+While the feed keeps to its contract, a vol or rate tick's write-back lands
+within 700 cycles of the tick. We add up the worst case of each step:
+
+=================================================================  ======
+Step                                                               Cycles
+=================================================================  ======
+port register, tick register and decode into the queue             3
+hold behind a refresh of the option in flight                      24
+wait for the bank's turn                                           4
+38 picks ahead of the tick's entry, at most four frames each       608
+the entry's own pick, read and landing, refused at most three      18
+times
+wait in the read buffer for the grant                              16
+grant to write-back                                                23
+total                                                              696
+=================================================================  ======
+
+The bank's pointer passes every position at most once before it reaches the
+tick's entry. A new entry takes the lowest free position, so under the contract
+tick entries lie in positions 0 to 37, below the largest occupancy above, and
+with the load entry (see Loads) at most 38 picks come first. A record waits at
+most 16 cycles for its grant: four before it counts as waiting long, then at
+most seven other such banks ahead of it, with at most one choice in four given
+up to a spot. So its bank's next three landings at most are refused, and a pick
+holds its bank for at most four frames. In the replay of the queue bound's
+patterns (run queue_replay) the slowest write-back reaches its bank 169 cycles
+after its tick.
+
 Loads
 ~~~~~
 
-A load command goes through the refresh path. It waits for a free queue entry,
-is never dropped, and replaces a queued tick entry of the same option. Its
-write-back writes the staged record with the derived terms computed and the
-loaded flag set. After that write-back, the option's prior word is cleared to
-zero in the prior bank's APB slot.
+A load command goes through the refresh path. The queue keeps one entry for a
+load beside its tick entries, so a load needs no free tick entry and no cycle
+without a tick. It is never dropped, and it replaces a queued tick entry of the
+same option. Its write-back writes the staged record with the derived terms
+computed and the loaded flag set. After that write-back, the option's prior word
+is cleared to zero in the prior bank's APB slot.
+
+While the feed keeps to its contract, a load completes within 730 cycles of the
+core opening the command. The queue takes the load within four cycles of the
+opening, the load then needs at most the 693 cycles of a tick from the queue to
+its write-back, the prior clear lands 24 cycles after the write-back, and the
+command closes two cycles later.
 
 Clear
 ~~~~~

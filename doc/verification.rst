@@ -60,12 +60,13 @@ reaches the queue (four for banks 4 to 7), and the grant follows that read by
 two cycles. A copy of the bench that read the queue's leaving entry found all 48
 grants in the cycle that the bench gives.
 
-Eight loads of the inflight group then wait behind trains with a tick in every
-cycle for 161 cycles. Every fourth tick is for the load's own option and the
-others are fillers for the other banks. A load is taken only in a cycle without
-an update, so it waits until its train ends, and the run fails if a load
-completes inside its train. The bench counts the option's ticks that reach the
-queue from 50 cycles after the COMMAND write to the end of the train. The
+Eight loads of the inflight group then run inside trains with a tick in every
+cycle for 241 cycles, from before the COMMAND write to after the load's end.
+Every fourth tick is for the load's own option and the others are fillers for
+the other banks. The run fails if a load completes after its train, or later
+than the load bound of doc/spec.rst plus the handshake. The bench counts the
+option's ticks that reach the queue from 50 cycles after the COMMAND write to
+the load's end. The
 request is up by then, since the copy of the bench that read the queue saw it
 rise 29 to 39 cycles after the write. A vol tick after each load gives an
 expected record that does not depend on the order in which the queue took the
@@ -74,18 +75,20 @@ compared one or two cycles before its entry's grant or if no tick met a waiting
 load::
 
   races: second ticks checked 3, 2, 1 and 0 cycles before their entry's grant: 12 12 12 12
-  races: 216 ticks reached the queue while a load of their option waited
+  races: 172 ticks reached the queue while a load of their option waited
 
 The copy that read the queue saw 245 cycles with a tick and an armed load of the
 same option, so the bench's count is a lower bound. It also saw 121 cycles in
 which a tick's compare found its entry leaving (`leaving_match_next` high), 12
-of them from the pairs and the rest from the trains. Each new check failed the
+of them from the pairs and the rest from the trains. These figures are from the
+161-cycle trains, with a load taken only in a cycle without an update, and have
+not been taken again. Each new check failed the
 run once in a copy of the bench whose stimulus missed its case:
 
 - second ticks 20 cycles ahead of the grant, with all four counts at 0,
 - the load count started 1,000 cycles after the COMMAND write,
-- a train with an empty cycle in every eight, where the loads completed inside
-  their trains,
+- a local copy of grk_refresh_queue.sv in which a load is taken only in a cycle
+  without an update, where all eight loads completed after their trains,
 - a first tick sent two cycles early.
 
 With `leaving_match_next` tied to 0 in a local copy of grk_refresh_queue.sv,
@@ -125,6 +128,55 @@ The test_mode run was added because the other runs tie `test_mode` low, and a
 fault in the reset bypass went unseen (mutant 90 below). It stays out of the
 tile's list, since the tile has no `test_mode` and sees the same reset and
 record timing as in the other runs.
+
+Refresh path at the contract's full rate
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+tb/run.sh also runs load_feed, lone_tick and queue_replay, which the sign-off
+bench (design.json) does not list. Their figures below are from tb/run.sh at
+this revision.
+
+load_feed loads options 10 to 17 of banks 0 to 3 and option 1,357, then sends
+8,000 vol ticks, one in every cycle, to banks 0 to 3 in turn, so that each bank
+takes one tick in four cycles. At the 600th tick it writes COMMAND = 1 for a new
+record of option 1,357. The run fails if the transfer holds PREADY low for longer
+than the load bound of doc/spec.rst plus eight `pclk` cycles, if the load ends
+after the feed, or if the record does not read back as the model's.
+
+lone_tick sends the same feed and replaces one tick in every 1,001 cycles by a
+vol tick for an option of banks 4 to 7, 16 in all, so that each of those banks
+meets each frame slot. It then swaps the roles of the two halves. It reads each
+lone tick's record back until its vol shows, and fails if a read-back begun 700
+cycles or more after the tick (the bound of doc/spec.rst) does not show it.
+
+queue_replay replays the 48 patterns of model/queue_bound.py into the RTL, with
+walks off. tb/run.sh writes the patterns' ticks with `--traces` before the run.
+The bench reads the queue's occupancy and the write-back bus from inside the
+design, since neither shows at the ports. It fails on a dropped tick, on an
+occupancy above 38 (ten entries below `REFRESH_DEPTH`), or when it finds no tick
+or no write-back to measure.
+
+=============  ===========================================================  ======
+Run            Result                                                       Time
+=============  ===========================================================  ======
+load_feed      PREADY low for 136 cycles                                    1.0 s
+lone_tick      every lone tick shown by a read-back begun at most 30        2.3 s
+               cycles after it
+queue_replay   occupancy 38 of 48, slowest write-back at its bank 169       16.2 s
+               cycles after its tick
+=============  ===========================================================  ======
+
+Each of these checks failed once on a bad input. With a local copy of
+grk_refresh_queue.sv in which a load is taken only in a cycle without an
+update, load_feed's COMMAND write timed out on the bench's APB limit and held
+PREADY low for 4,011 cycles. With a local copy of grk_top_issue.sv whose grant
+takes the first non-empty pool alone, 8 of lone_tick's 32 ticks were not in
+their records 700 cycles later::
+
+  BENCH FAIL at 6230.230 ns, cycle 6230: vol tick for option 1226, sampled at cycle 5425, not in its record at a read-back begun 706 cycles later
+
+queue_replay failed on a trace of 300 vol ticks into bank 0, one in every cycle
+(occupancy 48, 169 ticks dropped), and on a trace file that does not exist.
 
 
 Assertions
