@@ -142,8 +142,9 @@ holds PREADY low for its execution time plus at most 6 `pclk` cycles, two before
 the request rises and up to four after the acknowledge rises. The execution time
 runs from the `pclk` edge that raises the request to the `clk_core` edge that
 raises the acknowledge. It is at most 6 `clk_core` cycles for a clear-status, 13
-for a read-back and 1,034 for a clear. A command held off after `presetn` waits
-that much longer.
+for a read-back and 1,034 for a clear. A load executes within 730 `clk_core`
+cycles while the feed keeps to its contract (doc/spec.rst, Loads), whatever the
+vol and rate ticks. A command held off after `presetn` waits that much longer.
 
 These cases complete at once with PSLVERR, and change no register and raise no
 request:
@@ -198,7 +199,7 @@ tick for an option with a queued load       the tick's value replaces the load's
 load for an option whose refresh is in      the load waits until the write-back
 flight                                      has landed, then overwrites it
 full queue and a tick for a new option      the tick is dropped and counted
-full queue and a load                       the command waits for a free entry
+full queue and a load                       the load takes the queue's load entry
 clear-status and a tick drop                the drop is counted after the clear
                                             or not at all (the order is free),
                                             and DROP_COUNT and STATUS bit 2
