@@ -436,6 +436,7 @@ test-units:
 	bash tests/tile/run.sh $(abspath $(BUILD)/tile_unit)
 	FUNC_BUILD=$(abspath $(BUILD)/func_unit) bash tests/func/run.sh
 	bash tests/control/run.sh $(abspath $(BUILD)/control_unit)
+	bash tests/counters/run.sh $(abspath $(BUILD)/counters_unit)
 
 xcheck:
 	GRK_XCHECK_BUILD=$(abspath $(BUILD)/xcheck) bash tests/xcheck/run.sh
