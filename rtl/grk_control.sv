@@ -104,23 +104,29 @@ module grk_control (
   );
 
   // Counters into pclk
+  // A clear-status clears DROP_COUNT at one edge as well. Its acknowledge comes back at the
+  // same depth, so the COMMAND transfer ends after a mix has left the count register. A
+  // presetn that cuts the command holds reads off for at least 8 pclk cycles, and the core
+  // can still take the command only in the few core cycles before it sees presetn.
   logic [15:0] walk_count_pclk;
   logic [15:0] drop_count_pclk;
 
   grk_gray_sync #(.WIDTH(16)) u_walk_count_sync (
-    .clk_source   (clk_core),
-    .rst_source_n (core_rst_n),
-    .count_source (walk_count),
-    .clk_dest     (pclk),
-    .count_dest   (walk_count_pclk)
+    .clk_source      (clk_core),
+    .rst_source_n    (core_rst_n),
+    .count_source    (walk_count),
+    .clk_dest        (pclk),
+    .source_in_reset (core_in_reset),
+    .count_dest      (walk_count_pclk)
   );
 
   grk_gray_sync #(.WIDTH(16)) u_drop_count_sync (
-    .clk_source   (clk_core),
-    .rst_source_n (core_rst_n),
-    .count_source (drop_count),
-    .clk_dest     (pclk),
-    .count_dest   (drop_count_pclk)
+    .clk_source      (clk_core),
+    .rst_source_n    (core_rst_n),
+    .count_source    (drop_count),
+    .clk_dest        (pclk),
+    .source_in_reset (core_in_reset),
+    .count_dest      (drop_count_pclk)
   );
 
   // Register file

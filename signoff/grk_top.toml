@@ -133,7 +133,7 @@ reason = "sticky overflow and walk busy are levels, each through a two-flop sync
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_control.u_walk_count_sync.gray_source", "u_control.u_drop_count_sync.gray_source"]
-reason = "walk and drop counters in Gray code, one bit in flight"
+reason = "walk and drop counters in Gray code, one bit in flight while they count. A core reset clears several bits at one edge, so the pclk side registers the decoded count once more and reads zero while it sees the core in reset, which it does before a mixed capture leaves that register. A clear-status clears DROP_COUNT at one edge too, and its acknowledge ends the COMMAND transfer only after the mix has left"
 
 [[crossing]]
 scheme = "qualified"
