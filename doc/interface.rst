@@ -108,8 +108,12 @@ unless stated below. Reads of COMMAND return zero.
 
 A write to COMMAND holds PREADY low until the command has completed in the core,
 so the transfer's completion is the command's completion. Bits 31:3 of COMMAND
-are ignored. The counters are carried to `pclk` in Gray code and can lag the
-core by a few `pclk` cycles. INDEX, RECORD0 to RECORD7 and READBACK0 to
+are ignored. The counters are carried to `pclk` in Gray code, through two
+synchroniser flops and one register, so they lag the core by less than four
+`pclk` cycles. A read returns a value that the counter held no more than three
+`pclk` cycles and two `clk_core` cycles before the cycle in which PREADY is high
+(32.0 ns at most in tests/counters/run.sh), or zero while STATUS bit 1 is set.
+INDEX, RECORD0 to RECORD7 and READBACK0 to
 READBACK7 hold data only and are never reset, so they are unknown after
 power-up. CTRL resets to zero.
 
