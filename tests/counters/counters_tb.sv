@@ -1,8 +1,4 @@
 // WALK_COUNT and DROP_COUNT read over APB across core resets and clear-status commands
-// grk_control runs with every synchroniser replaced by grk_sync_window.sv, and a core
-// model counts, resets and clears as doc/interface.rst describes. Each read must return a
-// value that its counter held in the four pclk cycles before the read's PREADY cycle, or
-// zero if rst_core_n was low in that time.
 module counters_tb;
 
   localparam logic [11:0] WALK_COUNT = 12'h008;
@@ -108,8 +104,9 @@ module counters_tb;
   endfunction
 
   // Core model
-  // Nothing counts until 8 cycles after the core reset, as the tick port ignores ticks
-  // until then. A command completes a few cycles after it opens, and a clear-status
+  // The counters step at random rates of up to one a cycle, far faster than walks, so
+  // that they reach many bit patterns between resets. Nothing counts until 8 cycles after
+  // the core reset, as the tick port ignores ticks until then. A command completes a few cycles after it opens, and a clear-status
   // clears DROP_COUNT at the edge where the acknowledge rises, the latest that still
   // completes it before the transfer ends. A drop in that cycle is lost to the clear.
   int          walk_percent = 0;
@@ -207,6 +204,8 @@ module counters_tb;
   endfunction
 
   // Read checks
+  // A read must return a value that its counter held in the four pclk cycles before the
+  // read's PREADY cycle, or zero if rst_core_n was low in that time.
   int      reads = 0;
   int      bad_reads = 0;
   int      bad_reads_total = 0;

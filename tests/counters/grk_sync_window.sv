@@ -1,7 +1,4 @@
 // grk_sync with a settling window, for benches
-// The crossings are bounded by a 1 ns maximum delay, so an edge that comes within 1 ns
-// of a change at data_in may take the old or the new value. We choose one at random for
-// each bit and edge. The bench compiles this file in place of rtl/grk_sync.sv.
 module grk_sync #(
   parameter logic RESET_VALUE = 1'b0
 ) (
@@ -25,6 +22,8 @@ module grk_sync #(
     change_time = $realtime;
   end
 
+  // An edge within 1 ns of a change takes the old or the new value at random, as the
+  // crossings' maximum delay allows.
   function automatic logic sample();
     if ($realtime - change_time < WINDOW_NS && value_before !== data_in) begin
       return ($urandom_range(1) == 1) ? data_in : value_before;
