@@ -425,7 +425,7 @@ runs/%_routed.png: $(BUILD)/%/final.odb flow/snapshot.tcl
 # Tests and CI
 # ---------------------------------------------------------------------------
 
-.PHONY: ci test-model test-units xcheck bench coverage mutants early-ci check-floorplan-ci
+.PHONY: ci test-model test-units tb xcheck bench coverage mutants early-ci check-floorplan-ci
 
 SIGNOFF := timeout 5400 signoff run -j 8
 
@@ -437,6 +437,11 @@ test-units:
 	FUNC_BUILD=$(abspath $(BUILD)/func_unit) bash tests/func/run.sh
 	bash tests/control/run.sh $(abspath $(BUILD)/control_unit)
 	bash tests/counters/run.sh $(abspath $(BUILD)/counters_unit)
+
+# Every run of the top's bench, the queue replay among them, which sign-off's bench
+# leaves out since it needs the model's traces
+tb:
+	GRK_TB_BUILD=$(abspath $(BUILD)/tb) bash tb/run.sh
 
 xcheck:
 	GRK_XCHECK_BUILD=$(abspath $(BUILD)/xcheck) bash tests/xcheck/run.sh
@@ -462,7 +467,7 @@ early-ci: $(BUILD)/grk_tile/5_gplace.odb $(BUILD)/grk_top/1_synth.v
 
 # Mutants first: make -j starts these in the order listed, and the mutant runs are the
 # longest target
-ci: mutants early-ci ci-flow check-floorplan-ci bench coverage test-units xcheck test-model
+ci: mutants early-ci ci-flow check-floorplan-ci bench coverage test-units tb xcheck test-model
 
 check-floorplan-ci: $(BUILD)/grk_tile/5_gplace.odb
 	$(OPENROAD_PYTHON) scripts/check_floorplan.py grk_tile $(BUILD)/grk_tile/5_gplace.odb

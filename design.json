@@ -84,7 +84,9 @@
       "+test=races",
       "+test=spot_refresh",
       "+test=clear_ticks",
-      "+test=test_mode"
+      "+test=test_mode",
+      "+test=load_feed",
+      "+test=lone_tick"
     ]
   },
   "spec": "doc/spec.rst",
