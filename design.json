@@ -84,9 +84,7 @@
       "+test=races",
       "+test=spot_refresh",
       "+test=clear_ticks",
-      "+test=test_mode",
-      "+test=load_feed",
-      "+test=lone_tick"
+      "+test=test_mode"
     ]
   },
   "spec": "doc/spec.rst",

@@ -2,6 +2,14 @@ include = ["signoff/grk_top.limits.toml", "signoff/grk_top.bumps.toml"]
 design = "design.json"
 patience = 4
 
+# The refresh path's bounds under a full-rate feed. Sign-off's bench holds twelve runs
+# at most, so these two runs of the same bench count for coverage and mutants here.
+[[extra_bench]]
+top = "grk_tb"
+files = ["tb/grk_tb_pkg.sv", "tb/grk_tb.sv"]
+plusargs = ["+test=load_feed", "+test=lone_tick"]
+timescale = "1ns/1ps"
+
 [files]
 synth = "build/grk_top/1_synth.v"
 odb = "build/grk_top/final.odb"
