@@ -151,18 +151,22 @@ cycles or more after the tick (the bound of doc/spec.rst) does not show it.
 
 queue_replay replays the 48 patterns of model/queue_bound.py into the RTL, with
 walks off. tb/run.sh writes the patterns' ticks with `--traces` before the run.
-The bench reads the queue's occupancy and the write-back bus from inside the
-design, since neither shows at the ports. It fails on a dropped tick, on an
-occupancy above 38 (ten entries below `REFRESH_DEPTH`), or when it finds no tick
-or no write-back to measure.
+Neither the queue's occupancy nor the write-back bus shows at the ports, so
+tb/run.sh binds tb/grk_queue_probe.sv into the bench, and the probe reads them
+by hierarchical reference. Sign-off builds the bench without the probe. The
+bench starts each pattern in frame slot 0 by its own count of cycles since the
+core reset was released, and the probe checks the design's frame counter at
+each start. The run fails on a dropped tick, on a pattern that starts outside
+slot 0, on an occupancy above 38 (ten entries below `REFRESH_DEPTH`), when it
+finds no tick or no write-back to measure, or when no probe reports.
 
 =============  ===========================================================  ======
 Run            Result                                                       Time
 =============  ===========================================================  ======
 load_feed      PREADY low for 136 cycles                                    1.0 s
-lone_tick      every lone tick shown by a read-back begun at most 30        2.3 s
+lone_tick      every lone tick shown by a read-back begun at most 30        2.1 s
                cycles after it
-queue_replay   occupancy 38 of 48, slowest write-back at its bank 169       16.2 s
+queue_replay   occupancy 38 of 48, slowest write-back at its bank 169       11.5 s
                cycles after its tick
 =============  ===========================================================  ======
 
@@ -177,6 +181,13 @@ their records 700 cycles later::
 
 queue_replay failed on a trace of 300 vol ticks into bank 0, one in every cycle
 (occupancy 48, 169 ticks dropped), and on a trace file that does not exist.
+It also failed with the probe's margin raised to 11 entries, with the bench's
+frame offset moved by one slot (40 pattern starts in slot 3 before the run
+stopped), and when built without the probe::
+
+  BENCH FAIL at 309845.000 ns, cycle 309845: queue probe: occupancy 38 leaves less than 11 of 48 entries
+  BENCH FAIL at 1420.000 ns, cycle 1420: queue probe: a pattern starts in frame slot 3, not 0
+  BENCH FAIL at 309846.000 ns, cycle 309846: replay: no queue probe reported, so occupancy and write-back latency went unchecked
 
 
 Assertions

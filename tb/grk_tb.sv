@@ -2953,61 +2953,22 @@ module grk_tb;
 
   // Replay of model/queue_bound.py's patterns, written by tb/run.sh to the file given with +traces=. Each word
   // holds the kind (0 spot, 1 vol or rate) in bits 31:30, the option in 29:19 and the pattern's cycle in 18:0, and
-  // all ones ends a pattern. Model cycle 0 is sampled in frame slot 1. We read the queue's occupancy and the
-  // write-back bus from inside the design, since neither shows at the ports.
-  localparam int QUEUE_DEPTH = grk_pkg::REFRESH_DEPTH;
-  localparam int QUEUE_MARGIN = 10;
-
+  // all ones ends a pattern. Model cycle 0 is sampled in frame slot 1. Neither the queue's occupancy nor the
+  // write-back bus shows at the ports, so tb/grk_queue_probe.sv measures and checks them from the events below,
+  // and the run fails when no probe reports.
   bit replay_on;
-  int replay_peak;
-  int replay_pattern_peak;
-  longint replay_latency_max;
-  int replay_samples;
-  longint replay_pending [OPTIONS][$];
-  longint replay_issued [OPTIONS][$];
+  bit replay_reported;
+  event replay_pattern_start;
+  event replay_pattern_end;
+  event replay_done;
 
-  always @(negedge clk_core) begin
-    int occupancy;
-    int option;
-    if (replay_on) begin
-      occupancy = $countones(dut.u_refresh_queue.entry_valid[QUEUE_DEPTH-1:0]);
-      if (occupancy > replay_pattern_peak) begin
-        replay_pattern_peak = occupancy;
-      end
+  // Frame slot by the bench's own count. The frame counter leaves reset after the two synchroniser stages and the
+  // sequencer's reset register, so slot 0 falls three cycles after rst_core_n rises and every four cycles on.
+  localparam int FRAME_AT_RELEASE = 1;
 
-      // Ticks merged before an entry leaves go with its refresh, later ones wait for the next
-      if (dut.u_refresh_queue.issue_valid) begin
-        for (int i = 0; i < $bits(dut.u_refresh_queue.leaving); i++) begin
-          if (dut.u_refresh_queue.leaving[i]) begin
-            option = int'(dut.u_refresh_queue.entry_index[i]);
-            replay_issued[option].push_back(replay_pending[option].size() > 0 ? replay_pending[option][0] : -1);
-            replay_pending[option].delete();
-          end
-        end
-      end
-      if (dut.u_refresh_queue.take_update) begin
-        replay_pending[int'(dut.u_refresh_queue.update_index)].push_back(cyc);
-      end
-
-      // The update reaches the queue two cycles after the tick is sampled
-      for (int b = 0; b < 8; b++) begin
-        if (dut.u_issue.writeback_valid[b]) begin
-          option = 256 * b + int'(dut.u_issue.writeback_address);
-          if (replay_issued[option].size() == 0) begin
-            fail($sformatf("replay: write-back of option %0d with no refresh issued", option));
-          end else if (replay_issued[option][0] >= 0) begin
-            if (cyc - replay_issued[option][0] + 2 > replay_latency_max) begin
-              replay_latency_max = cyc - replay_issued[option][0] + 2;
-            end
-            replay_samples++;
-            void'(replay_issued[option].pop_front());
-          end else begin
-            void'(replay_issued[option].pop_front());
-          end
-        end
-      end
-    end
-  end
+  function automatic int release_frame_slot(longint cycle);
+    return int'((cycle - core_release_cyc + FRAME_AT_RELEASE) % 4);
+  endfunction
 
   task automatic test_queue_replay();
     string path;
@@ -3020,9 +2981,6 @@ module grk_tb;
     logic [31:0] drops;
 
     bring_up();
-    replay_peak = 0;
-    replay_latency_max = 0;
-    replay_samples = 0;
     if (!$value$plusargs("traces=%s", path)) begin
       fail("replay: no trace file given with +traces=");
       return;
@@ -3038,10 +2996,11 @@ module grk_tb;
     replay_on = 1'b1;
     while (!$feof(fd)) begin
       wait_quiet();
-      while (dut.frame != 2'd0) begin
+      while (release_frame_slot(cyc) != 0) begin
         @(negedge clk_core);
       end
       base = cyc;
+      -> replay_pattern_start;
       count = 0;
       while ($fscanf(fd, "%h", word) == 1 && word != 32'hFFFF_FFFF) begin
         if (word[31:30] == 2'd0) begin
@@ -3055,18 +3014,14 @@ module grk_tb;
       if (count == 0) begin
         continue;
       end
-      replay_pattern_peak = 0;
       wait_ticks_sent();
       wait_cycles(400);
       apb_read(REG_DROP_COUNT, drops);
-      $display("replay: pattern %0d, %0d ticks, largest occupancy %0d, %0d dropped", pattern, count,
-               replay_pattern_peak, drops);
+      -> replay_pattern_end;
+      $display("replay: pattern %0d, %0d ticks, %0d dropped", pattern, count, drops);
       if (drops != 0) begin
         fail($sformatf("replay: pattern %0d dropped %0d ticks", pattern, drops));
         command_ok(CMD_CLEAR_STATUS, "clear status");
-      end
-      if (replay_pattern_peak > replay_peak) begin
-        replay_peak = replay_pattern_peak;
       end
       ticks += count;
       pattern++;
@@ -3077,16 +3032,12 @@ module grk_tb;
     if (ticks == 0) begin
       fail($sformatf("replay: no tick in %s", path));
     end
-    if (replay_samples == 0) begin
-      fail("replay: no write-back seen");
+    $display("replay: %0d patterns, %0d ticks", pattern, ticks);
+    -> replay_done;
+    @(negedge clk_core);
+    if (!replay_reported) begin
+      fail("replay: no queue probe reported, so occupancy and write-back latency went unchecked");
     end
-    if (replay_peak > QUEUE_DEPTH - QUEUE_MARGIN) begin
-      fail($sformatf("replay: occupancy %0d leaves less than %0d of %0d entries", replay_peak, QUEUE_MARGIN,
-                     QUEUE_DEPTH));
-    end
-    $display("replay: %0d patterns, %0d ticks, largest occupancy %0d of %0d, slowest write-back %0d cycles after its tick",
-             pattern, ticks, replay_peak, QUEUE_DEPTH, replay_latency_max);
-    $display("FIGURE queue_peak %0d refresh_cycles_max %0d", replay_peak, replay_latency_max);
   endtask
 
   // Run
@@ -3196,6 +3147,7 @@ module grk_tb;
     traffic_percent = 0;
     traffic_cap = 0;
     replay_on = 1'b0;
+    replay_reported = 1'b0;
 
     if (!(test_name inside {"workload", "reset_core", "reset_apb", "reset_both", "reset_command", "table",
                             "saturation", "contract", "races", "spot_refresh", "clear_ticks", "test_mode",

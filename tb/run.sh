@@ -31,12 +31,13 @@ for file in "$source"/*.sv; do
   esac
 done
 
+# The queue probe reaches inside the design, so it is bound into the bench here and never in sign-off's build.
 if ! timeout 1200 verilator --binary --timing --timescale 1ns/1ps \
     -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-ZERODLY -Wno-MODDUP \
     --x-initial unique --x-assign unique -O1 -j "$jobs" \
     --Mdir "$build/obj" --top-module grk_tb -o grk_tb \
     "${rtl[@]}" "$build/fakeram7_256x256.v" "$build/fakeram_256x128.v" tb/models/ICGx2_ASAP7_75t_L.v \
-    tb/grk_tb_pkg.sv tb/grk_tb.sv > "$build/build.log" 2>&1; then
+    tb/grk_tb_pkg.sv tb/grk_tb.sv tb/grk_queue_probe.sv > "$build/build.log" 2>&1; then
   echo "build FAIL: see $build/build.log"
   exit 1
 fi
