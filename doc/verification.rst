@@ -252,6 +252,8 @@ top    10, L4 enables   1,202 of 1,224 (98.2%)  421 of 433 (97.2%)
 top    11, L4 read      1,229 of 1,249 (98.4%)  434 of 445 (97.5%)
 tile   3, L10 races     221 of 227 (97.4%)      58 of 61 (95.1%)
 top    12, L10 races    1,256 of 1,276 (98.4%)  444 of 455 (97.6%)
+tile   3, bounds        221 of 227 (97.4%)      58 of 61 (95.1%)
+top    14, bounds       1,286 of 1,306 (98.5%)  453 of 465 (97.4%)
 =====  ===============  ======================  ==================
 
 The tile-7 row is the whole sign-off run of tile-7, after the fraction's constant
@@ -276,6 +278,12 @@ rises. The last case is specified (it ends with PSLVERR), but no run lands a
 core reset in those few `pclk` cycles. Sign-off lists every point in
 coverage/uncovered.txt of its output folder.
 
+The bounds rows are the RTL with the queue's load entry, the grant of records
+that have waited in their read buffer and the counters' reset mask, at commit
+984551f. The top's row counts the twelve runs and the extra bench's load_feed and
+lone_tick ([[extra_bench]] in signoff/grk_top.toml), and the twelve runs alone
+reach the same points.
+
 
 Mutants
 -------
@@ -299,6 +307,8 @@ top    port reg.    28 of 30  18 of 20
 top    bank copy    28 of 30  18 of 20
 top    queue merge  28 of 30  18 of 20
 top    L10 races    28 of 30  18 of 20
+tile   bounds       30 of 30  18 of 20
+top    bounds       28 of 30  19 of 20
 =====  ===========  ========  ========
 
 The enable registers of finding L4 changed the top's draw, since their
@@ -322,6 +332,12 @@ both levels on the same RTL after the races run took the section of review row
 L10, in which the tile is tested as well. Both draws and their survivors are
 unchanged at both levels.
 
+The bounds rows are both levels at commit 984551f, with the extra bench. The
+top's changes moved its draw. Its survivors there are mutant 16 of the draw over
+all modules (below), 22 (equivalent, as before) and 109 of the control draw,
+which is the old 110. The expressions of the old survivors 15 and 109 are no
+longer drawn. The tile's draw and survivors did not change.
+
 Survivors
 ~~~~~~~~~
 
@@ -334,6 +350,8 @@ tile 91   grk_tile.sv:146, spot_valid_q reset to 1        equivalent at the
                                                           top's ports
 tile 100  grk_tile.sv:79, phase reset to 1                equivalent at the
                                                           top's ports
+top 16    grk_gray_sync.sv:26, bit 8 of DROP_COUNT's      equivalent at the
+          Gray register reset to 1                        ports
 top 15    grk_top_issue.sv:524, !write_slot[b] inverted   refresh latency, which
           in the queue's view of waiting write-backs      the spec leaves open
 top 22    grk_func_log.sv:25, bit 0 of                    equivalent
@@ -380,6 +398,14 @@ So every record read still follows the write-back, and the mutant moves only
 the time at which some refreshes are issued, and with it their write-backs and
 the walks that they request. As for 109, no check at the ports can tell this
 apart without a latency requirement.
+
+Top 16 (bounds draw). The Gray register of DROP_COUNT takes a nonzero value
+while the core is in reset. The `pclk` side reads zero while it sees the core
+in reset, and it sees the reset release only after the register's first value
+out of reset, which is zero, has reached the count register, so no read can
+show the reset value. The counters' unit bench (tests/counters/run.sh) holds
+this mask to account with a synchroniser model that takes each bit early or
+late, but its top is `grk_control`, so sign-off cannot count it.
 
 Top 22. LN2 (2,907,270) is even, so `exponent_term` = (p - 12) LN2 + 1 is
 always odd and bit 0 of `exponent_term - 1` is always 0. Forcing it to 1 adds 1

@@ -35,6 +35,14 @@ read gates and the refresh queue's entry gates with their enables from registers
 row L8), a second frame counter in each record bank for its prior side (run top-15's
 placement, reviewed in row L9), and the refresh queue's merge check ahead of the
 grant (finding L6, confirmed at run top-15's placement, reviewed in row L10).
+Since run top-18 the refresh path and the counters' crossing changed once more,
+for three faults against the specification: a load now has a queue entry of its
+own, so that a tick in every cycle can no longer hold it off, a record that has
+waited four cycles in its bank's read buffer is granted ahead of landings, and
+WALK_COUNT and DROP_COUNT read zero while the core is in reset, so that a read
+never shows a mix of old and new Gray bits (commit 984551f). doc/spec.rst now
+bounds a tick's write-back (700 cycles) and a load (730 cycles) under the feed
+contract. No layout of this RTL has been built yet.
 
 Since top-13 no top run has reached the detailed router. Run top-14 ended in its
 global route's hold repair (runs/top-14.rst). Run top-15, the first on the L4 RTL,
@@ -100,10 +108,14 @@ rests on them is an estimate.
 |---|---|---|---|
 | Full-chain walk under back-to-back walks | 1,024 cycles | 1,024 cycles | bench `test=workload`, tile-8's sign-off (RTL of 7ad2c40) |
 | Spot tick to first change, idle block | at most 48 cycles | 44 cycles | bench `test=workload`, tile-8's sign-off (RTL of 7ad2c40) |
-| Bit-exact against the reference model | every word | every word of twelve runs | bench, all runs |
-| Coverage, lines and branches | 90% | tile 97.4% and 95.1%, top 98.4% and 97.5% | tile-8's sign-off, top on the RTL of 7ad2c40 |
-| Mutants caught (top) | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20 | doc/verification.rst |
-| Mutants caught (tile, through the top's bench) | 26 of 30, 14 of 20 in control | 30 of 30, 18 of 20 | tile-8 |
+| Bit-exact against the reference model | every word | every word of fifteen runs | `make tb` at commit 984551f |
+| Load under a full-rate feed (tick in every cycle) | at most 730 cycles | PREADY low for 136 cycles (7,201 before the load entry) | bench `test=load_feed`, commit 984551f |
+| Lone tick under a full-rate feed on four other banks | write-back within 700 cycles | shown by a read-back begun at most 30 cycles after the tick (8 of 32 not shown after 706 cycles before the grant change) | bench `test=lone_tick`, commit 984551f |
+| Refresh queue occupancy, the queue bound's 48 patterns replayed | at most 38 of 48 | 38 | bench `test=queue_replay`, commit 984551f |
+| Counter reads across core resets and clear-status, bits crossing early or late | a value the counter held, or zero in reset | 0 bad reads of 28,153 (func) and 38,171 (test mode); 16 and 8 bad before the mask | tests/counters/run.sh, commit 984551f |
+| Coverage, lines and branches | 90% | tile 97.4% and 95.1%, top 98.5% and 97.4% | `make coverage` at commit 984551f |
+| Mutants caught (top) | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 | `make mutants` at commit 984551f, doc/verification.rst |
+| Mutants caught (tile, through the top's bench) | 26 of 30, 14 of 20 in control | 30 of 30, 18 of 20 | `make mutants` at commit 984551f |
 | Tile cells | about 28,000, at most 56,000 | 25,098 synthesized, 27,654 placed after repair, 23,911 counted by sign-off | tile-8 |
 | Top's own cells | about 92,500 (17,000 before first synthesis), at most 185,000 | 93,235 synthesized, 87,888 counted by sign-off in top-13 | top-16, top-13 |
 | Outline area | tile at most 5,700 um2, top at most 147,200 um2 | 5,697 um2 (67.8 x 84.0 um), 147,160 um2 (382.8 x 384.5 um) | tile-8, top-13; top-15 and top-16 hold the top's outline by cutting the west strip to the goal |
@@ -167,7 +179,8 @@ about 30,000 more. The estimate is now about 92,500, with a ceiling of 185,000
 
 Closed: the specification, interface, integration and review documents, the
 bit-exact reference model and its tests, the RTL of both levels at full size (frozen at commit d3dfb72),
-the self-checking testbench (twelve runs), the four-state reset check,
+the self-checking testbench (twelve sign-off runs, with load_feed, lone_tick
+and queue_replay beside them), the counters' crossing bench, the four-state reset check,
 constraints for both modes, the tile from RTL to GDS with its hand-off views
 and a whole sign-off run that passes (run tile-8), the flow stages from
 clock tree to GDS, which have run in full on both levels, and the first whole
@@ -244,7 +257,7 @@ Verilog, KLayout and Python 3 with pytest.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: model tests, unit benches, the four-state check, sign-off of lock, design and bench at both levels, coverage, mutants, the tile flow through global placement, early sign-off and the floorplan check; CI runs it three targets at a time (14.5 minutes in a trial from an empty build) |
+| `make ci` | the test command: model tests, unit benches, every run of the top's bench (`make tb`), the four-state check, sign-off of lock, design and bench at both levels, coverage, mutants, the tile flow through global placement, early sign-off and the floorplan check; CI runs it three targets at a time (14.5 minutes in a trial from an empty build) |
 | `make place-tile`, `make place-top` | synthesis and placement of one level |
 | `make route-tile`, `make route-top` | clock tree, routing, repair after the route, fill and extraction of one level |
 | `make gds-tile`, `make gds-top` | the GDS of one level |
