@@ -76,36 +76,35 @@ edges after the first record of tag g. The tile reads a record's spot bank at
 edges c + 4, c + 15 and c + 16, so the bank of tag g must not be written again
 before edge c + 16 of the last record of tag g. Back-to-back walks of 1,024
 cycles meet both rules with a wide margin. The result fields are loaded at
-different edges and are all valid together only while res_valid is high. Each port budget
-is given in the plan's table: rec_ inputs arrive 0.45 ns after the clock, spot_
-inputs 0.30 ns after it, and res_ outputs are needed 0.40 ns before the next
-edge.
+different edges and are all valid together only while res_valid is high. The
+tile's port budgets are these: the `rec_*` inputs arrive 0.45 ns after the
+clock, the `spot_*` inputs 0.30 ns after it, and the `res_*` outputs are needed
+0.40 ns before the next edge.
 
 
 APB register map
 ----------------
 
-=======  ===========  ====  ===================================================
-Offset   Register     Type  Fields
-=======  ===========  ====  ===================================================
-0x000    CTRL         RW    0: walk enable (reset 0)
-0x004    STATUS       RO    0: walk busy (from a walk's start until its last
-                            word has left, seen through a synchroniser),
-                            1: core in reset, 2: queue overflow (sticky),
-                            3: command busy
-0x008    WALK_COUNT   RO    15:0: walks started since the core reset, wraps
-                            from 65,535 to 0
-0x00C    DROP_COUNT   RO    15:0: ticks dropped since the core reset or the
-                            last clear-status command, wraps from 65,535 to 0
-                            (STATUS bit 2 stays set)
-0x010    INDEX        RW    10:0: option index of table commands
-0x014    COMMAND      WO    2:0: 1 load, 2 read-back, 3 clear table,
-                            4 clear status
-0x020    RECORD0 to   RW    staged record, word w holds record bits
-to 0x03C RECORD7            32w + 31 down to 32w
-0x040    READBACK0    RO    record returned by the last read-back, same layout
-to 0x05C to READBACK7
-=======  ===========  ====  ===================================================
+============== ====================== ==== ===================================================
+Offset         Register               Type Fields
+============== ====================== ==== ===================================================
+0x000          CTRL                   RW   0: walk enable (reset 0)
+0x004          STATUS                 RO   0: walk busy (from a walk's start until its last
+                                           word has left, seen through a synchroniser),
+                                           1: core in reset, 2: queue overflow (sticky),
+                                           3: command busy
+0x008          WALK_COUNT             RO   15:0: walks started since the core reset, wraps
+                                           from 65,535 to 0
+0x00C          DROP_COUNT             RO   15:0: ticks dropped since the core reset or the
+                                           last clear-status command, wraps from 65,535 to 0
+                                           (STATUS bit 2 stays set)
+0x010          INDEX                  RW   10:0: option index of table commands
+0x014          COMMAND                WO   2:0: 1 load, 2 read-back, 3 clear table,
+                                           4 clear status
+0x020 to 0x03C RECORD0 to RECORD7     RW   staged record, word w holds record bits
+                                           32w + 31 down to 32w
+0x040 to 0x05C READBACK0 to READBACK7 RO   record returned by the last read-back, same layout
+============== ====================== ==== ===================================================
 
 Other offsets read as zero and ignore writes. Bits not listed read as zero and
 ignore writes. Every access completes with OKAY unless stated below. Reads of
@@ -187,53 +186,58 @@ takes the pending spot are merged, and the latest wins.
 Colliding requests
 ------------------
 
-==========================================  ====================================
-Requests                                    Outcome
-==========================================  ====================================
-two vol (or rate) ticks for one queued      the entry keeps the later value
-option
-vol tick and rate tick for one queued       the entry keeps both
-option
-tick for an option whose refresh is in      a new entry, issued after the
-flight                                      write-back
-load for an option with a queued tick       the load replaces the entry
-tick for an option with a queued load       the tick's value replaces the load's
-                                            vol or rate, and the entry stays a
-                                            load
-load for an option whose refresh is in      the load waits until the write-back
-flight                                      has landed, then overwrites it
-full queue and a tick for a new option      the tick is dropped and counted
-full queue and a load                       the load takes the queue's load entry
-clear-status and a tick drop                the drop is counted after the clear
-                                            or not at all (the order is free),
-                                            and DROP_COUNT and STATUS bit 2
-                                            agree
-walk read and refresh write of one record   the walk sees the whole old or the
-                                            whole new record, by slot order
-spot terms ready at a walk-start boundary   that walk uses them
-spot terms ready after the boundary         they request the next walk
-clear command and queued tick entries       the entries are discarded
-clear command and refreshes in flight       their write-backs are cancelled
-ticks during a clear                        vol and rate ticks sampled from 4
-                                            `pclk` cycles after the COMMAND
-                                            transfer starts (later if it is held
-                                            off after `presetn`) until 6 `pclk`
-                                            cycles before it completes are
-                                            ignored, and nearer either end the
-                                            order is free. Spot ticks are taken.
-read-back during a refresh of the option    the old or the new record, by slot
-                                            order (the order is free)
-walk prior write-back and a load's prior    the walk shows the old or the new
-clear of one option                         record. With the old one its prior
-                                            write-back lands before the clear,
-                                            and with the new one it reads the
-                                            cleared prior.
-table command while the core is in reset    completes at once with PSLVERR
-core reset during an open command           the transfer ends with PSLVERR
-presetn during an open command              the core finishes the command, and
-                                            the APB side holds off until it has.
-                                            A read-back cut this way leaves
-                                            READBACK0 to READBACK7 as they were
-                                            or loads them with the record read
-                                            (the order is free).
-==========================================  ====================================
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Requests
+     - Outcome
+   * - two vol (or rate) ticks for one queued option
+     - the entry keeps the later value
+   * - vol tick and rate tick for one queued option
+     - the entry keeps both
+   * - tick for an option whose refresh is in flight
+     - a new entry, issued after the write-back
+   * - load for an option with a queued tick
+     - the load replaces the entry
+   * - tick for an option with a queued load
+     - the tick's value replaces the load's vol or rate, and the entry stays a
+       load
+   * - load for an option whose refresh is in flight
+     - the load waits until the write-back has landed, then overwrites it
+   * - full queue and a tick for a new option
+     - the tick is dropped and counted
+   * - full queue and a load
+     - the load takes the queue's load entry
+   * - clear-status and a tick drop
+     - the drop is counted after the clear or not at all (the order is free),
+       and DROP_COUNT and STATUS bit 2 agree
+   * - walk read and refresh write of one record
+     - the walk sees the whole old or the whole new record, by slot order
+   * - spot terms ready at a walk-start boundary
+     - that walk uses them
+   * - spot terms ready after the boundary
+     - they request the next walk
+   * - clear command and queued tick entries
+     - the entries are discarded
+   * - clear command and refreshes in flight
+     - their write-backs are cancelled
+   * - ticks during a clear
+     - vol and rate ticks sampled from 4 `pclk` cycles after the COMMAND
+       transfer starts (later if it is held off after `presetn`) until 6 `pclk`
+       cycles before it completes are ignored, and nearer either end the order
+       is free. Spot ticks are taken.
+   * - read-back during a refresh of the option
+     - the old or the new record, by slot order (the order is free)
+   * - walk prior write-back and a load's prior clear of one option
+     - the walk shows the old or the new record. With the old one its prior
+       write-back lands before the clear, and with the new one it reads the
+       cleared prior.
+   * - table command while the core is in reset
+     - completes at once with PSLVERR
+   * - core reset during an open command
+     - the transfer ends with PSLVERR
+   * - presetn during an open command
+     - the core finishes the command, and the APB side holds off until it has.
+       A read-back cut this way leaves READBACK0 to READBACK7 as they were or
+       loads them with the record read (the order is free).

@@ -104,7 +104,7 @@ We chose Q8.16 for d1 and d2 because x times the reciprocal term reaches about
 7,800 at the corner of the supported ranges (S = 2,047, K = 1, vol 1/64, expiry
 1/256), and a format wide enough for that leaves only 10 fraction bits. A step of
 0.001 in d1 is too coarse for an ordinary option: with K = 100, vol 0.2, one year
-and spot moving from 100.00 to 100.01, d1 moves by 0.0005. Beyond |d| = 8 the
+and spot moving from 100.00 to 100.01, d1 moves by 0.0005. Beyond \|d\| = 8 the
 normal functions are already clamped (N = 0 or 1, n = 0), so saturating d1 and
 d2 at +-128 alters no Greek.
 
@@ -151,7 +151,7 @@ the leading one, left-aligned). The index is the top `SB` bits of `m22`, and u16
 is the next 16 bits (bits below those are dropped; for SEGMENTS = 128 the
 missing low bit is zero).
 
-For N and n, the input is a = |d| as an unsigned raw Q8.16 value. If
+For N and n, the input is a = \|d\| as an unsigned raw Q8.16 value. If
 a >= 8 x 2^16, then N(a) = 2^22 (1.0) and n(a) = 0. Otherwise a has 19
 significant bits, the index is its top `SB` bits, and u16 is the next 16 bits
 (padded with zeros on the right when fewer remain).
@@ -221,8 +221,8 @@ expiry (sqt), 1/(2T) (hit), rate, vst, recip, drift and kdisc, and the put flag.
 2. xr = mul(x, 20, recip, 12, 16)
 3. d1 = add(xr, 16, drift, 16, 16)
 4. d2 = add(d1, 16, -vst, 18, 16)
-5. Nd1 = N(d1), Nd2 = N(d2), nd1 = n(d1). For d < 0, N(d) = 2^22 - N(|d|) and
-   n(d) = n(|d|).
+5. Nd1 = N(d1), Nd2 = N(d2), nd1 = n(d1). For d < 0, N(d) = 2^22 - N(\|d\|) and
+   n(d) = n(\|d\|).
 6. delta = Nd1 for a call, add(Nd1, 22, -2^22, 22, 22) for a put
 7. sn = mul(S, 12, nd1, 22, 13)
 8. vega = mul(sn, 13, sqt, 20, 11)
@@ -472,16 +472,15 @@ Bank slots
 Each SRAM has one read-write port, and each bank uses the 4-cycle frame with a
 fixed slot for each use. Odd banks are offset by two cycles.
 
-=========  ==========  ===============  ===============  ==========
-Frame slot Record bank  Record bank      Prior bank       Prior bank
-           even tile    odd tile         even tile        odd tile
-=========  ==========  ===============  ===============  ==========
-0          walk read    refresh write    see below        see below
-1          refresh read APB access
-2          refresh      walk read
-           write
-3          APB access   refresh read
-=========  ==========  ===============  ===============  ==========
+==========  =============  =============  ===========  ===========
+Frame slot  Record bank,   Record bank,   Prior bank,  Prior bank,
+            even tile      odd tile       even tile    odd tile
+==========  =============  =============  ===========  ===========
+0           walk read      refresh write  see below    see below
+1           refresh read   APB access
+2           refresh write  walk read
+3           APB access     refresh read
+==========  =============  =============  ===========  ===========
 
 The prior bank of a tile uses walk read, result write-back and APB access slots
 placed so that the prior word arrives one cycle before the tile's result, and
