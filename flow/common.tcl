@@ -70,6 +70,47 @@ proc save_stage {name} {
   write_db $build/$name.odb
 }
 
+# Loads split by halves along the longer side of their spread, until each group spans at
+# most span (dbu, width plus height) and holds at most most loads
+proc leaf_groups {loads span most} {
+  set xs {}
+  set ys {}
+  foreach load $loads {
+    lassign [$load getAvgXY] found x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set xs [lsort -integer $xs]
+  set ys [lsort -integer $ys]
+  set width [expr {[lindex $xs end] - [lindex $xs 0]}]
+  set height [expr {[lindex $ys end] - [lindex $ys 0]}]
+  if {[llength $loads] < 2 || ($width + $height <= $span && [llength $loads] <= $most)} {
+    return [list $loads]
+  }
+  set axis [expr {$width >= $height ? 1 : 2}]
+  set sorted [lsort -command [list apply {{axis a b} {
+    expr {[lindex [$a getAvgXY] $axis] - [lindex [$b getAvgXY] $axis]}
+  }} $axis] $loads]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [leaf_groups [lrange $sorted 0 [expr {$half - 1}]] $span $most] \
+    [leaf_groups [lrange $sorted $half end] $span $most]]
+}
+
+proc place_at_loads {inst loads} {
+  set sum_x 0
+  set sum_y 0
+  foreach load $loads {
+    lassign [$load getAvgXY] found x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  set master [$inst getMaster]
+  set x [expr {$sum_x / [llength $loads] - [$master getWidth] / 2}]
+  set y [expr {$sum_y / [llength $loads] - [$master getHeight] / 2}]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+}
+
 # Cells that the resizer must not pick
 proc bar_cells {} {
   set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4*}

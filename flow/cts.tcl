@@ -62,45 +62,6 @@ clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L {*}$tree_options \
 # tree at their gate, and a leaf net there ran 90 um to its 14 registers: 267.2 ps of
 # clock slew at TT on the routed top, against sign-off's 60 ps. The bank write trees'
 # leaves spanned up to 88 um (252.6 ps).
-proc leaf_groups {loads span most} {
-  set xs {}
-  set ys {}
-  foreach load $loads {
-    lassign [$load getAvgXY] found x y
-    lappend xs $x
-    lappend ys $y
-  }
-  set xs [lsort -integer $xs]
-  set ys [lsort -integer $ys]
-  set width [expr {[lindex $xs end] - [lindex $xs 0]}]
-  set height [expr {[lindex $ys end] - [lindex $ys 0]}]
-  if {[llength $loads] < 2 || ($width + $height <= $span && [llength $loads] <= $most)} {
-    return [list $loads]
-  }
-  set axis [expr {$width >= $height ? 1 : 2}]
-  set sorted [lsort -command [list apply {{axis a b} {
-    expr {[lindex [$a getAvgXY] $axis] - [lindex [$b getAvgXY] $axis]}
-  }} $axis] $loads]
-  set half [expr {[llength $sorted] / 2}]
-  return [concat [leaf_groups [lrange $sorted 0 [expr {$half - 1}]] $span $most] \
-    [leaf_groups [lrange $sorted $half end] $span $most]]
-}
-
-proc place_at_loads {inst loads} {
-  set sum_x 0
-  set sum_y 0
-  foreach load $loads {
-    lassign [$load getAvgXY] found x y
-    incr sum_x $x
-    incr sum_y $y
-  }
-  set master [$inst getMaster]
-  set x [expr {$sum_x / [llength $loads] - [$master getWidth] / 2}]
-  set y [expr {$sum_y / [llength $loads] - [$master getHeight] / 2}]
-  $inst setLocation $x $y
-  $inst setPlacementStatus PLACED
-}
-
 if {[info exists ::env(CTS_LEAF_SPAN)]} {
   set span [expr {round($::env(CTS_LEAF_SPAN) * $dbu)}]
   set leaves {}

@@ -49,6 +49,54 @@ foreach port $held_inputs {
   $buffer setLocation [lindex $location 1] [lindex $location 2]
   $buffer setPlacementStatus PLACED
 }
+
+# Fanout trees of the held inputs
+# Where PLACE_FANOUT_TREE gives a load count and a span (um), a held input with more loads
+# than that is split into groups of nearby loads, each on a buffer at its middle, and the
+# buffers into groups again until the input buffer drives no more than the count. Design
+# repair re-estimates a net's wires whenever one of its loads changes, so the 20,065 scan
+# enable pins of the top on one net held the last repair of run top-19's global placement
+# for 35 minutes.
+if {[info exists ::env(PLACE_FANOUT_TREE)]} {
+  lassign $::env(PLACE_FANOUT_TREE) most span_um
+  set span [expr {round($span_um * [$block getDbUnitsPerMicron])}]
+  foreach port $held_inputs {
+    set net [$block findNet ${port}_buffered]
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend loads $iterm
+      }
+    }
+    set tier 0
+    while {[llength $loads] > $most} {
+      set groups [leaf_groups $loads $span $most]
+      if {[llength $groups] >= [llength $loads]} {
+        error "fanout tree of $port: [llength $loads] loads make no smaller groups"
+      }
+      set inputs {}
+      set index 0
+      foreach group $groups {
+        set name ${port}_tree${tier}_$index
+        set group_net [odb::dbNet_create $block $name]
+        set tree_buffer [odb::dbInst_create $block $buffer_master $name]
+        [$tree_buffer findITerm A] connect $net
+        [$tree_buffer findITerm Y] connect $group_net
+        foreach load $group {
+          $load disconnect
+          $load connect $group_net
+        }
+        place_at_loads $tree_buffer $group
+        lappend inputs [$tree_buffer findITerm A]
+        incr index
+      }
+      puts "Fanout tree of $port: tier $tier, [llength $loads] loads on $index buffers"
+      set loads $inputs
+      set span [expr {$span * 4}]
+      incr tier
+    }
+  }
+}
 global_connect
 
 # Timing-driven placement and design repair, from the same starting points

@@ -44,6 +44,9 @@ export MAX_ROUTING_LAYER = M7
 # Placement, and the rip-up rounds of the global route estimate that follows it
 export ROUTE_ESTIMATE_ITERATIONS = 3
 export PLACE_DENSITY = 0.60
+# Scan enable and test mode split into trees of at most 24 loads within 40 um before the
+# timing-driven placement (flow/global_place.tcl)
+export PLACE_FANOUT_TREE = 24 40
 # One empty site on each side of every cell at global and detailed placement. In run
 # top-7 the west strip's 10 um bins held 75% to 93% cell area and 2,000 to 3,000 pins
 # each after the tree and its repair, and the detailed router's first round left 38,372
