@@ -13,11 +13,37 @@ if {[info exists ::env(ROUTE_ADJUSTMENT_UPPER)]} {
 }
 set_routing_layers -clock M4-$::env(MAX_ROUTING_LAYER) -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
-# Where ROUTE_ALLOW_CONGESTION is set, what overflow is left goes on to the detailed router
-set congestion [expr {[info exists ::env(ROUTE_ALLOW_CONGESTION)] ? "-allow_congestion" : ""}]
+# Where ROUTE_ALLOW_CONGESTION is set, what overflow is left goes on to the detailed router.
+# Where ROUTE_OVERFLOW_LIMIT is set, so does an overflow of at most that many units in
+# all, which each route's congestion report is held to.
+set congestion [expr {[info exists ::env(ROUTE_ALLOW_CONGESTION)] || [info exists ::env(ROUTE_OVERFLOW_LIMIT)] ? "-allow_congestion" : ""}]
+proc check_overflow {report} {
+  if {![info exists ::env(ROUTE_OVERFLOW_LIMIT)] || [info exists ::env(ROUTE_ALLOW_CONGESTION)]} {
+    return
+  }
+  set total 0
+  set gcells 0
+  if {[file exists $report]} {
+    set handle [open $report]
+    foreach line [split [read $handle] "\n"] {
+      if {[regexp {overflow:(\d+)} $line -> units]} {
+        incr total $units
+        incr gcells
+      } elseif {[regexp {comment:} $line]} {
+        error "unread line in $report: $line"
+      }
+    }
+    close $handle
+  }
+  puts "Overflow in [file tail $report]: $total units on $gcells gcells (at most $::env(ROUTE_OVERFLOW_LIMIT))"
+  if {$total > $::env(ROUTE_OVERFLOW_LIMIT)} {
+    error "global route left $total units of overflow, over ROUTE_OVERFLOW_LIMIT"
+  }
+}
 
 pin_access
 global_route -congestion_iterations $::env(ROUTE_ITERATIONS) -congestion_report_file $build/8_groute_congestion.rpt -verbose {*}$congestion
+check_overflow $build/8_groute_congestion.rpt
 estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
@@ -47,6 +73,7 @@ if {[info exists ::env(ROUTE_REPAIR_TEST_INPUTS)]} {
 global_route -start_incremental
 detailed_placement {*}$legalise_options
 global_route -end_incremental -congestion_report_file $build/8_groute_congestion_design.rpt {*}$congestion
+check_overflow $build/8_groute_congestion_design.rpt
 
 estimate_parasitics -global_routing
 if {$::env(ROUTE_REPAIR_TIMING)} {
@@ -65,6 +92,7 @@ if {$::env(ROUTE_REPAIR_TIMING)} {
   global_route -start_incremental
   detailed_placement {*}$legalise_options
   global_route -end_incremental -congestion_report_file $build/8_groute_congestion_timing.rpt {*}$congestion
+  check_overflow $build/8_groute_congestion_timing.rpt
 }
 
 # Antennas

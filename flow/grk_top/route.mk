@@ -49,6 +49,13 @@ export ROUTE_ADJUSTMENT = 0.25
 export ROUTE_ADJUSTMENT_UPPER = 0.10
 export ROUTE_ITERATIONS = 20
 
+# An overflow of at most 20 units in all goes on to the detailed router. Run top-19's
+# global route ended its 20 rounds with 5 units on M6 in one row of five gcells over
+# tile 4's east edge, where M6 has three tracks a gcell and bank 5's repair nets cross
+# to its record SRAM, and run top-18's with the stock tree had 46 in one row over
+# record SRAM 1. The detailed router's first rounds clear such single units.
+export ROUTE_OVERFLOW_LIMIT = 20
+
 # In run top-4, with 2,424 overflowing cells, five rip-up rounds did not clear the
 # overflow, so the router stopped after three. Run top-7 then ended its three rounds
 # with 182 cells over by one, 119 of them in one row of cells over tile 0 that four
