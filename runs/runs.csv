@@ -70,3 +70,8 @@ top-18,grk_top,8_groute (stock tree; failed: 46 overflow on M6),not reported,not
 top-18,grk_top,7_cts (leaves at their loads),-157.7,-205.1,-27.6,not run,not run,115235,17711.7,66.0,top-18.rst
 top-18,grk_top,8_groute (leaves at their loads),-156.8,-173.4,-1.2,0,not run,118637,18143.3,66.3,top-18.rst
 top-18,grk_top,9_droute (stopped by hand in round 7 at 51 violations; 1 h 42 min; 21.2 GB),not reported,not reported,not reported,0,51 (router),not reported,not reported,not reported,top-18.rst
+top-19,grk_top,1_synth,not run,not run,not run,not run,not run,93644,13163.4,not reported,top-19.rst
+top-19,grk_top,5_gplace,-12.9,-139.5,8.6,not run,not run,100889,16133.3,64.9,top-19.rst
+top-19,grk_top,6_dplace,4.8,0.0,8.8,not run,not run,100889,16133.3,64.9,top-19.rst
+top-19,grk_top,7_cts,-1.0,-2.8,-18.2,not run,not run,115345,17711.4,66.0,top-19.rst
+top-19,grk_top,8_groute (stopped: 5 overflow on M6),not reported,not reported,not reported,5,not run,not reported,not reported,not reported,top-19.rst
