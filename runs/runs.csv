@@ -75,3 +75,8 @@ top-19,grk_top,5_gplace,-12.9,-139.5,8.6,not run,not run,100889,16133.3,64.9,top
 top-19,grk_top,6_dplace,4.8,0.0,8.8,not run,not run,100889,16133.3,64.9,top-19.rst
 top-19,grk_top,7_cts,-1.0,-2.8,-18.2,not run,not run,115345,17711.4,66.0,top-19.rst
 top-19,grk_top,8_groute (stopped: 5 overflow on M6),not reported,not reported,not reported,5,not run,not reported,not reported,not reported,top-19.rst
+top-20,grk_top,1_synth,not run,not run,not run,not run,not run,95818,13457.6,not reported,top-20.rst
+top-20 (placement trial of 09a3173),grk_top,5_gplace,-202.2,-2254.2,8.6,not run,not run,103058,16414.7,65.1,top-20.rst
+top-20 (placement trial of 09a3173),grk_top,6_dplace,11.1,0.0,9.2,not run,not run,103062,16415.8,65.1,top-20.rst
+top-20,grk_top,5_gplace,-372.7,-4520.0,21.6,not run,not run,103120,16512.1,65.2,top-20.rst
+top-20,grk_top,6_dplace,5.6,0.0,21.4,not run,not run,103128,16513.7,65.2,top-20.rst

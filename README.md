@@ -12,87 +12,51 @@ Control is APB on its own 100 MHz clock.
 ![Routed top level (run top-13)](runs/grk_top_routed_small.png)
 
 The design is not signed off. The tile is: its whole sign-off run ends SIGNOFF
-PASS at run tile-8, with its port buffers held at their pins, and its hand-off
-views in handoff/ are that run's. The top was built once from the frozen RTL
-through detailed route, fill, GDS and hand-off views (run top-13), and its whole
-sign-off run ends SIGNOFF FAIL: routing, DRC and LVS (348 router violations left,
-mostly in the west strip), setup and hold, clock skew and slew, pin slews, IR drop
-and the comparison with the RTL (signoff/pending, runs/top-13.rst). Those figures
-are still the latest sign-off figures of the top.
+PASS at run tile-8, and its hand-off views in handoff/ are that run's. The top's
+only whole sign-off run is top-13, on the RTL of commit d3dfb72, and it ends
+SIGNOFF FAIL on routing, DRC and LVS, setup and hold, clock skew and slew, pin
+slews, IR drop and the comparison with the RTL (signoff/pending,
+runs/top-13.rst). Those are still the top's latest sign-off figures.
 
-The causes of those misses were found on top-13's database and reports, and the
-fixes are in the flow and constraints: the cells with the worst pin access are
-barred from the top, the gated clock subtrees have no non-default rule, clock
-buffers over the fanout limit get enough twins at the middle of their loads, the
-global route's design repair covers the scan enable tree with a slew margin, the
-chain repairs slew, setup and hold after the detailed route (stage 10_repair), the
-reset pins are timed by mode, the bump plan feeds the east SRAM column, the grid
-doubles the M8 and M9 straps, and the gaps beside the tiles take only repeaters.
-The RTL changed five times after the freeze, each for a failing report or review
-finding: the delta rows' constant word bits (comparison with the RTL), the banks'
-read gates and the refresh queue's entry gates with their enables from registers
-(clocks check, finding L4), a register at the tick port (finding L5, reviewed in
-row L8), a second frame counter in each record bank for its prior side (run top-15's
-placement, reviewed in row L9), and the refresh queue's merge check ahead of the
-grant (finding L6, confirmed at run top-15's placement, reviewed in row L10).
-Since run top-18 the refresh path and the counters' crossing changed once more,
-for three faults against the specification: a load now has a queue entry of its
-own, so that a tick in every cycle can no longer hold it off, a record that has
-waited four cycles in its bank's read buffer is granted ahead of landings, and
-WALK_COUNT and DROP_COUNT read zero while the core is in reset, so that a read
-never shows a mix of old and new Gray bits (commit 984551f). doc/spec.rst now
-bounds a tick's write-back (700 cycles) and a load (730 cycles) under the feed
-contract. No layout of this RTL has been built yet.
+The RTL has changed six times since its freeze at commit d3dfb72, each for a
+failing report, a review finding or a fault against the specification: the delta
+rows' constant word bits, enable registers for the banks' read gates and the
+refresh queue's entry gates (review finding L4), a register at the tick port
+(row L8), a second frame counter in each record bank (row L9), the queue's merge
+check ahead of the grant (rows L6 and L10), and at commit 984551f a queue entry of
+the load's own, a grant for records that have waited in their bank's read buffer,
+and a reset mask on the counters' crossing. The tile's RTL has not changed since
+tile-8. No top layout of the current RTL exists yet. A placement trial of the RTL
+with the load entry (commit 09a3173) gave 103,062 cells, 2,173 more than before,
+and setup +11.1 ps after detailed placement.
 
-Since top-13 no top run has reached the detailed router. Run top-14 ended in its
-global route's hold repair (runs/top-14.rst). Run top-15, the first on the L4 RTL,
-was placed twice (runs/top-15.rst): with the scan pins under the east column,
-scan_out[13] missed by 325 ps, and with the pins back under the tiles, setup was
--224.2 ps after global placement, on a record bank's enable whose path crossed the
-die four times. Run top-16's global placement, with the banks' second counter,
-reached -167.2 ps on scan_out[13] and the queue's entry enables (runs/top-16.rst).
-
-Run top-17 is the first top on the current RTL (runs/top-17.rst). After detailed
-placement only three scan outputs of the north tiles' chains fail, and the queue's
-entry enables pass (+5.2 ps on the placement's estimate, against -119.5 ps in
-top-16). Those scan outputs cannot meet 550 ps in the functional mode, where
-nothing samples them, so their budget is now set by mode (550 ps in shift, 100 ps
-in func). Its global route has no overflow, and setup repair met setup on the
-router's parasitics (+0.025 ps), a first for the top. Its detailed route, in one
-session on 14 threads, ended with no violation after seven rounds in 55 minutes at
-a peak of 20.1 GB (top-13: 348 left after two sessions of 6.7 hours and 45.4 GB).
-Its repair after the route met setup (-44.5 ps to +0.3 ps on extracted
-parasitics) and then stopped in hold repair at an output port, whose net is
-dont_touch (RSZ-3017), so fill, GDS and sign-off have not run on it. Hold repair took 1,190 and
-more iterations over 1,001 endpoints, most of them delta row 3's result registers,
-whose gated subtree spans 160 um. A port buffer stopped the first try of that
-stage (RSZ-3006), and design repair now releases the dont_touch port buffers while
-it runs. The stages before the global route were built with the old scan budget,
-so the next top run starts from synthesis again.
-
-Run top-18 builds the top from synthesis with the scan outputs' budgets by mode in
-every stage (runs/top-18.rst). With the stock clock tree its global route failed
-with 46 units of overflow on M6 over record SRAM 1. The tree now puts each leaf
-buffer at the middle of its registers, splits leaf nets wider than 40 um or over 24
-loads, and gives each SRAM a clock buffer of its own: on the same placement, at
-global route before repair, that cut the clock pins over 60 ps at TT from 109 to 2,
-the tree's hold buffers from 13,308 to 9,167, and left no overflow. Top-18's global
-route with the new tree has no overflow, hold -1.2 ps and setup -156.8 ps at one
-endpoint, a scan input whose chain begins 300 um from its pin; the scan inputs'
-budgets are now set by mode as the outputs' are (100 ps in func, 400 ps in shift),
-for the next top run. Its detailed route was stopped at the session's end in its
-eighth round with 51 violations left (1 hour 42 minutes, 21.2 GB), with no database. Repair
-after the route now puts an output port's hold buffers before its port buffer, and
-on top-17's routed database it then met hold with 727 buffers and routed clean.
-For the run budget the top's stages now read the tile's committed hand-off views,
-so `make signoff` builds the two levels side by side.
+The flow and constraints now answer each cause of top-13's misses, and runs
+top-14 to top-19 tried the answers on the RTL of dd336db (runs/top-14.rst to
+runs/top-19.rst). The cells with the worst pin access are barred, the gated clock
+subtrees have no non-default rule, every clock leaf buffer stands at the middle
+of its loads with over-wide leaves split and each SRAM on a clock buffer of its
+own, the scan enable is split into fanout trees before timing-driven placement
+and repaired at global route with a slew margin, the port budgets of the scan
+pins and resets are set by mode, stage 10_repair repairs slew, setup and hold on
+the routed database, the bump plan feeds the east SRAM column, and the grid
+doubles the M8 and M9 straps. Run top-17 routed with no violation in 55 minutes
+on 14 threads, and its routed database met setup and hold after stage 10_repair,
+but no top run since top-13 has reached sign-off. Run top-19 met setup after
+detailed placement (+4.8 ps) and came within 1.0 ps of it after the clock tree,
+and its global route stopped with 5 units of overflow on M6, which the detailed
+router may now take (at most 20 units). Run top-20 is the first on the current
+RTL (runs/top-20.rst). With the scan enable's fanout trees its global placement
+took 12 minutes against top-19's 71, and setup after detailed placement is met
+(+5.6 ps, 103,128 cells).
 
 Run commits: tile-8 from the flow of commit 54ff35e, rebuilt and signed off at
 a003817 (its database unchanged through ef4aa53), top-13 from RTL d3dfb72 with the
 flow of 3aa2b11 and sign-off inputs of f2a0eaf, top-14 from RTL and synthesis
 settings of cf1f117, top-15 from RTL 7ad2c40, top-16 from RTL 95b52fc with the
 flow of ef4aa53, top-17 from RTL and flow of dd336db, its global route from 73b391e,
-top-18 from RTL dd336db with the flow of 9c9b3e2, its tree and routes from 0019925.
+top-18 from RTL dd336db with the flow of 9c9b3e2, its tree and routes from 0019925,
+top-19 from RTL dd336db with the flow of 174500a, and the placement trial from
+09a3173.
 
 RTL freeze is declared at commit d3dfb72. From there on the RTL changes only for a
 reason from a report, a review finding or a failing test.
