@@ -80,3 +80,5 @@ top-20 (placement trial of 09a3173),grk_top,5_gplace,-202.2,-2254.2,8.6,not run,
 top-20 (placement trial of 09a3173),grk_top,6_dplace,11.1,0.0,9.2,not run,not run,103062,16415.8,65.1,top-20.rst
 top-20,grk_top,5_gplace,-372.7,-4520.0,21.6,not run,not run,103120,16512.1,65.2,top-20.rst
 top-20,grk_top,6_dplace,5.6,0.0,21.4,not run,not run,103128,16513.7,65.2,top-20.rst
+top-20,grk_top,7_cts,-143.6,-758.2,-49.2,not run,not run,120538,not reported,66.4,top-20.rst
+top-20,grk_top,8_groute,-112.4,-608.4,-42.3,0,not run,124619,18782.8,66.7,top-20.rst

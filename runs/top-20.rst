@@ -32,3 +32,27 @@ The fanout trees took the scan enable's 20,258 loads onto 1,150 buffers, these o
 timing-driven placement. Global placement then took 12 minutes against the trial's
 54 and top-19's 71. Setup at the end of global placement reads worse, but its
 repair in detailed placement meets it, as in the trial.
+
+Clock tree and global route
+---------------------------
+
+The clock tree stage (19 minutes) ended at setup -143.6 ps and hold -49.2 ps with
+6,073 hold buffers and 120,538 cells. The setup miss runs from the command's
+bank_cancel register through three BUFx2 hold buffers on a net of 27.3 fF to bank
+3's write record, and the hold miss is record SRAM 1 into tile 1's rec_data.
+
+The global route (161 minutes) had no overflow after 14 extra rounds, and each of
+its three routes passed the overflow check with 0 units. Before repair it read
+setup -185.3 ps and hold -68.5 ps, and after repair setup -112.4 ps (TNS -608.4 ps)
+and hold -42.3 ps, on 124,619 cells at 66.7%. Stack samples of its design repair
+showed each new repeater rerouting the dirty nets and scanning the whole grid for
+overflow (grt::FastRouteCore::getOverflow3D under ensureWireParasitic), which is
+where most of the stage's time goes.
+
+Not run
+-------
+
+The session ended before the detailed route. Repair after the route, fill, GDS,
+views and sign-off did not run, and the stage times so far (synthesis 8 minutes,
+global placement 12, detailed placement 2, clock tree 19, global route 161) leave
+the run budget unmet.

@@ -47,7 +47,10 @@ and its global route stopped with 5 units of overflow on M6, which the detailed
 router may now take (at most 20 units). Run top-20 is the first on the current
 RTL (runs/top-20.rst). With the scan enable's fanout trees its global placement
 took 12 minutes against top-19's 71, and setup after detailed placement is met
-(+5.6 ps, 103,128 cells).
+(+5.6 ps, 103,128 cells). Its global route has no overflow and ends at setup
+-112.4 ps and hold -42.3 ps after repair, and the detailed route has not run. The
+tile was rebuilt from an empty build at commit e4ccaa3 and its whole sign-off run
+again ends SIGNOFF PASS.
 
 Run commits: tile-8 from the flow of commit 54ff35e, rebuilt and signed off at
 a003817 (its database unchanged through ef4aa53), top-13 from RTL d3dfb72 with the
