@@ -208,7 +208,7 @@ a tick or a load), clamped as above.
 7. kdisc = exponential(ly)
 
 The refresh writes back vol, rate, vst, recip, drift and kdisc, and keeps every
-other field.
+other field but bits 255:242, which it writes as zero.
 
 
 Tile arithmetic
@@ -382,7 +382,7 @@ frame in which an issue slot goes unused, and that needs every queued entry to
 sit in at most two banks. `model/queue_bound.py` drives such a queue with
 adversarial patterns that keep to the contract and reports the largest
 occupancy. In the RTL an entry stays queued until the function pipeline takes
-it, one or two frames after its bank read, and the same 48 patterns replayed
+it, up to four frames after its bank read, and the same 48 patterns replayed
 into the RTL (run queue_replay of tb/run.sh) fill 38 entries at most. We keep
 ten entries of margin above that. An entry holds the option index, a vol, a rate
 and two flags that say which of them the ticks replaced. A tick for an option already
@@ -448,7 +448,7 @@ A load command goes through the refresh path. The queue keeps one entry for a
 load beside its tick entries, so a load needs no free tick entry and no cycle
 without a tick. It is never dropped, and it replaces a queued tick entry of the
 same option. Its write-back writes the staged record with the derived terms
-computed and the loaded flag set. After that write-back, the option's prior word
+computed, the loaded flag set and bits 255:242 zero. After that write-back, the option's prior word
 is cleared to zero in the prior bank's APB slot.
 
 While the feed keeps to its contract, a load completes within 730 cycles of the

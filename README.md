@@ -76,10 +76,10 @@ rests on them is an estimate.
 | Full-chain walk under back-to-back walks | 1,024 cycles | 1,024 cycles | bench `test=workload`, tile-8's sign-off (RTL of 7ad2c40) |
 | Spot tick to first change, idle block | at most 48 cycles | 44 cycles | bench `test=workload`, tile-8's sign-off (RTL of 7ad2c40) |
 | Bit-exact against the reference model | every word | every word of fifteen runs | `make tb` at commit 984551f |
-| Load under a full-rate feed (tick in every cycle) | at most 730 cycles | PREADY low for 136 cycles (7,201 before the load entry) | bench `test=load_feed`, commit 984551f |
-| Lone tick under a full-rate feed on four other banks | write-back within 700 cycles | shown by a read-back begun at most 30 cycles after the tick (8 of 32 not shown after 706 cycles before the grant change) | bench `test=lone_tick`, commit 984551f |
+| Load under a full-rate feed (tick in every cycle) | at most 730 cycles | PREADY low for 136 cycles | bench `test=load_feed`, commit 984551f |
+| Lone tick under a full-rate feed on four other banks | write-back within 700 cycles | shown by a read-back begun at most 30 cycles after the tick | bench `test=lone_tick`, commit 984551f |
 | Refresh queue occupancy, the queue bound's 48 patterns replayed | at most 38 of 48 | 38 | bench `test=queue_replay`, commit 984551f |
-| Counter reads across core resets and clear-status, bits crossing early or late | a value the counter held, or zero in reset | 0 bad reads of 28,153 (func) and 38,171 (test mode); 16 and 8 bad before the mask | tests/counters/run.sh, commit 984551f |
+| Counter reads across core resets and clear-status, bits crossing early or late | a value the counter held, or zero in reset | 0 bad reads of 28,153 (func) and 38,171 (test mode) | tests/counters/run.sh, commit 984551f |
 | Coverage, lines and branches | 90% | tile 97.4% and 95.1%, top 98.5% and 97.4% | `make coverage` at commit 984551f |
 | Mutants caught (top) | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 | `make mutants` at commit 984551f, doc/verification.rst |
 | Mutants caught (tile, through the top's bench) | 26 of 30, 14 of 20 in control | 30 of 30, 18 of 20 | `make mutants` at commit 984551f |
