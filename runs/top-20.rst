@@ -49,10 +49,56 @@ showed each new repeater rerouting the dirty nets and scanning the whole grid fo
 overflow (grt::FastRouteCore::getOverflow3D under ensureWireParasitic), which is
 where most of the stage's time goes.
 
-Not run
--------
+Detailed route
+--------------
 
-The session ended before the detailed route. Repair after the route, fill, GDS,
-views and sign-off did not run, and the stage times so far (synthesis 8 minutes,
-global placement 12, detailed placement 2, clock tree 19, global route 161) leave
-the run budget unmet.
+The detailed route ran on 14 threads from the global route's database, with the
+flow of commit 9a62874, whose stage inputs for the route are those of commit
+ad9a741. The stamps of detailed placement and the clock tree were written again
+without running those stages: the only change to their inputs since they ran is
+ROUTE_OVERFLOW_LIMIT in flow/grk_top/route.mk, which only the global route reads.
+The route took 75 minutes in one session, at 20.9 GB peak, and its rounds left
+38,448, 6,193, 4,629, 177, 9, 3, 3 and 0 violations. Round 0 is within 0.5% of
+top-13's (38,281).
+
+Repair after the route
+----------------------
+
+On the routed parasitics of flow/extract.tcl, before repair, setup read -113.8 ps
+at SS and hold -47.2 ps at SS and -13.8 ps at FF, with 377 endpoints under the
+top's 5 ps hold margin and 34 slew violations. The setup misses were the same
+paths as at the global route: the command's bank_cancel register into bank 7's
+and bank 3's write records, through a chain of hold buffers that the global
+route's hold repair had put on the net. The first of them drives both the
+functional inverter and the scan input of the next register of its chain, so the
+shift hop's hold delay also lies on the functional path.
+
+Stage 10_repair inserted 19 buffers for the slew violations, resized 83 cells (37
+to a larger size, 46 to a faster threshold voltage), cloned one and swapped the
+pins of one, which took setup to +0.03 ps, and put 870 hold buffers in three
+passes (384, 39 and 1 endpoints under 5 ps), after which no endpoint was under the
+margin: setup 0.0 ps and hold +5.7 ps at SS, setup +269.0 ps and hold +5.0 ps at
+FF, on 125,509 cells at 66.8%. It opened 1,417 nets for the detailed router.
+The first route of those nets stopped in its third round on a pin without an
+access point (DRT-1231, the scan input of u_issue's bus_word[204] register);
+scripts/droute_resume.py opened that pin's net and routed again from the start.
+The second route of those nets left 3,907, 244, 143, 14 and 0 violations in 32
+minutes on 14 threads (20.8 GB peak), with no antenna violation.
+
+Final database
+--------------
+
+The final stage reads setup -53.4 ps (TNS -233.3 ps) and hold -15.4 ps at SS on
+its own extraction, against setup 0.0 ps in the repair stage, whose figure took the
+reopened nets from the global router's estimate. The setup miss is still the
+bank_cancel path into bank 7's write records: its capture clock at the write record
+comes 45.5 ps earlier than the launch (16.5 ps at the global route), and three wires
+of its route across the die take 51 to 155 ps each. The hold miss is record SRAM 1's
+read data into tile 1's rec_data, where the tile's view asks 74.1 ps of hold.
+
+The first sign-off run on this database stopped in its equivalence check: Yosys
+refused the final netlist, since the fanout trees of flow/global_place.tcl give each
+buffer and its output net one name (scan_en_tree0_0). flow/finish.tcl now renames
+such nets with the suffix _net and fails on a clash that it can't clear (seen
+failing on a scratch copy of the tile's database with both names taken). It renamed
+1,230 nets here, and the final stage and the GDS ran again.
