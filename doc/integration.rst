@@ -4,7 +4,7 @@ Erbachel-GRK integration notes
 The block sits between the feed decoder on its west edge and the quoting engine
 on its east edge, with APB from the chip's control bus on its south edge. The
 chip carries four copies, one per group of underlyings. Each copy is a hardened
-macro of 382.752 x 384.48 um (LEF of run top-13), with its origin at the
+macro of 382.752 x 384.48 um (LEF of runs top-13 and top-20), with its origin at the
 south-west corner. Coordinates below are in um from that corner.
 
 Pins
@@ -100,7 +100,7 @@ shift mode both run at 10 ns. Every minimum delay is 0. Delays count from the
 clock's mean arrival at the block's own registers, not from the clock pin, and
 the hand-off SDC names the register nearest that mean as its reference pin. In
 run top-13 the mean arrival at the port registers was 637 ps for `clk_core` and
-278 ps for `pclk` at SS.
+278 ps for `pclk` at SS, and in run top-20 708 ps and 270 ps.
 
 =========================  ========  ======================  ================  ==========
 Ports                      Clock     func                    shift             Drive/load
@@ -187,6 +187,8 @@ grk_tile  0.5%   0.23%                                 tile-7
 grk_top   2.5%   VDD 3.33% (at u_prior5),              top-13
                  VSS 6.34% (at u_prior1)
 grk_top   2.5%   VDD 3.42%, VSS 3.73%, revised bumps   ir-1 on top-13
+grk_top   2.5%   VDD 2.72% (at u_prior4),              top-20
+                 VSS 2.75% (at u_prior7)
 ========  =====  ====================================  ==============
 
 The top's figures are estimates, since they rest on the SRAMs' typical view. The
@@ -201,8 +203,8 @@ The north-east corner holds a 30 x 30 um keep-out for the die's process monitor,
 from x 352.752 to 382.752 and y 354.48 to 384.48. It is a placement blockage and
 an obstruction on every routing layer. Placement rows stop at its edge, so no
 tap or end cap lies in it, and no supply strap or bump reaches into it. The
-floorplan check (`make check-final`) found no cell and no wire in it on run
-top-13's routed database. Note that the abstract LEF obstructs the whole outline
+floorplan check (`make check-final`) found no cell and no wire in it on runs
+top-13's and top-20's routed databases. Note that the abstract LEF obstructs the whole outline
 on every layer, keep-out included, so the chip's tools must be given the
 keep-out separately.
 
@@ -230,7 +232,9 @@ Chain      Clock     Top flops  Tile chain           Length  Inverts
 Chains are stitched by location after placement, so their order changes with
 every build. Each run writes its order to build/grk_top/scan_chains.txt. The
 scan shift simulation of run top-13's final netlist, with run tile-7's tile,
-passed all 17 chains (`make scan-shift-top`).
+passed all 17 chains (`make scan-shift-top`). In run top-20, with run tile-8's
+tile, chains 0 to 15 are 2,421 or 2,422 flops long and chain 16 is 682, ten of
+the seventeen invert, and the simulation passes all 17.
 
 Hand-off views
 --------------
@@ -293,7 +297,9 @@ These views have limits that the chip's analysis must allow for:
 - The top sees each tile through its abstract, so the top's figures rest on the
   tile's Liberty views as well. Flat timing of both netlists with their
   parasitics (run top-13 with tile-7) found func SS setup at -38.1 ps, against
-  -23.6 ps in the top's own run.
+  -23.6 ps in the top's own run. For run top-20 with tile-8 the setup figures
+  agree (-53.4 ps), but hold from record SRAM 1 into tile 1's record registers is
+  -33.3 ps flat at SS against -15.4 ps through the tile's view.
 - Every Liberty model is written one corner and one mode a session. One set of
   RC rules serves both SS and FF.
 - The FF models are hold views. With the earliest clock to output they are

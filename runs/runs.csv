@@ -82,3 +82,7 @@ top-20,grk_top,5_gplace,-372.7,-4520.0,21.6,not run,not run,103120,16512.1,65.2,
 top-20,grk_top,6_dplace,5.6,0.0,21.4,not run,not run,103128,16513.7,65.2,top-20.rst
 top-20,grk_top,7_cts,-143.6,-758.2,-49.2,not run,not run,120538,not reported,66.4,top-20.rst
 top-20,grk_top,8_groute,-112.4,-608.4,-42.3,0,not run,124619,18782.8,66.7,top-20.rst
+top-20,grk_top,9_droute (router: no violation in 8 rounds; 75 min on 14 threads; 20.9 GB),-113.8 (extracted),not reported,-47.2 (extracted),0,0 (router),124619,18782.8,66.7,top-20.rst
+top-20,grk_top,10_repair (870 hold buffers; route of 1417 nets: no violation; 32 min on 14 threads),0.0 before its route,0.0 before its route,+5.0 before its route,0,0 (router),125509,18849.2,66.8,top-20.rst
+top-20,grk_top,final (flow's extraction at SS),-53.4,-233.3,-15.4,0,0 (router),125509,18849.2,66.8,top-20.rst
+top-20,grk_top,sign-off (SIGNOFF FAIL: routing DRC LVS and RTL clean; slack clocks electrical ir open),-186.0 shift SS; -53.4 func SS,-233.3 func SS,-15.4 SS,0,0,125509,18234 (sign-off),not reported,top-20.rst

@@ -16,19 +16,19 @@ grk_tile,synth_cells,25098
 grk_tile,timed_endpoints,9974
 grk_tile,wire_length_um,89196.1
 grk_top,bench_chain_cycles,1024
-grk_top,bench_latency_cycles,43
-grk_top,bench_traffic_from_ns,40104
-grk_top,bench_traffic_to_ns,54442
-grk_top,cell_area_um2,16672.3
+grk_top,bench_latency_cycles,44
+grk_top,bench_traffic_from_ns,40112
+grk_top,bench_traffic_to_ns,54450
+grk_top,cell_area_um2,18234.1
 grk_top,core_area_um2,146747
 grk_top,die_area_um2,147160
-grk_top,excepted_endpoints,2496
+grk_top,excepted_endpoints,2856
 grk_top,exceptions,10
-grk_top,hold_slack_ns,-0.015806
+grk_top,hold_slack_ns,-0.0154
 grk_top,max_delays_ns,1
 grk_top,period_ns,1
-grk_top,power_mw,160.284
-grk_top,setup_slack_ns,-0.258849
-grk_top,synth_cells,92528
-grk_top,timed_endpoints,90392
-grk_top,wire_length_um,1.73464e+06
+grk_top,power_mw,160.904
+grk_top,setup_slack_ns,-0.185997
+grk_top,synth_cells,95818
+grk_top,timed_endpoints,92014
+grk_top,wire_length_um,1.96587e+06

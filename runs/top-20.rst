@@ -102,3 +102,78 @@ buffer and its output net one name (scan_en_tree0_0). flow/finish.tcl now rename
 such nets with the suffix _net and fails on a clash that it can't clear (seen
 failing on a scratch copy of the tile's database with both names taken). It renamed
 1,230 nets here, and the final stage and the GDS ran again.
+
+Sign-off
+--------
+
+The whole sign-off run (`signoff run -j 11 signoff/grk_top.toml --record`, 75
+minutes, inputs of commit 36b8967) ends SIGNOFF FAIL: 21 checks pass, and four
+fail only because nothing fails under their pending rows any more, so those rows
+are gone from signoff/pending:
+
+- rtl: the final netlist against the RTL passes every item; 76 of 66,513 compare
+  points rest on 20,000 random cycles rather than a proof.
+- routing: no violation and no open net.
+- drc: no judged marker on the 305 of 1,521 windows that the deck ran.
+- lvs: the GDS's metal and vias trace to the netlist with no short or open (the
+  kit has no device deck).
+
+Open, each with its pending row:
+
+- slack: setup -53.4 ps in func at SS on 21 endpoints (TNS -233.3 ps), the
+  bank_cancel paths above; hold -15.4 ps at SS at tile 1's rec_data[66] and -2.5 ps
+  at FF on three sequencer endpoints (terms into g_row[1].first_data); TT and the
+  other checks meet. In shift mode at SS, rst_core_n misses by 186 ps into the D pin
+  of u_control/u_core_reset_seen's first stage, the pclk synchroniser that the
+  counters' mask of commit 984551f added: in test mode the core reset synchroniser
+  is bypassed, and the path counts the core clock's latency at the reference pin
+  (753 ps) plus the tester's 200 ps against the 1 ns bound between the clocks. The
+  scan enable holds that register on its scan input in shift mode, so the D pin
+  captures nothing there.
+- clocks: port register skew 62.8 ps at SS against 50 ps (215 of 634 port
+  registers); clock slew 56.0 ps at TT, within 60 ps.
+- electrical: 23 pins over the 320 ps slew limit at SS (worst 396.5 ps, at a
+  buffer that the repair stage inserted on the global router's estimate).
+- ir: 2.72% on VDD and 2.75% on VSS at the east prior SRAM column, against 2.5%.
+
+Power on the workload of the final netlist is 160.9 mW, with the tiles at 4.27 mW
+each from their own run and the SRAMs at their Liberty power plus the locked 4 mW.
+The top's hand-off views (`make views-top`) were written from this database, and
+`make check-views-top` passes all six cases, every judged arc within 5 ps of the
+routed netlist (worst -0.9 ps, scan_out[4]).
+
+Own checks on the routed database
+---------------------------------
+
+- `make check-final`: the floorplan check passes on both routed levels (top-20 and
+  tile-8), with 17 chains and 19,984 scan flops at the top, and its bad case fails.
+  The target rebuilt the tile's final stage, since flow/finish.tcl had changed, and
+  the new database is byte for byte the one that tile-8's sign-off read.
+- `make scan-shift-top`: 17 of 17 chains shift on the final netlists of top-20 and
+  tile-8.
+- `make flat-timing` (both levels' netlists and parasitics, four cases side by
+  side):
+
+  ============  ==========  =========  =========  ========
+  Case          Flat setup  Top setup  Flat hold  Top hold
+  ============  ==========  =========  =========  ========
+  func SS       -53.4       -53.4      -33.3      -15.4
+  func FF       +224.9      +224.9     -11.3      -2.5
+  shift SS      +50.7       -186.0     -33.3      -15.4
+  shift FF      +319.4      +179.5     -11.3      -2.5
+  ============  ==========  =========  =========  ========
+
+  Figures in ps. Hold from record SRAM 1 into tile 1's record registers is 18 ps
+  worse flat than through the tile's Liberty view at SS (u_tile1/record[66], then
+  record[114] at -17.4 ps and eight more under -5 ps), so the tile's view is
+  optimistic for hold at its record inputs. The shift SS setup miss in the top's
+  run is the reset path above. Flat timing ran while a trial of the shift SDC named
+  that path false (see below), and reads +50.7 ps there.
+
+A trial added a false path from rst_core_n to that D pin in the shift SDC, with
+the reason above. A run of the slack check alone on the same database then met
+setup in shift mode at every corner, with the other five misses as above. A run of
+the sdc, exceptions and constrained checks failed constrained: "clk_core to pclk:
+no bound on the paths to u_control/u_core_reset_seen/stage1$_SDFF_PN0_/D", since a
+crossing needs a max delay, and a max delay of 1 ns misses here by the reference
+pin's latency. The trial constraint is not committed, and the miss stays open.
