@@ -130,21 +130,42 @@ $(BUILD)/%/stamps/8_groute: $(BUILD)/%/7_cts.odb flow/global_route.tcl $(CLOCKED
 $(BUILD)/%/stamps/9_droute: $(BUILD)/%/8_groute.odb flow/detail_route.tcl scripts/droute_resume.py flow/open_pins.tcl $(CLOCKED_COMMON) FORCE
 	@$(PYTHON) scripts/stamp.py $@ $(filter-out FORCE,$^)
 
-# Repair after the detailed route (flow/repair.tcl), on extracted parasitics. A level is
-# repaired only where it fails, so the signed-off tile, with hold at +3.4 ps and setup
-# at +82.4 ps there (run eco-4), keeps its route byte for byte. The top keeps 5 ps of
-# hold, since flat timing read its hold at func SS 3.4 ps worse than its own run did
-# (run top-13). Hold buffers are BUFx2, about 10 ps each at FF.
-REPAIR_SETUP_MARGIN_PS := 0
+# Repair after the detailed route (flow/repair.tcl), on extracted parasitics, in two
+# rounds with the same settings: 10_repair on the route, and 11_eco on the parasitics of
+# 10_repair's route. A round judges each net that it opens on the global router's
+# estimate: in run top-20 the single round's setup of 0.0 ps read -53.4 ps once routed
+# and extracted, and its hold of +5.0 ps -15.4 ps. The second round repairs on the
+# routed parasitics what the first misjudged.
+#
+# A level is repaired only where it fails, so the signed-off tile, with hold at +3.4 ps
+# and setup at +82.4 ps there (run eco-4), goes through both rounds byte for byte.
+#
+# The top keeps 40 ps of setup margin, against the misjudgment above, and 5 ps of hold,
+# since flat timing read its hold at func SS 3.4 ps worse than its own run did (run
+# top-13). The tiles' record inputs keep 25 ps of hold, since flat timing read them
+# 17.9 ps worse than the tile's view did in run top-20. Slew is repaired to 15% under the
+# limit: sign-off read 23 pins over it at SS in run top-20, where the flow read none. The
+# global route's hold buffers come out of setup paths, and the early registers on port
+# paths get clock delays (flow/port_skew.tcl): run top-20's sign-off read them 62.8 ps
+# from their mean at SS, against 50. Hold buffers are BUFx2, about 10 ps each at FF.
+REPAIR_SETUP_MARGIN_PS_grk_tile := 0
+REPAIR_SETUP_MARGIN_PS_grk_top := 40
 REPAIR_HOLD_MARGIN_PS_grk_tile := 0
 REPAIR_HOLD_MARGIN_PS_grk_top := 5
-repair_env = REPAIR_SETUP_MARGIN_PS=$(REPAIR_SETUP_MARGIN_PS) REPAIR_HOLD_MARGIN_PS=$(REPAIR_HOLD_MARGIN_PS_$(1)) \
-  REPAIR_BUFFER_CELL=BUFx2_ASAP7_75t_L REPAIR_BUFFER_DELAY_PS=10
-$(BUILD)/%/stamps/10_repair: $(BUILD)/%/9_droute.odb $$(LEVEL_INPUTS_$$*) flow/extract.tcl flow/repair.tcl flow/repair_route.tcl \
-  scripts/droute_resume.py flow/open_pins.tcl $(CLOCKED_COMMON) FORCE
+REPAIR_OPTIONS_grk_tile :=
+REPAIR_OPTIONS_grk_top := REPAIR_HOLD_PIN_MARGINS='u_tile*/rec_data* 25' REPAIR_SLEW_MARGIN_PCT=15 \
+  REPAIR_UNBUFFER_HOLD=1 REPAIR_UNBUFFER_MAX_PINS=8 REPAIR_PORT_SKEW_SPAN_PS=60 REPAIR_PORT_SKEW_CELL=BUFx8_ASAP7_75t_L
+repair_env = REPAIR_SETUP_MARGIN_PS=$(REPAIR_SETUP_MARGIN_PS_$(1)) REPAIR_HOLD_MARGIN_PS=$(REPAIR_HOLD_MARGIN_PS_$(1)) \
+  REPAIR_BUFFER_CELL=BUFx2_ASAP7_75t_L REPAIR_BUFFER_DELAY_PS=10 $(REPAIR_OPTIONS_$(1))
+REPAIR_INPUTS = $$(LEVEL_INPUTS_$$*) flow/extract.tcl flow/repair.tcl flow/repair_route.tcl flow/port_skew.tcl \
+  scripts/droute_resume.py flow/open_pins.tcl $(CLOCKED_COMMON)
+$(BUILD)/%/stamps/10_repair: $(BUILD)/%/9_droute.odb $(REPAIR_INPUTS) FORCE
 	@$(PYTHON) scripts/stamp.py $@ $(filter-out FORCE,$^) --text "$(call repair_env,$*)"
 
-$(BUILD)/%/stamps/final: $(BUILD)/%/10_repair.odb flow/finish.tcl flow/port_buffers.tcl $(CLOCKED_COMMON) FORCE
+$(BUILD)/%/stamps/11_eco: $(BUILD)/%/10_repair.odb $(REPAIR_INPUTS) FORCE
+	@$(PYTHON) scripts/stamp.py $@ $(filter-out FORCE,$^) --text "$(call repair_env,$*)"
+
+$(BUILD)/%/stamps/final: $(BUILD)/%/11_eco.odb flow/finish.tcl flow/port_buffers.tcl $(CLOCKED_COMMON) FORCE
 	@$(PYTHON) scripts/stamp.py $@ $(filter-out FORCE,$^)
 
 $(BUILD)/%/7_cts.odb: $(BUILD)/%/stamps/7_cts
@@ -161,26 +182,30 @@ $(BUILD)/%/9_droute.odb: $(BUILD)/%/stamps/9_droute
 	  --open-command "timeout 1800 openroad -exit -no_init -threads 1 flow/open_pins.tcl" \
 	  -- timeout 18000 openroad -exit -no_init -threads $(or $(DROUTE_THREADS_$*),$(THREADS_$*)) flow/detail_route.tcl
 
-# The repair stage of level $(1) in folder $(2), as one shell command so that a target
-# can expect it to fail. Extraction rewrites the wires that it reads, so it runs in a
-# session of its own. Where the repair changes nothing it copies 9_droute through and
-# no route runs; otherwise the opened nets are routed, and the route runs again with
-# the net of each pin that loses its access point (DRT-1231) opened too.
+# A repair stage of level $(1) in folder $(2), from routed stage $(3) to stage $(4), with the
+# settings $(5), as one shell command so that a target can expect it to fail.
+# Extraction rewrites the wires that it reads, so it runs in a session of its own. Where
+# the repair changes nothing it copies $(3) through and no route runs; otherwise the
+# opened nets are routed, and the route runs again with the net of each pin that loses
+# its access point (DRT-1231) opened too.
 define repair_stage
-rm -f $(2)/10_repair.odb $(2)/10_repair_edit.odb && \
-$(call stage_env,$(1)) BUILD_DIR=$(2) EXTRACT_STAGE=9_droute $(call openroad_at,$(1)) flow/extract.tcl 2>&1 | tee $(2)/9_droute_extract.log && \
-$(call stage_env,$(1)) BUILD_DIR=$(2) $(call repair_env,$(1)) $(call openroad_at,$(1)) flow/repair.tcl 2>&1 | tee $(2)/10_repair.log && \
-if [ -f $(2)/10_repair_edit.odb ]; then \
-  $(call stage_env,$(1)) BUILD_DIR=$(2) NUM_CORES=$(or $(DROUTE_THREADS_$(1)),$(THREADS_$(1))) $(PYTHON) scripts/droute_resume.py \
-    --build $(2) --input 10_repair_edit --log $(2)/10_repair_route.log \
+rm -f $(2)/$(4).odb $(2)/$(4)_edit.odb && \
+$(call stage_env,$(1)) BUILD_DIR=$(2) EXTRACT_STAGE=$(3) $(call openroad_at,$(1)) flow/extract.tcl 2>&1 | tee $(2)/$(3)_extract.log && \
+$(call stage_env,$(1)) BUILD_DIR=$(2) REPAIR_IN=$(3) REPAIR_OUT=$(4) $(5) $(call openroad_at,$(1)) flow/repair.tcl 2>&1 | tee $(2)/$(4).log && \
+if [ -f $(2)/$(4)_edit.odb ]; then \
+  $(call stage_env,$(1)) BUILD_DIR=$(2) REPAIR_OUT=$(4) NUM_CORES=$(or $(DROUTE_THREADS_$(1)),$(THREADS_$(1))) $(PYTHON) scripts/droute_resume.py \
+    --build $(2) --input $(4)_edit --log $(2)/$(4)_route.log \
     --open-command "timeout 1800 openroad -exit -no_init -threads 1 flow/open_pins.tcl" \
     -- timeout 18000 openroad -exit -no_init -threads $(or $(DROUTE_THREADS_$(1)),$(THREADS_$(1))) flow/repair_route.tcl; \
 fi && \
-test -f $(2)/10_repair.odb
+test -f $(2)/$(4).odb
 endef
 
 $(BUILD)/%/10_repair.odb: $(BUILD)/%/stamps/10_repair
-	$(call repair_stage,$*,$(BUILD)/$*)
+	$(call repair_stage,$*,$(BUILD)/$*,9_droute,10_repair,$(call repair_env,$*))
+
+$(BUILD)/%/11_eco.odb: $(BUILD)/%/stamps/11_eco
+	$(call repair_stage,$*,$(BUILD)/$*,10_repair,11_eco,$(call repair_env,$*))
 
 $(BUILD)/%/final.odb: $(BUILD)/%/stamps/final
 	$(call stage_env,$*) $(OPENROAD) flow/finish.tcl 2>&1 | tee $(BUILD)/$*/final.log

@@ -5,7 +5,7 @@
 
 source flow/clocked.tcl
 source flow/port_buffers.tcl
-load_clocked_stage 10_repair
+load_clocked_stage 11_eco
 
 # Each threshold voltage has its own implant, so the gaps beside SLVT cells take SLVT fill
 set fill_cells {}

@@ -1,6 +1,8 @@
-# Detailed route of the nets that flow/repair.tcl opened (DROUTE_IN), saved as 10_repair
+# Detailed route of the nets that flow/repair.tcl opened (DROUTE_IN), saved as REPAIR_OUT
+# (10_repair unless set)
 
 source flow/clocked.tcl
+set stage_out [expr {[info exists ::env(REPAIR_OUT)] ? $::env(REPAIR_OUT) : "10_repair"}]
 load_clocked_stage $::env(DROUTE_IN)
 set_routing_layers -clock M4-$::env(MAX_ROUTING_LAYER) -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
@@ -9,7 +11,7 @@ set_routing_layers -clock M4-$::env(MAX_ROUTING_LAYER) -signal $::env(MIN_ROUTIN
 # and scripts/droute_resume.py runs it again with that pin's net opened.
 # REPAIR_ROUTE_END_ITER caps the rounds, for the failing case (make repair-bad).
 set end_iter [expr {[info exists ::env(REPAIR_ROUTE_END_ITER)] ? $::env(REPAIR_ROUTE_END_ITER) : $::env(DROUTE_END_ITER)}]
-set report $build/10_repair_drc.rpt
+set report $build/${stage_out}_drc.rpt
 file delete -force $report
 detailed_route -output_drc $report -or_seed 42 -droute_end_iter $end_iter -verbose 1
 
@@ -28,16 +30,16 @@ if {![file exists $report]} {
     lappend failures "the detailed route left $violations violations ($report)"
   }
 }
-set antennas [check_antennas -report_file $build/10_repair_antennas.rpt]
+set antennas [check_antennas -report_file $build/${stage_out}_antennas.rpt]
 if {$antennas != 0} {
-  lappend failures "$antennas antenna violations ($build/10_repair_antennas.rpt)"
+  lappend failures "$antennas antenna violations ($build/${stage_out}_antennas.rpt)"
 }
 if {[llength $failures]} {
-  write_db $build/10_repair_failed.odb
+  write_db $build/${stage_out}_failed.odb
   foreach failure $failures {
     puts "REPAIR ROUTE FAIL $failure"
   }
   error "repair_route: [join $failures {; }]"
 }
 puts "REPAIR ROUTE PASS no violation, every net routed, no antenna violation"
-save_stage 10_repair
+save_stage $stage_out
